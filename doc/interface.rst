@@ -1,0 +1,395 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, packets, results and registers of the MME
+.. ----------------------------------------------------------------------
+
+=========================================
+MME interface specification
+=========================================
+
+The meter-state migration engine (MME) meters packets for one packet pipeline.
+It takes meter requests and configuration packets on a 64-bit ingress stream,
+returns one result packet for each request on a 32-bit result stream, and
+moves meter records to and from host memory over an AXI4 manager port. This
+document gives everything that is visible at the ports, fully enough to build
+a checking model from it. Internal structure is in the design specification.
+
+1. Ports
+========
+
+The block has one clock, ``clk``, and one reset, ``rst_n``. Every port below
+is sampled or launched on the rising edge of ``clk``. The ports are listed in
+the following table.
+
+=================  =====  =====  ===============================================
+Port               Dir    Bits   Function
+=================  =====  =====  ===============================================
+``clk``            in     1      Core clock, 1.0 GHz
+``rst_n``          in     1      Reset, active low, asynchronous to ``clk``
+``ing_valid``      in     1      Ingress beat valid
+``ing_ready``      out    1      Ingress beat accepted when high with valid
+``ing_data``       in     64     Ingress beat
+``res_valid``      out    1      Result beat valid
+``res_ready``      in     1      Result beat taken when high with valid
+``res_data``       out    32     Result beat
+``axi_awid``       out    4      Write address ID (always 0)
+``axi_awaddr``     out    48     Write address
+``axi_awlen``      out    8      Burst length minus one (always 0)
+``axi_awsize``     out    3      Beat size (always 5, 32 bytes)
+``axi_awburst``    out    2      Burst type (always 1, INCR)
+``axi_awlock``     out    1      Always 0
+``axi_awcache``    out    4      Always 4'b0010
+``axi_awprot``     out    3      Always 0
+``axi_awqos``      out    4      Always 0
+``axi_awvalid``    out    1      Write address valid
+``axi_awready``    in     1      Write address ready
+``axi_wdata``      out    256    Write data
+``axi_wstrb``      out    32     Write strobes
+``axi_wlast``      out    1      Always 1
+``axi_wvalid``     out    1      Write data valid
+``axi_wready``     in     1      Write data ready
+``axi_bid``        in     4      Write response ID (ignored)
+``axi_bresp``      in     2      Write response
+``axi_bvalid``     in     1      Write response valid
+``axi_bready``     out    1      Write response ready
+``axi_arid``       out    4      Read address ID (always 0)
+``axi_araddr``     out    48     Read address
+``axi_arlen``      out    8      Always 0
+``axi_arsize``     out    3      Always 5
+``axi_arburst``    out    2      Always 1
+``axi_arlock``     out    1      Always 0
+``axi_arcache``    out    4      Always 4'b0010
+``axi_arprot``     out    3      Always 0
+``axi_arqos``      out    4      Always 0
+``axi_arvalid``    out    1      Read address valid
+``axi_arready``    in     1      Read address ready
+``axi_rid``        in     4      Read ID (ignored)
+``axi_rdata``      in     256    Read data
+``axi_rresp``      in     2      Read response
+``axi_rlast``      in     1      Last read beat (ignored, bursts are single beats)
+``axi_rvalid``     in     1      Read data valid
+``axi_rready``     out    1      Read data ready
+``scan_en``        in     1      Scan shift enable, low in functional mode
+``scan_in``        in     16     Scan chain inputs
+``scan_out``       out    16     Scan chain outputs
+=================  =====  =====  ===============================================
+
+Both streams follow the usual valid and ready rules. A beat is transferred on
+a rising edge at which valid and ready are both high. A sender holds its beat
+and its valid high until the beat is transferred. A receiver may raise or drop
+ready at any edge, whatever the state of valid. The AXI4 port follows the AXI4
+protocol with single-beat bursts and at most one outstanding transaction.
+
+The scan ports are for test only. In functional mode ``scan_en`` is low,
+``scan_in`` is ignored and ``scan_out`` carries no defined value.
+
+2. Ingress packets
+==================
+
+A request is one ingress packet of one or three beats. Bits [63:60] of the
+first beat give its kind. The kinds and their layouts are listed in the
+following table. Fields not listed are ignored.
+
+======  ================  ======  ===========================================================
+Kind    Name              Beats   First-beat fields
+======  ================  ======  ===========================================================
+0x0     ``UPDATE``        1       [59:48] handle, [47:32] length, [31:16] timestamp, [15:0] tag
+0x1     ``RECORD_WRITE``  3       [59:48] handle, [15:0] tag
+0x2     ``RECORD_READ``   1       [59:48] handle, [15:0] tag
+0x3     ``LOC_WRITE``     1       [59:48] handle, [47:32] location entry, [15:0] tag
+0x4     ``LOC_READ``      1       [59:48] handle, [15:0] tag
+0x5     ``REG_WRITE``     1       [55:48] register address, [47:16] data, [15:0] tag
+0x6     ``REG_READ``      1       [55:48] register address, [15:0] tag
+0x7     ``MIGRATE``       1       [59:48] handle, [47:32] destination entry, [15:0] tag
+0x8     ``TIME``          1       [31:16] timestamp
+0x9-F   reserved          1       [15:0] tag
+======  ================  ======  ===========================================================
+
+The second and third beats of ``RECORD_WRITE`` carry record bits [63:0] and
+[127:64]. Beats of one packet may be separated by idle cycles, and no beat of
+another packet can come between them.
+
+The length of an ``UPDATE`` is in bytes. Its timestamp counts in units chosen
+by the classifier (nominally 8 ns), and the rate codes are in bytes per unit.
+A ``TIME`` beat only advances the block's time and produces no result. The
+classifier sends one when it has sent no timestamp for 2^14 units.
+
+3. Result packets
+=================
+
+Every request except ``TIME`` produces exactly one result packet, whose first
+beat is a header with the layout in the following table.
+
+=========  ========  ====================================================================
+Bits       Field     Meaning
+=========  ========  ====================================================================
+[31:16]    tag       The request's tag
+[15:12]    status    See the status table
+[11:8]     kind      The request's kind
+[7:2]      zero
+[1:0]      color     ``UPDATE`` with status OK: 0 green, 1 yellow, 2 red; otherwise 3
+=========  ========  ====================================================================
+
+The number of beats in a result packet depends only on the request's kind, as
+shown in the following table. Data beats follow the header without gaps in
+the packet and carry zero when the status is not OK.
+
+================  =======  ======================================================
+Kind              Beats    Data beats
+================  =======  ======================================================
+``RECORD_READ``   5        Record bits [31:0], [63:32], [95:64], [127:96]
+``LOC_READ``      2        [15:0] location entry, [31:16] zero
+``REG_READ``      2        Register value
+all others        1        None
+================  =======  ======================================================
+
+The status codes are listed in the following table.
+
+======  ==============  ================================================================
+Code    Name            Meaning
+======  ==============  ================================================================
+0       ``OK``          Done
+1       ``HOST``        The handle's record is in host memory, nothing metered
+2       ``UNMAPPED``    The handle is unmapped
+3       ``NO_RECORD``   The handle maps to a bank slot whose record is not valid
+4       ``BUSY``        Refused because the handle or slot is under migration, or the
+                        migration queue is full
+5       ``AXI_ERROR``   A migration ended on an AXI error response
+6       ``SLOT_BUSY``   A migration's destination slot holds a valid record
+7       ``BAD``         Reserved kind, bad register address, or bad location entry
+======  ==============  ================================================================
+
+Results of one handle leave in the order in which their requests were
+accepted. Results of different handles, and of requests that name no handle,
+may leave in any order. The tag is returned so that the classifier can match
+them. A multi-beat result packet is never interleaved with another.
+
+4. Location table
+=================
+
+Each of the 4,096 handles has a 16-bit location entry, laid out as in the
+following table. After reset every entry is unmapped.
+
+=========  ========  ======================================================================
+Bits       Field     Meaning
+=========  ========  ======================================================================
+[15:14]    state     0 unmapped, 1 bank, 2 host, 3 frozen (read only, under migration)
+[13:12]    zero
+[11:8]     bank      Bank number, below ``NUM_BANKS``, when the state is 1
+[7:0]      slot      Slot in that bank, when the state is 1
+=========  ========  ======================================================================
+
+``LOC_WRITE`` writes an entry. It returns ``BAD`` and changes nothing when the
+state is 3, or the state is 1 and the bank is not below ``NUM_BANKS``. For
+states 0 and 2 the bank and slot fields are stored as zero. It returns ``BUSY``
+for the handle under migration. ``LOC_READ`` returns the entry, or, for the
+handle under migration, state 3 with the bank and slot of its source (zero if
+the source is host memory).
+
+5. Meter records
+================
+
+Each bank slot holds one 128-bit record of a two-rate three-color meter
+(RFC 2698, color-blind). Its fields are listed in the following table. After
+reset every record is all zero, and so not valid.
+
+===========  ===========  ==========================================================
+Bits         Field        Meaning
+===========  ===========  ==========================================================
+[19:0]       ``tc``       Committed bucket tokens, bytes
+[39:20]      ``tp``       Peak bucket tokens, bytes
+[59:40]      ``cbs``      Committed burst size, bytes
+[79:60]      ``pbs``      Peak burst size, bytes
+[87:80]      ``cir``      Committed rate code
+[95:88]      ``pir``      Peak rate code
+[119:96]     ``last``     Time of the last update, extended time units
+[126:120]    reserved     Stored as written
+[127]        ``valid``    Record valid
+===========  ===========  ==========================================================
+
+A rate code holds a mantissa in bits [3:0] and an exponent in bits [7:4]. The
+rate is mantissa times 2 to the exponent bytes per unit, so code 0x00 is rate
+zero.
+
+5.1 Extended time
+-----------------
+
+The block keeps a 24-bit time. Its low 16 bits are the timestamp of the last
+``UPDATE`` or ``TIME`` beat accepted. Its high 8 bits count wraps: they are
+incremented when an accepted timestamp is smaller than the low 16 bits before
+it. Timestamps must not decrease except at a wrap. After reset the time is
+zero. The extended time ``T`` of an ``UPDATE`` is the block's time after its
+own timestamp has been taken.
+
+5.2 Metering
+------------
+
+An ``UPDATE`` of length ``L`` at time ``T`` to a valid record is computed as
+follows, with all values unsigned.
+
+1. ``elapsed = min((T - last) mod 2^24, 2^20 - 1)``
+2. ``refill_c = min((elapsed * cir[3:0]) << cir[7:4], 2^20 - 1)``, and ``refill_p`` alike with ``pir``
+3. ``c = min(tc + refill_c, cbs)`` and ``p = min(tp + refill_p, pbs)``
+4. If ``p < L`` the color is red and the buckets stay ``c`` and ``p``.
+   Otherwise, if ``c < L`` the color is yellow and ``p`` becomes ``p - L``.
+   Otherwise the color is green and both become ``c - L`` and ``p - L``.
+5. The record's ``tc`` and ``tp`` take the new bucket values and ``last``
+   takes ``T``. The other fields are unchanged.
+
+The elapsed time saturates at 2^20 - 1 units, at which every bucket with a
+nonzero rate is full, because no burst size exceeds 2^20 - 1. A meter left
+idle for longer than 2^24 units (134 ms at 8 ns) sees its idle time modulo
+2^24. Software that can leave a meter idle that long must read or update it
+before then.
+
+An ``UPDATE`` to a handle in host memory returns ``HOST``, one to an unmapped
+handle returns ``UNMAPPED`` and one to an invalid record returns
+``NO_RECORD``. None of them changes a record.
+
+5.3 Record access
+-----------------
+
+``RECORD_READ`` returns the record with every earlier accepted operation on
+it applied. It does not refill the buckets. ``RECORD_WRITE`` writes bits
+[95:0] and [127:120] as given and sets ``last`` to the block's time when the
+request was accepted. Writing ``valid`` as 0 frees the slot. Both return
+``UNMAPPED`` or ``HOST`` and do nothing when the handle is not in a bank.
+Both return ``BUSY`` and do nothing for the handle under migration, and
+``RECORD_WRITE`` also for any handle that maps to the source or destination
+slot of the migration in progress.
+
+6. Migration
+============
+
+``MIGRATE`` moves the handle's record from where it is to the destination
+given by its entry (state 1 with a bank and slot, or state 2 for host
+memory). Commands wait in a queue of four and run one at a time in their
+order of acceptance. A command that finds the queue full returns ``BUSY`` at
+once. The result of a command is sent when it ends. The outcomes are listed
+in the following table, checked in this order when the command starts.
+
+================================================================  ===============
+Case                                                              Status
+================================================================  ===============
+Destination state 0 or 3, or state 1 with a bank not below
+``NUM_BANKS``                                                     ``BAD``
+Handle unmapped                                                   ``UNMAPPED``
+Destination equal to the source, or host to host                  ``BAD``
+Destination slot holds a valid record                             ``SLOT_BUSY``
+AXI response other than OKAY (0) or EXOKAY (1)                    ``AXI_ERROR``
+Otherwise                                                         ``OK``
+================================================================  ===============
+
+While a command runs, the handle is frozen. Its ``UPDATE`` requests accepted
+after the freeze are held in the pending-update log of 256 entries and are
+applied at the destination, in their order of acceptance, once the record is
+there. Requests accepted before the freeze are applied at the source before
+the record is copied. Every update is applied exactly once, whatever the
+outcome. On success, the location entry becomes the destination, and a source
+bank slot is cleared to an all-zero record. The source slot is cleared for
+moves to another bank and for moves to host memory alike, so that it can be
+the destination of a later load. A ``HOST`` status is returned for a logged
+update whose handle has moved to host memory. On an error the record stays
+at its source, the entry is unchanged, and the logged updates are applied
+there.
+
+A record in host memory lives at byte address ``HOST_BASE * 2^16 + handle * 16``,
+as 16 bytes in little-endian order (record bit 0 is bit 0 of the lowest
+byte). A move to host memory writes one 32-byte beat at
+``AWADDR = {HOST_BASE, handle[11:1], 5'b0}`` with ``WSTRB`` 0x0000FFFF for an
+even handle and 0xFFFF0000 for an odd one, the record in the selected half
+and zero in the other. A load from host memory reads the same beat and takes
+the selected half. The write's response has been received before the load
+of a later command is issued, so the load returns the written record.
+
+7. Registers
+============
+
+``REG_WRITE`` and ``REG_READ`` reach the registers in the following table by
+their 8-bit address. An address not listed, or a write to a read-only
+register, returns ``BAD`` and changes nothing. A read returns zero data with
+``BAD`` for an address not listed.
+
+=========  ====================  ======  =========  ===============================================
+Address    Name                  Access  Reset      Contents
+=========  ====================  ======  =========  ===============================================
+0x00       ``ID``                RO      see text   [31:16] 0x4D4D, [15:8] version 0x01, [7:0] ``NUM_BANKS``
+0x01       ``HOST_BASE``         RW      0          Host address bits [47:16]
+0x02       ``STATUS``            RO      0          [8:0] log occupancy, [12] migration running, [18:16] commands queued
+0x03       ``UPDATES``           RO      0          ``UPDATE`` requests metered with status OK, wrapping
+0x04       ``LOGGED``            RO      0          Requests written to the log, wrapping
+0x05       ``MIGRATIONS``        RO      0          Migrations ended with OK, wrapping
+0x06       ``MIGRATION_ERRORS``  RO      0          Migrations ended with ``AXI_ERROR`` or ``SLOT_BUSY``, wrapping
+=========  ====================  ======  =========  ===============================================
+
+Counter and status reads are not ordered against requests still in the
+pipeline. A read returns the value of some cycle between the acceptance of
+the read and its result. ``HOST_BASE`` must be written only while no
+migration is queued or running.
+
+8. Ordering where requests meet
+===============================
+
+The outcome wherever two requests meet on one meter, location word or
+resource is given in the following table. "Earlier" and "later" refer to the
+order of acceptance at the ingress port.
+
+==========================================================  =========================================================
+Requests                                                    Outcome
+==========================================================  =========================================================
+Two ``UPDATE`` requests to one handle                       The later sees the buckets and time that the earlier left
+``UPDATE`` and ``RECORD_READ`` of one handle                The read includes every earlier update and no later one
+``UPDATE`` and ``RECORD_WRITE`` of one handle               Applied in order of acceptance
+``UPDATE`` and each step of a migration of its handle       Applied once, in order, at source or destination as in
+                                                            section 6
+``RECORD_WRITE`` or ``RECORD_READ`` during a migration      ``BUSY`` as in section 5.3
+Two ``LOC_WRITE`` requests to handles of one table word     Both take effect, in order of acceptance
+``LOC_WRITE`` and any later request to the same handle      The later request sees the new entry
+``LOC_WRITE`` to the handle under migration                 ``BUSY``, entry unchanged
+A move to host memory and a later load of the same handle   The load returns the record that was written
+Two ``MIGRATE`` commands of one handle                      Run in order, the second from where the first left it
+Two ``MIGRATE`` commands to one destination slot            The second returns ``SLOT_BUSY`` if the first succeeded
+Register reads and requests in flight                       Free, as in section 7
+Results of different handles                                Free, as in section 3
+==========================================================  =========================================================
+
+9. Rates and latency
+====================
+
+The block accepts one ingress beat per cycle while ``res_ready`` is high and
+no bank receives more than half of the bank operations. A bank takes one
+operation every second cycle, so a single meter is updated at most every
+second cycle and a hot meter holds ingress to that rate.
+
+An ``UPDATE`` to a bank-resident handle, accepted when no other request is in
+the block and with ``res_ready`` high, returns its result at most 12 cycles
+after its acceptance, counted from the edge that accepts the request to the
+edge that takes its result.
+
+Ingress pauses, and no result or request is ever lost, in these cases:
+
+- the result FIFO of 64 beats cannot take the results of every request
+  already accepted,
+- a bank queue or the log could overflow from the requests in flight,
+- a frozen handle's update meets a full log,
+- the reset sweep is running.
+
+While the result port is fully loaded, each logged update delays one result
+beat, so the result FIFO carries up to 64 beats of such backlog before
+ingress pauses.
+
+10. Reset
+=========
+
+``rst_n`` is synchronized inside the block, both as it falls and as it rises.
+It must be held low
+for at least 4 cycles of ``clk``. From the second rising edge after ``rst_n``
+falls, ``ing_ready``, ``res_valid`` and every AXI valid and ready output are
+low, and they change only at rising edges of ``clk``. Every request, result
+and migration in flight is then discarded. The bridge's AXI port must be
+reset by the same ``rst_n``.
+
+After ``rst_n`` rises the block clears every location entry and every bank
+record in a sweep of 256 cycles, during which ``ing_ready`` stays low. It
+rises at most 270 cycles after ``rst_n`` rises. The registers then hold their
+reset values and the time is zero.

@@ -1,0 +1,153 @@
+// ----------------------------------------------------------------------
+// mme_log.sv
+// Pending-update log, 256-entry show-ahead FIFO
+// ----------------------------------------------------------------------
+
+module mme_log (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        push_valid,
+  input  logic [63:0] push_data,
+  input  logic        pop_ready,
+  output logic        pop_valid,
+  output logic [63:0] pop_data,
+  output logic [8:0]  occupancy
+);
+
+  // --------------------------------------------------------------------
+  // Storage pointers
+  // --------------------------------------------------------------------
+
+  // Entries alternate between the two register files by pointer bit 0.
+  // The ninth pointer bit tells a full store from an empty one.
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic        store_empty;
+  logic        read_pending;
+  logic        read_bank;
+  logic [1:0]  buffer_count;
+  logic        buffer_full;
+  logic [2:0]  buffer_committed;
+  logic        read_issue;
+  logic        bypass;
+  logic        push_store;
+  logic        pop;
+
+  assign store_empty      = write_pointer == read_pointer;
+  assign buffer_full      = buffer_count == 2'd3;
+  assign buffer_committed = {1'b0, buffer_count} + {2'b00, read_pending};
+
+  // Prefetch from the store while the output buffer has room for the word
+  // in flight. The test leaves pop_ready out, so the register file enables
+  // depend on local flops alone. Three buffer words keep one pop per cycle.
+  assign read_issue = !store_empty && buffer_committed != 3'd3;
+
+  // A push skips the store when nothing older is stored or in flight
+  assign bypass     = store_empty && !read_pending && !buffer_full;
+  assign push_store = push_valid && !bypass;
+  assign pop        = pop_ready && pop_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      read_pending  <= 1'b0;
+      read_bank     <= 1'b0;
+    end else begin
+      if (push_store) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 9'd1;
+        read_bank    <= read_pointer[0];
+      end
+      read_pending <= read_issue;
+    end
+  end
+
+  // --------------------------------------------------------------------
+  // Register files
+  // --------------------------------------------------------------------
+
+  logic [1:0]       ram_read_enable;
+  logic [1:0]       ram_write_enable;
+  logic [1:0][63:0] ram_read_data;
+  logic [63:0]      store_data;
+
+  assign ram_read_enable  = {read_issue && read_pointer[0], read_issue && !read_pointer[0]};
+  assign ram_write_enable = {push_store && write_pointer[0], push_store && !write_pointer[0]};
+
+  mme_sram_128x64 u_ram [1:0] (
+    .clk          (clk),
+    .read_enable  (ram_read_enable),
+    .read_addr    (read_pointer[7:1]),
+    .read_data    (ram_read_data),
+    .write_enable (ram_write_enable),
+    .write_addr   (write_pointer[7:1]),
+    .write_data   (push_data)
+  );
+
+  assign store_data = ram_read_data[read_bank];
+
+  // --------------------------------------------------------------------
+  // Output buffer
+  // --------------------------------------------------------------------
+
+  logic [63:0] buffer [3];
+  logic        incoming_valid;
+  logic [63:0] incoming_data;
+  logic [1:0]  incoming_slot;
+  logic        buffer_enable;
+  logic        buffer_clk;
+
+  assign incoming_valid = read_pending || (push_valid && bypass);
+  assign incoming_data  = read_pending ? store_data : push_data;
+  assign incoming_slot  = buffer_count - {1'b0, pop};
+  assign buffer_enable  = rst || pop || incoming_valid;
+
+  mme_icg u_icg (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  // Word 0 is reset so that pop_data is never unknown
+  always_ff @(posedge buffer_clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (incoming_valid && incoming_slot == slot[1:0]) begin
+        buffer[slot] <= incoming_data;
+      end else if (pop && slot < 2) begin
+        buffer[slot] <= buffer[slot+1];
+      end
+    end
+    if (rst) begin
+      buffer[0] <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count <= 2'd0;
+    end else begin
+      buffer_count <= buffer_count - {1'b0, pop} + {1'b0, incoming_valid};
+    end
+  end
+
+  assign pop_valid = buffer_count != 2'd0;
+  assign pop_data  = buffer[0];
+
+  // --------------------------------------------------------------------
+  // Occupancy
+  // --------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= occupancy + {8'd0, push_valid} - {8'd0, pop};
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci.sh
+# Runs the CI steps and counts their results
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 40 "$log"
+    fi
+    grep -E '^SIGNOFF ' "$log" | tail -n 1 || true
+}
+
+mkdir -p build/ci
+
+# Function: design, bench and mutants
+run_step bench signoff run signoff/mme.toml --only lock,design,bench,mutants --out build/ci/bench
+
+# Flow through global placement
+run_step place make gpl
+
+# Constraints and taps on the placed database
+run_step early signoff run signoff/mme.toml --early build/mme/4_gpl.odb --out build/ci/early
+
+# Floorplan and scan targets
+run_step floorplan make check-floorplan
+
+# The checker must still reject a bad floorplan
+run_step floorplan-bad make check-floorplan-bad
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

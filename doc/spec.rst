@@ -1,0 +1,611 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Design specification of the MME block
+.. ----------------------------------------------------------------------
+
+=============================
+MME design specification
+=============================
+
+The meter-state migration engine (MME) meters packets for one 400G packet
+pipeline of the DPU. It holds two-rate three-color token buckets for 4,096
+meter handles, keeps the active records in on-chip banks and the rest in host
+memory, and moves a handle between banks, or to and from host memory, while
+traffic to that handle continues. The chip carries four instances, one per
+pipeline.
+
+The block is one flat ASAP7 level (top module ``mme``) with 16 SRAM macros,
+clocked at 1.0 GHz. What is seen at its ports, registers and results is given
+in the MME interface specification, which this document does not repeat. Its
+main figures are listed in the following table.
+
+======================================  ==========================================  ======================
+Item                                    Value                                       Source
+======================================  ==========================================  ======================
+Core clock                              1.0 GHz at SS, 0.63 V, 100 C                Requirement
+Meter banks (``NUM_BANKS``)             8 (legal 6 to 10)                           Plan, section 2
+Throughput                              1 request per cycle                         Section 11
+Request to result, uncontended          9 or 10 cycles, bound 12                    Section 3
+Standard cells                          about 40,400 at 8 banks                     Plan's estimate
+Macros                                  16 (17,719 um2)                             Platform LEF
+Core outline                            317.52 x 158.76 um at 53%                   Section 9.1 (estimate)
+Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate)
+======================================  ==========================================  ======================
+
+1. Operation
+============
+
+A request enters on the ingress stream, and its handle is looked up in the
+location table. An ``UPDATE`` to a bank-resident handle is sent to that bank,
+which refills both buckets for the elapsed time, colors the packet, writes the
+record back and returns the result toward the result stream. A request to a
+handle in host memory or an unmapped handle, and every configuration request
+that does not need a bank, is answered at once by the lookup stage. The result
+stream carries one packet per request.
+
+The migration sequencer moves one handle at a time. It freezes the handle,
+copies its record to the destination, replays the updates logged during the
+freeze, redirects the handle and unfreezes it. The freeze and the redirect are
+made by an override register that the lookup compares, so a migration takes no
+ingress cycle (section 4).
+
+2. Units
+========
+
+Each unit is one module in its own file. The units and their first estimates at
+8 banks are listed in the following table. The estimates are the plan's until
+the first full-size synthesis replaces them (section 9.1).
+
+==================  ==========================================================================  ==============
+Module              Function                                                                    Cells (est.)
+==================  ==========================================================================  ==============
+``mme_ingress``     Ingress port register, packet decode, result credits, ingress stop          1,500
+``mme_loc``         Location table on four 256x64 SRAMs, lookup, read-modify-write, sweep       1,500
+``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane                    2,000
+``mme_bank``        Bank queue, record SRAM, refill, token update, forwarding, write-back       3,000 each
+``mme_result``      Return stations, round-robin merge, 64-beat result FIFO, port register      2,500
+``mme_seq``         Migration command queue, override register, copy, replay, source clear      3,000
+``mme_log``         Pending-update log of 256 entries on two 128x64 register files              800
+``mme_host``        AXI4 manager with write and read staging SRAMs and port registers           3,500
+``mme_cfg``         Registers, counters, register read data                                     1,500
+``mme_rst``         Reset synchronizer and registered reset distribution                        100
+==================  ==========================================================================  ==============
+
+The total is about 40,400 cells at 8 banks and 46,400 at 10, before scan
+insertion and repair. Hold repair at the SRAM inputs adds 4,000 to 10,000
+buffers, counted apart (section 9.3). Macros, clock gates and synchronizer
+flops sit behind the wrappers ``mme_sram_256x128``, ``mme_sram_256x64``,
+``mme_sram_64x256``, ``mme_sram_128x64``, ``mme_icg`` and ``mme_sync``.
+
+3. Pipeline
+===========
+
+3.1 Edges
+---------
+
+The request path is counted in clock edges after the edge that accepts the
+request at the ingress port. The stages are listed in the following table.
+
+=========  ===================================================================================
+Edge       Stage
+=========  ===================================================================================
+0          Ingress register beside the ingress pins, decode
+1          Location SRAM samples the word address
+2          Lookup register: state, bank and slot, after the compare with the sequencer's
+           override and with location words waiting to be written
+3          Dispatch station between the lookup and the bank row
+4 (5)      Bank SRAM read, one edge later when the bank's read phase is odd
+5          Refill register: elapsed time times rate for both buckets
+6          Token register: clamp to burst, compare and subtract the length, color
+7          Return station at the south edge of the bank row
+8          Result output register, fed by the merge, with the result FIFO bypassed when empty
+9          Result taken at the port when ``res_ready`` is high
+=========  ===================================================================================
+
+The latency from the accepting edge to the edge that takes the result is 9
+cycles, or 10 when the read waits for its phase, against the bound of 12 in the
+MME interface specification, section 9. The two spare cycles are kept for one
+of two fallbacks, not both: a register after the SRAM output if the refill stage
+misses timing (section 3.2), or one more station on a long run (section 9.4).
+
+3.2 Bank pipeline
+-----------------
+
+Each bank SRAM is single-port. A bank reads on even edges of its own phase and
+writes the record back three edges after the read, so it takes one operation
+every second cycle. Every bank operation (update, copy-read, copy-write, record
+read, record write and slot clear) passes the refill, token and return stages
+and writes at its read edge plus 3. Forwarding compares slot numbers whatever
+the kind, and record reads and copies take their data from the token register,
+never from the SRAM output. One level of forwarding then covers every case,
+because the second operation after a write reads the written record.
+
+The token loop closes in two cycles. The refill product depends on the
+timestamps and the record's rate codes, not on the tokens, so it stays out of
+the loop. For a back-to-back update of one meter, the previous update's time
+replaces the record's ``last`` field and the previous token register replaces
+the SRAM tokens. Only the add, clamp, compare and subtract are loop-carried.
+
+A rate code is a 4-bit mantissa and a 4-bit exponent, so the refill is a
+multiply by at most 15 and a shift, with saturation at 2^20 - 1. It follows the
+SRAM clock-to-output of 218 ps, derated to 240 ps because the macros have only a
+typical view, and has about 670 ps at SS. If placed timing shows that it does
+not fit within the SLVT cap, the SRAM data is registered first, the write-back
+moves to the read edge plus 5, and forwarding gains a second level.
+
+3.3 Flow control
+----------------
+
+A bank queue holds 8 entries. Five requests can still reach a queue after
+``ing_ready`` falls: those in the ingress, location, lookup and dispatch stages,
+and the one accepted while the stop travels. Ingress therefore stops while any
+queue has fewer than 5 free entries, and the log counts as full on the same
+rule, so neither overflows.
+
+Sequencer operations (copies, replays, slot clears) enter the queues through
+their own lane. The sequencer sends to a bank only when that queue's free
+entries exceed the ingress reserve of 5 plus its own operations in flight to
+it, so a replay never raises a queue to the level that stops ingress. When both
+lanes reach one queue in the same cycle, the sequencer's operation is queued
+first.
+
+Ingress takes one result credit for each result beat that a request will
+produce (1 for most kinds, 2 for ``LOC_READ`` and ``REG_READ``, 5 for
+``RECORD_READ``). The credits stand for the 64 beats of the result FIFO, so a
+full FIFO stops ingress and never a bank pipeline. A logged request returns its
+credit and takes one again at replay, ahead of ingress.
+
+4. Migration
+============
+
+4.1 Steps
+---------
+
+The sequencer takes commands from a queue of four and runs one at a time. The
+handle under migration is held in the override register, which the lookup
+compares at edge 2. The steps are as follows.
+
+1. Freeze. The override is set. From the next lookup on, the handle's updates go
+   to the log.
+2. Drain and copy. The copy-read is issued only after every request looked up
+   before the freeze has passed the dispatch station, so it enters the source
+   queue behind them and forwarding gives it their result. The record goes to
+   the destination slot or to the write staging SRAM.
+3. Host transfer. A move to host memory writes one 32-byte beat with half-beat
+   strobes. A load reads the beat and takes the addressed half. A load waits
+   until no write is outstanding.
+4. Replay and redirect. Logged updates replay in order into the destination.
+   While the log holds any request of the handle, counting those on their way
+   in or out, new requests of the handle are logged behind them. When it holds
+   none, the override sends them straight to the destination.
+5. Location write and source clear. The new entry is written by
+   read-modify-write in the first cycle in which the lookups leave that location
+   SRAM free, or in a cycle taken from ingress after 64 cycles without one. The
+   override is dropped once every lookup that read the old word has passed
+   edge 2. The source slot is then cleared, for a move to another bank and for a
+   move to host memory alike.
+
+On an AXI error or a destination slot that holds a valid record, the migration
+ends with an error result, the handle returns to its source and the log replays
+there.
+
+4.2 Refusals
+------------
+
+Requests that could undo a migration are refused rather than ordered. A
+``LOC_WRITE`` to the handle under migration, a ``RECORD_WRITE`` or
+``RECORD_READ`` of that handle, and a ``RECORD_WRITE`` to any handle mapped to
+its source or destination slot return ``BUSY`` (MME interface specification,
+sections 4 and 5.3).
+
+5. Memories
+===========
+
+At 8 banks the block holds 16 macros of the platform, listed in the following
+table. All have typical-only Liberty views at 0.7 V and 25 C, so their timing
+carries a 10% derate each way, and every figure that rests on them is an
+estimate.
+
+===============================  ========================  ===============  =======  ==========================
+Instances                        Macro                     Size (um)        Count    Use
+===============================  ========================  ===============  =======  ==========================
+``u_bank[i].u_ram.u_macro``      ``fakeram_256x128``       16.72 x 84.00    8        Meter records
+``u_loc.u_ram[j].u_macro``       ``fakeram_256x64``        16.72 x 42.00    4        Location table
+``u_log.u_ram[k].u_macro``       ``fakeregfile_128x64``    8.36 x 33.60     2        Pending-update log
+``u_host.u_wstage.u_macro``      ``fakeram7_64x256``       33.25 x 46.80    1        AXI write staging
+``u_host.u_rstage.u_macro``      ``fakeram7_64x256``       33.25 x 46.80    1        AXI read staging
+===============================  ========================  ===============  =======  ==========================
+
+Each macro has its signal pins on its west edge on M4 and its supply pins as
+horizontal M4 stripes across its width, one net every 1.536 um. The Liberty
+views give a clock-to-output of 218 ps and a setup and hold of 50 ps on every
+input. The platform ships no simulation model for ``fakeram7_64x256`` and one
+with the wrong ports for ``fakeregfile_128x64``, so the project has its own
+models of all four. The single-port macros must not read and write in one
+cycle. The register file's read data is valid in the cycle after its read
+enable.
+
+The macros have 2,216 input pins outside their clocks: 138 on each record
+SRAM, 74 on each location SRAM, 144 on each register file and 264 on each
+staging SRAM.
+
+6. Clocking
+===========
+
+There is one clock, ``clk``, shared with both neighbours. Its modes are listed
+in the following table.
+
+=========  ==========  =============  ================================================
+Mode       Period      ``scan_en``    Checks
+=========  ==========  =============  ================================================
+``func``   1.0 ns      0              Setup at SS 0.63 V 100 C, hold at SS and FF
+``shift``  10.0 ns     1              Scan shift through every chain
+=========  ==========  =============  ================================================
+
+Both modes use an uncertainty of 30 ps for setup and 10 ps for hold, and
+derates of 5% early and late on cells and nets. The macros carry 10% because
+their views are typical only. Port delays count from the mean clock arrival at
+the registers, as the MME integration notes describe.
+
+The clock tree reaches about 13,000 flops (a third of the cells, the plan's
+estimate), 18 macro clock pins and the clock gates. Each bank pipeline, the
+host staging path and the log have their own ``mme_icg`` gate, mapped to the
+kit's ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. A unit's gate
+enable includes the unit's reset, so gated flops also see the reset edge.
+
+The cycle budget of a register-to-register path at SS is about 845 ps after the
+setup uncertainty (30 ps), the flop's clock-to-output (about 90 ps for
+``SDFHx1_ASAP7_75t_R`` at SS with a moderate load) and its setup (about 35 ps).
+A path that starts at a macro has about 670 ps after its derated 240 ps
+clock-to-output. These figures come from the SS Liberty and leave the 5%
+derate to be taken from the path itself.
+
+7. Reset
+========
+
+7.1 Structure
+-------------
+
+``rst_n`` enters ``mme_sync``, two plain flops without asynchronous clear,
+whose output gives ``reset_sync`` (active high). Both the fall and the rise of
+``rst_n`` are therefore synchronized. One register per unit (``unit_reset``)
+then resets each unit synchronously. Every handshake output of the ports
+(``ing_ready``, ``res_valid`` and each AXI valid and ready output) is gated by
+``reset_sync`` or the reset of the unit behind it, so the outputs change only
+at clock edges and no port accepts a transfer while its logic is in reset. The
+bridge's AXI port is reset from the same ``rst_n`` (MME integration notes).
+
+7.2 Minimum length
+------------------
+
+The assertion passes through three registers before it reaches the units. The
+events after ``rst_n`` falls are listed in the following table, counted from
+the first edge at which the first synchronizer flop samples it low without a
+setup or hold violation (edge S).
+
+=========  ===================================================================
+Edge       Event
+=========  ===================================================================
+S          First synchronizer flop holds the low level
+S + 1      ``reset_sync`` high, every port handshake output low
+S + 2      ``unit_reset`` high at every unit, clock gate enables forced on
+S + 3      Every unit register, gated ones included, takes its reset value
+=========  ===================================================================
+
+Edge S is the first edge after the fall, or the second when the fall lands in
+the flop's setup and hold window. An asynchronous pulse of L cycles gives at
+least L - 1 such samples, and every sample adds one cycle at each later stage.
+The minimum length is 4 cycles of ``clk``. It covers the three registers of the
+assertion path and the one edge of sampling uncertainty, so that, for either
+outcome of the first sample, every port handshake is closed before ``rst_n``
+rises and every unit has taken its reset by the edge at which the synchronizer
+first samples the rise. The port handshakes close at the second edge after the
+fall, or at the third when that first sample is lost.
+
+After the release, ``reset_sync`` falls two edges after the rise is sampled
+and ``unit_reset`` one edge later. A sweep of 256 cycles then writes every
+location word unmapped and every bank record zero, all SRAMs in parallel, with
+``ing_ready`` low. ``ing_ready`` rises at most 270 cycles after ``rst_n``
+rises (MME interface specification, section 10).
+
+8. Scan
+=======
+
+Every flop except the two synchronizer flops is a scan flop on one of 16
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement so that
+each chain stays local. The chains are balanced within one flop, about 810
+flops each at the estimated 13,000. Shift runs at 10 ns with ``scan_en`` high,
+which also opens every clock gate through its test enable. The kit's scan flops
+have no reset pin, which is why the ports are gated by ``reset_sync`` rather
+than cleared by their registers (section 7).
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core area is the cell area plus the macro area at 53% starting
+utilization, in a rectangle twice as wide as tall with the long side south. The
+cell area is the plan's estimate of 9,000 um2 (40,400 cells at about 0.22 um2
+each) until the area report of the first full-size synthesis of the flow
+replaces it. The derivation is listed in the following table.
+
+==================================  ======================================================
+Item                                Value
+==================================  ======================================================
+Record SRAMs                        8 x 16.72 x 84.00 = 11,236.0 um2
+Location SRAMs                      4 x 16.72 x 42.00 = 2,808.9 um2
+Log register files                  2 x 8.36 x 33.60 = 561.8 um2
+Staging SRAMs                       2 x 33.25 x 46.80 = 3,112.2 um2
+Macros                              17,718.8 um2
+Cells (plan's estimate)             9,000 um2
+Core area at 53%                    (9,000 + 17,718.8) / 0.53 = 50,413 um2
+Core, 2:1                           317.52 x 158.76 um (5,880 sites, 588 rows)
+==================================  ======================================================
+
+The width and height are rounded to the 0.054 um site and the 0.27 um row.
+At 10 banks the same rule gives about 341 x 171 um. The floorplan script
+derives the outline from the netlist's cell area and ``NUM_BANKS``, so these
+figures change with the first synthesis.
+
+9.2 Regions
+-----------
+
+The regions follow the data flow from the south edge, where every bus lands,
+to the bank row in the north. They are listed in the following table.
+
+==================  ==========================  ========================================================
+Region              Place                       Contents
+==================  ==========================  ========================================================
+Bank row            North, full width           Eight record SRAMs in four pairs, MY and R0, pins facing
+                                                a shared channel that holds both bank pipelines
+Host mover          South-west                  Write staging SRAM over the W pins, read staging SRAM
+                                                over the R pins, AXI port registers along the edge
+Lookup and result   South, centre               Ingress and result port registers, the four location
+                                                SRAMs, dispatch station, result merge
+Control             South-east                  Sequencer, log register files, registers, and a
+                                                low-density area beside the log kept for the overflow
+                                                guard of the late change
+==================  ==========================  ========================================================
+
+A bank pair with its channel is about 67 um wide: two macros of 16.72 um,
+2 um halos, and about 30 um of channel for two bank pipelines of 3,000 cells
+at 53%. Four pairs take about 268 um of the 317.52 um width. The band south of
+the bank row is about 70 um high, enough for the staging SRAMs (46.8 um) with
+the AXI port registers below them.
+
+9.3 Halos and hold-buffer room
+------------------------------
+
+Every macro has a 2 um halo on each side. On the pin side it gives the M4 pins
+their access and keeps cells from the pin escape, and on the other sides it
+leaves room for the M5 straps at the macro edge and the power grid's cut at
+the boundary.
+
+Each SRAM input needs about 55 ps of hold at FF (50 ps derated by 10%) plus
+10 ps of uncertainty, against about 35 ps of flop clock-to-output at FF. The
+difference of 30 to 50 ps takes one or two ``HB4xp67_ASAP7_75t_R`` hold
+buffers (about 34 ps each at FF, 0.102 um2) or two to five smaller ones, so the
+room is sized at 0.25 um2 per input beside the driving flop (0.36 um2). The
+band outside the pin-side halo is kept at 50% density. Its width follows from
+the inputs per macro, as listed in the following table.
+
+=======================  =======  ============  ==================  ==============
+Macro                    Inputs   Pin edge      Band area           Band width
+=======================  =======  ============  ==================  ==============
+``fakeram_256x128``      138      84.0 um       84 um2              2.0 um
+``fakeram_256x64``       74       42.0 um       45 um2              2.1 um
+``fakeregfile_128x64``   144      33.6 um       88 um2              5.2 um
+``fakeram7_64x256``      264      46.8 um       161 um2             6.9 um
+=======================  =======  ============  ==================  ==============
+
+Hold buffers total 440 to 650 um2 for the 2,216 inputs, inside the 47% of the
+core that the starting utilization leaves free.
+
+9.4 Long runs and register stations
+-----------------------------------
+
+The repeater spacing follows the tutorial "New Approaches to Harness Global
+Interconnects": with buffer insertion, the buffers sit at equal distances of
+one critical length, and the delay becomes linear in length (slides 22, 25 and
+26). Wire sizing is not used. For a buffer of intrinsic delay t_b, drive
+resistance R_b and input capacitance C_b on a wire of r and c per um, the
+spacing that minimizes the delay per um is
+l_c = sqrt((t_b + R_b C_b) / (0.38 r c)).
+
+The figures are from the platform. ``BUFx4_ASAP7_75t_R`` in the SS Liberty
+(RVT, 0.63 V, 100 C) has C_b = 0.51 fF, and at 20 ps input slew its delay rises
+by 1.50 kOhm times the load (mean of rise and fall between 11.5 and 23.0 fF) from
+an intercept of t_b = 40 ps. The wire figures are those of the platform's
+``setRC.tcl``. The results are listed in the following table.
+
+=======  ================  ================  ===============  ===============  ==================
+Layer    r (Ohm/um)        c (fF/um)         l_c (um)         Stage (ps)       Delay (ps/um)
+=======  ================  ================  ===============  ===============  ==================
+M5       19.3              0.172             180              129              0.72
+M6       11.9              0.176             227              142              0.63
+M7       12.5              0.147             241              136              0.56
+=======  ================  ================  ===============  ===============  ==================
+
+A 250 um run costs about 160 ps on M6 and M7 with one repeater, and about
+190 ps on M5. Against the cycle budget of about 845 ps (section 6), every long
+run fits within one cycle between two registers when the logic on it is short,
+so each needs one register station and none needs two. The runs are listed in
+the following table.
+
+================================  ==========  ==================================================  ==========
+Run                               Length      Registers                                           Est. (ps)
+================================  ==========  ==================================================  ==========
+Dispatch broadcast                ~250 um     Dispatch station (edge 3) to the bank queues        160 + fanout
+Queue level to ingress stop       ~250 um     Bank queue count to the ingress stop register       160
+Result return                     ~250 um     Return station (edge 7), merge, output register     160 + merge
+Record, banks to sequencer        ~330 um     Return station to a sequencer register              200
+Record, sequencer to host mover   ~250 um     Sequencer register to the host request register     160
+AXI W, 256 bits                   ~110 um     Write staging SRAM output to the W port register    240 + 70
+AXI R, 256 bits                   ~110 um     R port register to the read staging SRAM input      70 + 55
+Read staging to sequencer         ~300 um     Read staging SRAM output to a sequencer register    240 + 190
+================================  ==========  ==================================================  ==========
+
+The broadcast and the return are the only stations on the request path, so
+the latency of section 3.1 holds. The record paths carry migration traffic
+only and take no request latency. The W and R paths need no station because
+each staging SRAM sits over its pin group. These are estimates from the
+platform's figures until the placed timing of the flow replaces them.
+
+9.5 Pins
+--------
+
+Every interface pin is on the south edge, alternating between M5 and M7, in
+the neighbours' order from west to east: AXI AW, W, B, AR, R, then ingress,
+then result, each bus LSB first. The pin pitch is 0.192 um, the least common
+multiple of the M5 track pitch (0.048 um) and the M7 track pitch (0.064 um), so
+that every pin lies on its layer's track. Each layer then has one pin every
+0.384 um, with seven free M5 tracks or five free M7 tracks between two pins.
+The groups and their spans are listed in the following table. The AXI count is
+that of the ports in the MME interface specification, section 1.
+
+==========  =======  ============  ===========================
+Group       Pins     Span (um)     Position from west (um)
+==========  =======  ============  ===========================
+AXI AW      79       15.2          5.0 to 20.2
+AXI W       291      55.9          20.2 to 76.1
+AXI B       8        1.5           76.1 to 77.6
+AXI AR      79       15.2          77.6 to 92.8
+AXI R       265      50.9          92.8 to 143.6
+Ingress     66       12.7          150.0 to 162.7
+Result      34       6.5           162.7 to 169.2
+==========  =======  ============  ===========================
+
+The 722 AXI pins span 138.6 um over the west half, with the write staging SRAM
+(33.25 um wide) centred over the W pins and the read staging SRAM over the R
+pins. The ingress and result pins land near the centre of the edge, west of
+the four location SRAMs at about 146 to 226 um. Clock, reset and scan pins are
+on the west edge on the horizontal layers M4 and M6.
+
+10. Power grid
+==============
+
+10.1 Structure
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid's layers
+are listed in the following table. Each pitch is that of one net, with VDD and
+VSS straps offset by half of it.
+
+=======  ===========  ==========  ==========  ==================================================
+Layer    Direction    Width       Pitch       Role
+=======  ===========  ==========  ==========  ==================================================
+M1, M2   horizontal   0.018 um    0.54 um     Cell rails on every row boundary
+M5       vertical     0.12 um     5.4 um      Straps over the rails, crossing the SRAMs' M4 pins
+M6       horizontal   0.288 um    5.4 um      Straps tying the M5 straps across
+M8       horizontal   0.96 um     5.4 um      Mesh, tied to M5 by stacked vias at each crossing
+M9       vertical     0.96 um     10.8 um     Mesh and supply pins of VDD and VSS
+=======  ===========  ==========  ==========  ==================================================
+
+The M5 straps reach every macro's supply pins where they cross its M4 stripes,
+at least three times per net over each 16.72 um macro and at least once over a
+register file. The M8 pitch sets the length of an M5 strap between two feeds,
+which bounds the drop over the densest macro.
+
+10.2 Static IR drop
+-------------------
+
+The drop is estimated at the power of the typical corner (0.7 V), at which
+3% is 21 mV per rail. The SRAM power is the stated 4 mW per 256x128, 2.5 mW per
+256x64, 3 mW per 64x256 and 2 mW per 128x64, 52 mW in all. The logic power is
+estimated at 25 mW: about 13,000 flops at about 1.3 uW each with their share of
+the clock tree (from the TT Liberty's internal and pin power of
+``SDFHx1_ASAP7_75t_R``), and about 5 mW of combinational logic at 15% activity.
+The total is 77 mW, or 110 mA per rail. The power check of the workload run
+replaces the logic figure.
+
+Each strap segment is taken as a line fed at both ends that draws its current
+evenly, so its drop is i r L^2 / 8. Resistances are the platform's
+(``setRC.tcl`` for M1 to M7, the extraction rules for M8 and M9), scaled to the
+strap width, with 11.8, 8.2 and 6.3 Ohm per via cut. The worst places are
+listed in the following table, with the macro's power drawn evenly over its
+area and its M4 stripes.
+
+================================  ============  ==========  ==========  ==========  ===========
+Place                             Density       Rails, M4   M5          M8, vias    Total
+================================  ============  ==========  ==========  ==========  ===========
+Logic at 3 times mean density     3.3 uA/um2    0.6 mV      0.3 mV      0.2 mV      1.1 mV
+Record SRAM (256x128)             4.1 uA/um2    0.1 mV      0.3 mV      0.3 mV      0.7 mV
+Location SRAM (256x64)            5.1 uA/um2    0.2 mV      0.4 mV      0.3 mV      0.9 mV
+Log register file (128x64)        10.2 uA/um2   1.6 mV      1.2 mV      0.9 mV      3.6 mV
+================================  ============  ==========  ==========  ==========  ===========
+
+The worst drop inside the block is about 3.6 mV (0.5%), over a register file
+crossed by one M5 strap of each net. It rests on the SRAMs' stated power and
+abstract views, so it is an estimate, to be replaced by the IR check of the
+routed layout.
+
+In the chip the drops of the levels add, so the 3% per rail is shared between
+them. The block takes 1% (7 mV) for its own grid from its M9 pins down, and
+leaves 2% to the levels above. The M9 straps themselves must be fed by the
+chip at most every 50 um along their length. Each carries about 24 uA per um
+(2.2 uA/um2 over 10.8 um), so the drop along it is 2.7 mV (0.4%) at a 50 um
+feed pitch and 28 mV (3.9%) if it were fed only at its ends.
+
+11. Throughput and latency budgets
+==================================
+
+The block accepts one request per cycle while ``res_ready`` is high and no
+bank takes more than half of the bank operations. Eight banks offer four
+operations per cycle, four times the ingress rate. The workload run of the
+testbench measures the rate over at least 10,000 cycles of traffic with
+migrations of loaded handles inside the window (figure
+``bench_updates_per_kcycle``, goal at least 1,000). The latency run measures
+the largest request-to-result count without contention (figure
+``bench_latency_cycles``, goal at most 12).
+
+The budget of the request path is given by section 3.1. Each added register
+station or the refill fallback costs one cycle, and at most two can be added
+before the bound of 12 is reached.
+
+12. Special cases
+=================
+
+12.1 Hot meter
+--------------
+
+A single meter is updated at most every second cycle, because its bank takes
+one operation every second cycle. A stream of updates to one meter fills its
+queue and holds ingress to that rate. No request is lost (section 3.3).
+
+12.2 Full log
+-------------
+
+When the log counts as full, an update of the frozen handle stalls ingress
+until replay frees entries. The overflow guard of the late change replaces
+this stall above three-quarters occupancy, so the log's occupancy count is a
+signal of the base design.
+
+12.3 Replayed results at full rate
+----------------------------------
+
+While the result port is fully loaded, each logged update delays one result
+beat at replay, because replay takes result credits ahead of ingress. Full-rate
+ingress therefore holds while the backlog of logged updates fits the 64-beat
+result FIFO, and beyond that ingress pauses (MME interface specification,
+section 9). For example, a quarter of the traffic to a handle frozen for 600
+cycles logs 150 updates, more than the FIFO holds. A result store large enough
+for such a case (256 beats, about 8,000 flops) is not worth its area, so this
+stays a stated limit, and the workload run keeps a migrating handle's share of
+the traffic within it.
+
+12.4 Timestamp wrap
+-------------------
+
+The block extends the 16-bit timestamp to 24 bits by counting wraps, and
+saturates the elapsed time at 2^20 - 1 units, at which every bucket with a
+nonzero rate is full. A meter left idle for longer than 2^24 units sees its
+idle time modulo 2^24 (MME interface specification, section 5.2).
+
+12.5 Migration errors
+---------------------
+
+An AXI error response or an occupied destination slot ends the migration as
+in section 4.1. The record stays at its source, the entry is unchanged, and
+every logged update is applied there once.

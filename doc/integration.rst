@@ -123,8 +123,7 @@ with a request that it no longer tracks. The block assumes the following of
 the bridge.
 
 - Its AXI port is in reset, with every valid and ready output low, at the
-  latest from the
-  fourth edge after ``rst_n`` falls until ``rst_n`` rises.
+  latest from the fourth edge after ``rst_n`` falls until ``rst_n`` rises.
 - A reset discards every transaction in flight at the port, including write
   data accepted without its address and responses not yet taken.
 - It has left reset within 256 cycles after ``rst_n`` rises. The block starts

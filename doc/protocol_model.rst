@@ -1,0 +1,313 @@
+.. ----------------------------------------------------------------------
+.. protocol_model.rst
+.. Migration ordering protocol and its Murphi models
+.. ----------------------------------------------------------------------
+
+===============================================
+MME migration protocol and its Murphi models
+===============================================
+
+The sequencer moves one meter record at a time between bank slots and host
+memory while requests to the handle keep arriving. It freezes the handle in
+the override register at the lookup stage, lets the requests already looked
+up reach the source, copies the record, replays the logged requests at the
+destination, redirects the location entry and drops the override. This
+document states the rules that the sequencer and the units around it must
+keep for that to be correct, and the two Murphi models that check them. The
+rules below are the ones the models passed with. Each rule that a model run
+showed to be needed is listed in section 5 with its counterexample and the
+testbench case that must cover it.
+
+1. Migration protocol
+=====================
+
+1.1 Normal operation
+--------------------
+
+A migration passes the steps in the following table. Each step starts only
+when the previous one has ended.
+
+=====  =========================  ===========================================================
+Step   Name                       Action
+=====  =========================  ===========================================================
+1      Start                      Take the oldest command. Read the handle's entry through
+                                  the bypass of words waiting in the read-modify-write
+                                  station. Return ``UNMAPPED`` or ``BAD`` at once, without
+                                  a freeze, for the cases of the interface specification,
+                                  section 6.
+2      Freeze                     Set the override (handle, source, destination). From the
+                                  next lookup on, requests of the handle go to the log.
+3      Drain                      Wait until every request looked up before the freeze has
+                                  passed the dispatch station.
+4      Source and check           Send the copy-read to the source bank, or a drain marker
+                                  to the dispatch return for a host source. Send the slot
+                                  check to the destination bank for a bank destination.
+                                  Wait for every response through the result merge.
+5      Host transfer              Bank to host: write the record, wait for B. Host to bank:
+                                  read the record, wait for R.
+6      Commit or error return     On success, send the copy-write (bank destination) and
+                                  the source clear (bank source), and post the location
+                                  write. On ``SLOT_BUSY`` or ``AXI_ERROR``, the source stays
+                                  the live place and becomes the replay target.
+7      Replay                     Send the logged requests, oldest first, to the replay
+                                  target.
+8      Drop                       Drop the override and return the command's result.
+=====  =========================  ===========================================================
+
+1.2 Lookup of the frozen handle
+-------------------------------
+
+A request whose handle matches the override is routed as follows, whatever
+its kind.
+
+- Before step 7, it goes to the log.
+- In step 7, it goes to the log while the log holds any request of the
+  handle, counting those on their way into the log and those popped but
+  not yet past the dispatch station, and while the copy-write has not yet
+  passed the dispatch station. Otherwise it goes straight to the replay
+  target: to the target bank's queue, or to the dispatch return with
+  ``HOST`` for a host target.
+- A request that is refused for the frozen handle (``RECORD_READ``,
+  ``RECORD_WRITE``, ``LOC_WRITE``) takes the same route. Its ``BUSY`` result
+  is given where the request ends: by a no-op bank operation at a bank
+  target, or by the dispatch return at a host target.
+
+The log counts as full on the ingress rule of section 2.2, so a lookup never
+finds it full.
+
+1.3 Ordering of results
+-----------------------
+
+The result merge takes beats from the banks' return paths and from the
+dispatch return in any order. Each return path is in order, so the results
+of one handle stay in acceptance order only if the handle never has results
+waiting on two paths. The sequencer keeps to this with two rules.
+
+- The copy-read data and the slot-check response leave the bank through its
+  return station and skid buffer like a result beat, and the merge hands them
+  to the sequencer. When the sequencer holds the copy, every result of a
+  request executed before it at the source has passed the merge.
+- For a host source, the drain marker is sent on the sequencer lane into the
+  dispatch return and comes back through the merge, behind every ``HOST``
+  result of a request looked up before the freeze.
+
+1.4 Commit, redirect and drop
+-----------------------------
+
+The following rules hold at the end of a migration.
+
+- The source slot is cleared after every successful move out of a bank. For
+  a move between banks the clear is sent with the copy-write. For a move to
+  host memory it is sent when B returns OKAY. On an error it is not sent.
+- The location write is posted to the read-modify-write station with the
+  commit. No location write is made on an error.
+- The override is dropped only when the log holds no request of the handle
+  (counted as in section 1.2), the copy-write has passed the dispatch
+  station, the location write has been made in the SRAM, and every lookup
+  that read the SRAM before that write has passed the lookup stage.
+- The slot check is sent after the drain, so that it enters the destination
+  queue behind every request looked up before the freeze. ``SLOT_BUSY`` is
+  decided before any AXI transfer starts, which keeps the order of outcomes
+  of the interface specification, section 6.
+
+2. Sequencer rules for the RTL
+==============================
+
+2.1 States
+----------
+
+The sequencer's states and what it may do in each are listed in the
+following table. A response that the state does not expect is a design
+error, and the RTL should flag it with an assertion.
+
+===========  ====================================  ==========================================  ==================================
+State        May send on its lane                  Accepts                                     Leaves when
+===========  ====================================  ==========================================  ==================================
+``IDLE``     nothing                               commands from the queue                     a command is taken
+``DRAIN``    nothing                               nothing                                     every request looked up before the
+                                                                                               freeze has passed the dispatch station
+``SOURCE``   copy-read or drain marker, then the   copy data or drain marker, slot-check       every response sent for has come
+             slot check                            response, each once                         back
+``HOST``     nothing                               one B (to host) or one R (from host)        the response arrives
+``REPLAY``   copy-write, source clear, then        nothing                                     the drop condition of section 1.4
+             logged requests in log order                                                      holds
+===========  ====================================  ==========================================  ==================================
+
+2.2 Lane and ingress rules
+--------------------------
+
+Sequencer operations share the bank queues with ingress traffic. These rules
+keep both from overrunning a queue or the log.
+
+- Ingress stops while any bank queue, or the log, has fewer free entries than
+  the ingress reserve (the requests that can be in flight between
+  ``ing_ready`` and the queue).
+- The sequencer may send to a bank only when that queue's free entries exceed
+  the ingress reserve plus its own operations in flight to it.
+- When both lanes reach one bank queue in the same cycle, the sequencer's
+  operation is queued first.
+- While the log holds any request of the frozen handle, including those on
+  their way in or out, new requests of that handle are logged behind them.
+- Replayed requests take their result credits ahead of ingress.
+
+3. Message-level model
+======================
+
+3.1 Contents
+------------
+
+``model/migration.m`` holds every message of the protocol: the front of the
+pipeline (acceptance, location read, lookup with the override compare,
+dispatch), the bank queues and slots, the sequencer lane, the return paths
+and the result merge, the pending-update log, the read-modify-write station
+that holds the location write, the command queue and sequencer, and an AXI
+manager with one transaction at a time whose B and R responses may each be
+OKAY or an error. Every step of a unit is one rule, so any interleaving of
+the units is explored. The model's configuration is given in the following
+table.
+
+=========================  ======  ===========================================================
+Item                       Value   Note
+=========================  ======  ===========================================================
+Handles                    2       H0 starts in bank 0, H1 in host memory
+Banks, slots per bank      2, 1
+Requests of H0, H1         3, 2    Each ``UPDATE`` or ``RECORD_READ``
+Migrations                 2       Any handle, any destination, at any time
+Ingress reserve            2       Requests between acceptance and the bank queues
+Bank queue                 3
+Log                        3
+Command queue              2
+=========================  ======  ===========================================================
+
+A record is modelled as its handle and the count of updates applied to it.
+Checks are made at every step, as listed in the following table.
+
+===========  ================================================================================
+Check        Held by
+===========  ================================================================================
+Ownership    A reference place for each handle (bank slot, host, or in transit). Every bank
+             operation of a handle must reach that place. While a handle is not frozen, its
+             location entry names that place, or a copy-write to it is still queued. At rest,
+             every valid slot is the live place of its handle.
+Data         The live record always holds exactly the updates applied. A copy, load or
+             copy-write must carry all of them.
+Order        Every request is processed (applied, answered ``HOST`` or refused) exactly once
+             and in acceptance order per handle. Results leave the merge in acceptance order
+             per handle.
+Deadlock     No state other than rest is without an enabled rule. A smaller configuration
+             checks with rumur liveness that rest (every request answered, every command
+             ended, every queue empty) can be reached from every state.
+Messages     The sequencer checks its state against every response, and a response that it
+             does not expect stops the run.
+===========  ================================================================================
+
+3.2 What it leaves out
+----------------------
+
+The model leaves out the following, each covered elsewhere or listed as open
+in section 6.
+
+- Cycle timing, the pipeline stages inside a bank, and slot forwarding. The
+  pipeline model covers them.
+- ``RECORD_WRITE``, ``LOC_WRITE`` and ``LOC_READ``. A refused request of the
+  frozen handle is modelled by ``RECORD_READ``, which is routed and refused
+  exactly as the others.
+- Location entries that name the same slot for two handles, unmapped handles,
+  result credits and the result FIFO bound.
+- The liveness check runs with two requests of H0 and one of H1, because
+  rumur's liveness pass over the full configuration took more than five
+  minutes.
+
+3.3 Results
+-----------
+
+The runs of ``make -C model migration counterexamples`` gave the figures in
+the following table.
+
+==========================  ==============  =========  ================================
+Run                         States          Time (s)   Result
+==========================  ==============  =========  ================================
+Full size, safety           27,929,457      204        No error
+Liveness configuration      1,398,416       28         No error
+==========================  ==============  =========  ================================
+
+4. Pipeline model
+=================
+
+The pipeline model is not yet written.
+
+5. Counterexamples
+==================
+
+Every rule below was checked by running the model with that rule removed.
+The case found and the testbench case that must cover it are listed in the
+following table. C1 was found by the first run of the model against the rules
+of the plan. C2 to C4 were found while the model was written and were then
+confirmed by the run without the rule. C5 to C8 confirm rules that the plan
+already had.
+
+====  =======================================================  ====================================  ==========================================================
+No.   Failing case                                             Rule that fixes it                    Testbench case
+====  =======================================================  ====================================  ==========================================================
+C1    A move between banks commits and its copy-write waits    The frozen handle's requests go to    Migrate H between banks while traffic to other handles
+      on the sequencer lane for room in the destination       the log until the copy-write has      keeps the destination queue near its reserve, with
+      queue. An update of H looked up then goes straight to   passed the dispatch station, and      ``UPDATE`` of H every cycle through the commit. Then read
+      the destination through the lookup lane, reaches the    the override is not dropped before    H. Every update applied once, in order, and the read
+      empty slot first and returns ``NO_RECORD``.             (section 1.2, 1.4).                   shows all of them.
+C2    An update of H executes at bank 0 and its result waits  Copy data and the slot-check          Hold ``res_ready`` low, send ``UPDATE`` of H (bank 0),
+      in the skid buffer. H moves to host memory and a later  response return through the bank's    ``MIGRATE`` H to host and to bank 1 in turn, more
+      update returns ``HOST`` from the dispatch return, which return path (section 1.3).            ``UPDATE`` of H, then raise ``res_ready``. Results of H in
+      the merge takes first.                                                                        acceptance order.
+C3    H is in host memory. An ``UPDATE`` gets ``HOST`` from   A drain marker for a host source      Hold ``res_ready`` low, send ``UPDATE`` of host-resident H,
+      the dispatch return and waits there. H moves to bank    (section 1.3).                        ``MIGRATE`` H to bank 1, more ``UPDATE`` of H, then raise
+      1, and a logged update's result from bank 1 leaves                                            ``res_ready``. The ``HOST`` result comes first.
+      first.
+C4    A ``RECORD_READ`` of the frozen handle is refused at    Refused requests of the frozen        During a migration of H with updates logged, send
+      lookup and its ``BUSY`` result leaves before the        handle are routed like its updates    ``RECORD_READ``, ``RECORD_WRITE`` and ``LOC_WRITE`` of H
+      results of updates logged or queued ahead of it.        (section 1.2).                        between ``UPDATE`` requests. Results of H in acceptance
+                                                                                                    order.
+C5    Without the drain, an update looked up before the       Drain (section 1.1, step 3).          ``UPDATE`` of H in each of the three cycles before and after
+      freeze enters the source queue behind the copy-read                                           ``MIGRATE`` H is accepted. Read H at the destination: every
+      and is applied to the abandoned source record.                                                update is there.
+C6    Counting only the log entries, an update looked up      Count requests on their way into     ``UPDATE`` of H every cycle during a migration whose log
+      while an earlier one is on its way into the log goes    and out of the log (section 1.2).     holds one or two entries when the copy commits. Results and
+      straight to the target and overtakes it.                                                      record in order.
+C7    The override is dropped as soon as the location write   Drop rule of section 1.4.             ``UPDATE`` of H every cycle across the location write and
+      is made. A lookup that read the old word before the                                           the drop, also with ``LOC_WRITE`` traffic to the other
+      write uses it and updates the source record, which is                                         handles of H's location word.
+      no longer live.
+C8    Without the source clear, the source slot keeps a       Source clear after every successful   Move H bank to host, then load another handle into H's old
+      valid record at rest, and a later migration into it     move out of a bank (section 1.4).     slot. Move H between banks, then move another handle into
+      returns ``SLOT_BUSY``.                                                                        the old slot. Both end with ``OK``.
+====  =======================================================  ====================================  ==========================================================
+
+6. Decisions and open points
+============================
+
+Writing the models needed the decisions in the following list. They belong
+in the design specification.
+
+- The per-handle order of results (interface specification, section 3) does
+  not include the result of ``MIGRATE``. A command's result is sent when it
+  ends, after the results of updates accepted after the command. The
+  interface specification should say so.
+- The slot check is made after the drain, on the destination queue, and a
+  migration that finds the slot valid ends with an error return, because the
+  handle is already frozen.
+- ``SLOT_BUSY`` sees only the slot's valid bit. Software must not migrate a
+  handle into a slot that another location entry still names.
+- A ``LOC_WRITE`` that moves a handle outside a migration, while earlier
+  requests of that handle are still in a bank pipeline, lets immediate results
+  (``HOST``, ``UNMAPPED``) of later requests overtake theirs. Neither model
+  covers remaps outside a migration. The interface specification should
+  either exempt that case from the result order or the RTL must hold such
+  results back.
+
+7. Running the models
+=====================
+
+``make -C model`` builds each model with rumur, compiles it with
+``cc -O2 -mcx16``, runs it with three threads and a limit of 300 s, and then
+runs every model with each rule of section 5 removed, which must fail. A run
+that errors, ends without the verifier's ``No error found``, or passes the
+limit fails the target. Logs are kept in ``build/model/``.

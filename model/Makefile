@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------
+# Makefile
+# Murphi model runs of the migration protocol
+# ---------------------------------------------------------------------
+
+BUILD   ?= $(abspath ../build/model)
+THREADS ?= 3
+LIMIT   ?= 300
+RUMUR   ?= rumur
+CC      ?= cc
+CFLAGS  ?= -O2 -mcx16
+
+MIGRATION_RULES := DRAIN COPY_IN_ORDER HOST_MARKER REFUSE_IN_ORDER \
+                   COUNT_IN_FLIGHT STALE_LOOKUP CLEAR_SOURCE DIRECT_AFTER_COPY
+PIPELINE_RULES  :=
+
+.PHONY: all migration pipeline counterexamples clean
+.DELETE_ON_ERROR:
+
+all: migration pipeline counterexamples
+
+# ---------------------------------------------------------------------
+# Verifier build
+# ---------------------------------------------------------------------
+
+# The liveness pass of rumur grows faster than the state count, so the
+# full-size runs check safety and stuck states only, and a smaller
+# configuration checks that every state can reach rest.
+$(BUILD)/%_safety.m: %.m | $(BUILD)
+	sed -e '/^liveness/,/;$$/d' $< > $@
+
+$(BUILD)/migration_live.m: migration.m | $(BUILD)
+	sed -e 's/^\(  H0_REQUESTS *:\) 3;/\1 2;/' -e 's/^\(  H1_REQUESTS *:\) 2;/\1 1;/' $< > $@
+	grep -q 'H0_REQUESTS *: 2;' $@
+	grep -q 'H1_REQUESTS *: 1;' $@
+
+$(BUILD)/migration_no_%.m: migration.m | $(BUILD)
+	sed -e '/^liveness/,/;$$/d' -e 's/^\(  RULE_$* *:\) true;/\1 false;/' $< > $@
+	grep -q 'RULE_$* *: false;' $@
+
+$(BUILD)/pipeline_no_%.m: pipeline.m | $(BUILD)
+	sed -e '/^liveness/,/;$$/d' -e 's/^\(  RULE_$* *:\) true;/\1 false;/' $< > $@
+	grep -q 'RULE_$* *: false;' $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/%.bin: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(BUILD):
+	mkdir -p $@
+
+# ---------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------
+
+# A run passes only when the verifier ends inside the limit, exits with
+# status 0 and reports no error.
+define expect_pass
+	timeout $(LIMIT) $(1) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(2); then \
+	  echo "FAIL $(notdir $(1)) (exit $$status, log $(2))"; exit 1; fi; \
+	echo "PASS $(notdir $(1)) $$(grep 'states,' $(2) | tr -s ' \t' ' ')"
+endef
+
+# A run with one protocol rule removed passes only when the verifier
+# finds the counterexample inside the limit.
+define expect_fail
+	timeout $(LIMIT) $(1) > $(2) 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'error trace for' $(2); then \
+	  echo "FAIL $(notdir $(1)) found no counterexample (exit $$status, log $(2))"; exit 1; fi; \
+	echo "PASS $(notdir $(1)) fails as expected: $$(grep -A2 'error trace for' $(2) | sed -n 3p | sed 's/^[[:space:]]*//; s/^.*: //')"
+endef
+
+migration: $(BUILD)/migration_safety.bin $(BUILD)/migration_live.bin
+	@$(call expect_pass,$(BUILD)/migration_safety.bin,$(BUILD)/migration_safety.log)
+	@$(call expect_pass,$(BUILD)/migration_live.bin,$(BUILD)/migration_live.log)
+
+pipeline: $(BUILD)/pipeline_safety.bin
+	@$(call expect_pass,$(BUILD)/pipeline_safety.bin,$(BUILD)/pipeline_safety.log)
+
+counterexamples: $(foreach r,$(MIGRATION_RULES),$(BUILD)/migration_no_$(r).bin) \
+                 $(foreach r,$(PIPELINE_RULES),$(BUILD)/pipeline_no_$(r).bin)
+	@for run in $(foreach r,$(MIGRATION_RULES),migration_no_$(r)) $(foreach r,$(PIPELINE_RULES),pipeline_no_$(r)); do \
+	  $(call expect_fail,$(BUILD)/$$run.bin,$(BUILD)/$$run.log) || exit 1; \
+	done
+
+.SECONDARY:
+
+clean:
+	rm -rf $(BUILD)

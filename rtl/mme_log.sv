@@ -39,7 +39,7 @@ module mme_log (
   assign buffer_committed = {1'b0, buffer_count} + {2'b00, read_pending};
 
   // Prefetch from the store while the output buffer has room for the word
-  // in flight. The test leaves pop_ready out, so the register file enables
+  // in flight. The condition leaves pop_ready out, so the register file enables
   // depend on local flops alone. Three buffer words keep one pop per cycle.
   assign read_issue = !store_empty && buffer_committed != 3'd3;
 
@@ -113,12 +113,13 @@ module mme_log (
     .gated_clk   (buffer_clk)
   );
 
-  // Word 0 is reset so that pop_data is never unknown
+  // Word 0 is reset and only filled words shift, so that pop_data is never
+  // unknown in a four-state simulation.
   always_ff @(posedge buffer_clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       if (incoming_valid && incoming_slot == slot[1:0]) begin
         buffer[slot] <= incoming_data;
-      end else if (pop && slot < 2) begin
+      end else if (pop && slot + 1 < int'(buffer_count)) begin
         buffer[slot] <= buffer[slot+1];
       end
     end

@@ -1,0 +1,488 @@
+// ----------------------------------------------------------------------
+// mme_bank.sv
+// Meter bank: queue, record SRAM and token pipeline
+// ----------------------------------------------------------------------
+
+module mme_bank
+  import mme_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  // Dispatch station broadcast
+  input  logic         lane_a_valid,
+  input  logic [3:0]   lane_a_bank,
+  input  bank_op_t     lane_a_op,
+  input  logic         lane_b_valid,
+  input  logic [3:0]   lane_b_bank,
+  input  bank_op_t     lane_b_op,
+  input  logic [127:0] record_bus,
+
+  // Return credits
+  input  logic         return_credit,
+  input  logic         data_credit,
+
+  // Token register to the return station
+  output logic         result_valid,
+  output bank_result_t result,
+  output logic [127:0] result_record,
+
+  // Queue flags
+  output logic         stop,
+  output logic         seq_ok
+);
+
+  // ====================================================================
+  // Clock gate
+  // ====================================================================
+
+  logic     gated_clk;
+  logic     active;
+  logic     in_a;
+  logic     in_b;
+  logic     sweeping;
+  logic     s1_valid;
+  logic     s2_valid;
+  logic [3:0] queue_count;
+
+  assign in_a = lane_a_valid & (lane_a_bank == 4'(BANK));
+  assign in_b = lane_b_valid & (lane_b_bank == 4'(BANK));
+
+  assign active = in_a | in_b | (queue_count != 4'd0) | s1_valid | s2_valid | sweeping;
+
+  mme_icg u_icg (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ====================================================================
+  // Read phase and reset sweep
+  // ====================================================================
+
+  logic       read_edge;
+  logic [8:0] sweep_count;
+
+  // Odd banks read on the other phase, so neighbours return on
+  // alternate cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_edge <= 1'(BANK % 2);
+    end else begin
+      read_edge <= ~read_edge;
+    end
+  end
+
+  assign sweeping = ~sweep_count[8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_count <= 9'd0;
+    end else if (sweeping) begin
+      sweep_count <= sweep_count + 9'd1;
+    end
+  end
+
+  // ====================================================================
+  // Bank queue
+  // ====================================================================
+
+  bank_op_t [QUEUE_DEPTH-1:0] queue;
+  logic [2:0]                 queue_head;
+  logic [2:0]                 queue_tail;
+  bank_op_t                   head_op;
+  logic                       head_valid;
+  logic                       issue;
+  logic                       issue_direct;
+  logic                       issue_queued;
+  logic                       write_b;
+  logic                       write_a;
+  logic [3:0]                 queue_count_next;
+
+  // The sequencer's operation goes ahead of the lookup lane's
+  always_comb begin
+    head_op    = queue[queue_head];
+    head_valid = queue_count != 4'd0;
+    if (~head_valid) begin
+      head_op    = in_b ? lane_b_op : lane_a_op;
+      head_valid = in_b | in_a;
+    end
+  end
+
+  assign issue_direct = issue & (queue_count == 4'd0);
+  assign issue_queued = issue & ~issue_direct;
+  assign write_b      = in_b & ~issue_direct;
+  assign write_a      = in_a & ~(issue_direct & ~in_b);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head  <= 3'd0;
+      queue_tail  <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      queue_head  <= queue_head + 3'(issue_queued);
+      queue_tail  <= queue_tail + 3'(write_b) + 3'(write_a);
+      queue_count <= queue_count_next;
+    end
+  end
+
+  assign queue_count_next = queue_count + 4'(write_b) + 4'(write_a) - 4'(issue_queued);
+
+  always_ff @(posedge gated_clk) begin
+    if (write_b) begin
+      queue[queue_tail] <= lane_b_op;
+    end
+    if (write_a) begin
+      queue[queue_tail + 3'(write_b)] <= lane_a_op;
+    end
+  end
+
+  // ====================================================================
+  // Record data queue
+  // ====================================================================
+
+  logic [DATA_DEPTH-1:0][127:0] data_queue;
+  logic [1:0]                   data_head;
+  logic [1:0]                   data_tail;
+  logic [2:0]                   data_count;
+  logic [2:0]                   data_count_next;
+  logic                         data_push;
+  logic                         data_pop;
+
+  assign data_push = (in_a & (lane_a_op.op == OP_WRITE)) | (in_b & (lane_b_op.op == OP_COPY_WRITE));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_head  <= 2'd0;
+      data_tail  <= 2'd0;
+      data_count <= 3'd0;
+    end else begin
+      data_head  <= data_head + 2'(data_pop);
+      data_tail  <= data_tail + 2'(data_push);
+      data_count <= data_count_next;
+    end
+  end
+
+  assign data_count_next = data_count + 3'(data_push) - 3'(data_pop);
+
+  always_ff @(posedge gated_clk) begin
+    if (data_push) begin
+      data_queue[data_tail] <= record_bus;
+    end
+  end
+
+  // ====================================================================
+  // Issue
+  // ====================================================================
+
+  logic [2:0] return_credits;
+  logic       data_credit_free;
+  logic       needs_return;
+  logic       needs_data;
+  logic       take_return;
+  logic       take_data;
+
+  assign needs_return = (head_op.op == OP_UPDATE) | (head_op.op == OP_READ) |
+                        (head_op.op == OP_WRITE) | (head_op.op == OP_COPY_READ);
+  assign needs_data   = (head_op.op == OP_READ) | (head_op.op == OP_COPY_READ);
+
+  assign issue = read_edge & head_valid & ~sweeping &
+                 (~needs_return | (return_credits != 3'd0)) &
+                 (~needs_data | data_credit_free);
+
+  assign take_return = issue & needs_return;
+  assign take_data   = issue & needs_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_credits   <= 3'(RETURN_DEPTH);
+      data_credit_free <= 1'b1;
+    end else begin
+      return_credits   <= return_credits + 3'(return_credit) - 3'(take_return);
+      data_credit_free <= (data_credit_free & ~take_data) | data_credit;
+    end
+  end
+
+  // ====================================================================
+  // Record SRAM
+  // ====================================================================
+
+  logic         s3_valid;
+  logic [7:0]   s3_slot;
+  record_t      s3_record;
+  logic         ram_ce;
+  logic         ram_we;
+  logic [7:0]   ram_addr;
+  logic [127:0] ram_wdata;
+  logic [127:0] ram_rdata;
+
+  // Reads fall on even edges of the bank's phase and write-backs on odd
+  // ones, three edges after their read.
+  assign ram_ce    = issue | s3_valid | sweeping;
+  assign ram_we    = s3_valid | sweeping;
+  assign ram_addr  = sweeping ? sweep_count[7:0] : (issue ? head_op.slot : s3_slot);
+  assign ram_wdata = sweeping ? 128'd0 : s3_record;
+
+  mme_sram_256x128 u_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // ====================================================================
+  // Read stage
+  // ====================================================================
+
+  bank_op_t s1_op;
+  // The length is used in the refill stage only, and synthesis drops its
+  // refill-register copy.
+  /* verilator lint_off UNUSEDSIGNAL */
+  bank_op_t s2_op;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic     s1_forward;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue;
+    end
+  end
+
+  // The operation now in the refill register writes back after this read,
+  // so its token register is taken instead of the SRAM.
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      s1_op      <= head_op;
+      s1_forward <= s2_valid & (s2_op.slot == head_op.slot);
+    end
+  end
+
+  // ====================================================================
+  // Refill stage
+  // ====================================================================
+
+  record_t     record_in;
+  logic [23:0] elapsed;
+  logic        elapsed_big;
+  logic [34:0] shift_c;
+  logic [34:0] shift_p;
+
+  assign record_in   = s1_forward ? s3_record : record_t'(ram_rdata);
+  assign elapsed     = s1_op.time_ext - record_in.last;
+  assign elapsed_big = elapsed[23:20] != 4'd0;
+  assign shift_c     = {15'd0, elapsed[19:0]} << record_in.cir[7:4];
+  assign shift_p     = {15'd0, elapsed[19:0]} << record_in.pir[7:4];
+
+  record_t      s2_record;
+  logic [19:0]  s2_scaled_c;
+  logic [19:0]  s2_scaled_p;
+  logic         s2_full_c;
+  logic         s2_full_p;
+  logic [20:0]  s2_tc_over;
+  logic [20:0]  s2_tp_over;
+  logic [20:0]  s2_tc_short;
+  logic [20:0]  s2_tp_short;
+  logic [20:0]  s2_cbs_short;
+  logic [20:0]  s2_pbs_short;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  // Differences against the burst sizes and the length are taken here,
+  // ahead of the refill, to keep the token stage to one carry chain.
+  always_ff @(posedge gated_clk) begin
+    if (s1_valid) begin
+      s2_op        <= s1_op;
+      s2_record    <= record_in;
+      s2_scaled_c  <= shift_c[19:0];
+      s2_scaled_p  <= shift_p[19:0];
+      s2_full_c    <= (record_in.cir[3:0] != 4'd0) & (elapsed_big | (shift_c[34:20] != 15'd0));
+      s2_full_p    <= (record_in.pir[3:0] != 4'd0) & (elapsed_big | (shift_p[34:20] != 15'd0));
+      s2_tc_over   <= {1'b0, record_in.tc} - {1'b0, record_in.cbs};
+      s2_tp_over   <= {1'b0, record_in.tp} - {1'b0, record_in.pbs};
+      s2_tc_short  <= {1'b0, record_in.tc} - {5'd0, s1_op.length};
+      s2_tp_short  <= {1'b0, record_in.tp} - {5'd0, s1_op.length};
+      s2_cbs_short <= {1'b0, record_in.cbs} - {5'd0, s1_op.length};
+      s2_pbs_short <= {1'b0, record_in.pbs} - {5'd0, s1_op.length};
+    end
+  end
+
+  // ====================================================================
+  // Token stage
+  // ====================================================================
+
+  logic [23:0] refill_c [4];
+  logic [23:0] refill_p [4];
+  logic [19:0] sum_c;
+  logic [19:0] sum_p;
+  // Only the sign of the burst difference and the sign and low bits of
+  // the length difference are used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [25:0] over_c;
+  logic [25:0] over_p;
+  logic [25:0] short_c;
+  logic [25:0] short_p;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        clamp_c;
+  logic        clamp_p;
+  logic [19:0] bucket_c;
+  logic [19:0] bucket_p;
+  logic        below_c;
+  logic        below_p;
+  logic [19:0] taken_c;
+  logic [19:0] taken_p;
+
+  // Refill partial products, one per mantissa bit
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      refill_c[i] = s2_record.cir[i] ? (24'(s2_scaled_c) << i) : 24'd0;
+      refill_p[i] = s2_record.pir[i] ? (24'(s2_scaled_p) << i) : 24'd0;
+    end
+  end
+
+  // Bucket plus refill, and the same less the burst size and the length
+  assign sum_c   = s2_record.tc + refill_c[0][19:0] + refill_c[1][19:0] + refill_c[2][19:0] + refill_c[3][19:0];
+  assign sum_p   = s2_record.tp + refill_p[0][19:0] + refill_p[1][19:0] + refill_p[2][19:0] + refill_p[3][19:0];
+  assign over_c  = {{5{s2_tc_over[20]}}, s2_tc_over} +
+                   26'(refill_c[0]) + 26'(refill_c[1]) + 26'(refill_c[2]) + 26'(refill_c[3]);
+  assign over_p  = {{5{s2_tp_over[20]}}, s2_tp_over} +
+                   26'(refill_p[0]) + 26'(refill_p[1]) + 26'(refill_p[2]) + 26'(refill_p[3]);
+  assign short_c = {{5{s2_tc_short[20]}}, s2_tc_short} +
+                   26'(refill_c[0]) + 26'(refill_c[1]) + 26'(refill_c[2]) + 26'(refill_c[3]);
+  assign short_p = {{5{s2_tp_short[20]}}, s2_tp_short} +
+                   26'(refill_p[0]) + 26'(refill_p[1]) + 26'(refill_p[2]) + 26'(refill_p[3]);
+
+  // Clamp to the burst size, compare and subtract the length
+  assign clamp_c  = s2_full_c | ~over_c[25];
+  assign clamp_p  = s2_full_p | ~over_p[25];
+  assign bucket_c = clamp_c ? s2_record.cbs : sum_c;
+  assign bucket_p = clamp_p ? s2_record.pbs : sum_p;
+  assign below_c  = clamp_c ? s2_cbs_short[20] : short_c[25];
+  assign below_p  = clamp_p ? s2_pbs_short[20] : short_p[25];
+  assign taken_c  = clamp_c ? s2_cbs_short[19:0] : short_c[19:0];
+  assign taken_p  = clamp_p ? s2_pbs_short[19:0] : short_p[19:0];
+
+  // ====================================================================
+  // Operation result
+  // ====================================================================
+
+  logic [127:0] write_data;
+  record_t      record_out;
+  logic [3:0]   status;
+  logic [3:0]   kind;
+  logic [1:0]   color;
+
+  assign write_data = data_queue[data_head];
+  assign data_pop   = s2_valid & ((s2_op.op == OP_WRITE) | (s2_op.op == OP_COPY_WRITE));
+
+  always_comb begin
+    record_out = s2_record;
+    status     = STATUS_OK;
+    kind       = KIND_UPDATE;
+    color      = COLOR_NONE;
+    case (s2_op.op)
+      OP_UPDATE: begin
+        if (s2_record.valid) begin
+          record_out.last = s2_op.time_ext;
+          if (below_p) begin
+            color          = COLOR_RED;
+            record_out.tc  = bucket_c;
+            record_out.tp  = bucket_p;
+          end else if (below_c) begin
+            color          = COLOR_YELLOW;
+            record_out.tc  = bucket_c;
+            record_out.tp  = taken_p;
+          end else begin
+            color          = COLOR_GREEN;
+            record_out.tc  = taken_c;
+            record_out.tp  = taken_p;
+          end
+        end else begin
+          status = STATUS_NO_RECORD;
+        end
+      end
+      OP_READ: begin
+        kind = KIND_RECORD_READ;
+        if (~s2_record.valid) begin
+          status = STATUS_NO_RECORD;
+        end
+      end
+      OP_WRITE: begin
+        kind       = KIND_RECORD_WRITE;
+        record_out = {write_data[127:120], s2_op.time_ext, write_data[95:0]};
+      end
+      OP_COPY_WRITE: begin
+        record_out = write_data;
+      end
+      OP_CLEAR: begin
+        record_out = '0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ====================================================================
+  // Token register
+  // ====================================================================
+
+  logic s3_returns;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid   <= 1'b0;
+      s3_returns <= 1'b0;
+    end else begin
+      s3_valid   <= s2_valid;
+      s3_returns <= s2_valid & ((s2_op.op == OP_UPDATE) | (s2_op.op == OP_READ) |
+                                (s2_op.op == OP_WRITE) | (s2_op.op == OP_COPY_READ));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (s2_valid) begin
+      s3_slot             <= s2_op.slot;
+      s3_record           <= record_out;
+      result.to_seq       <= s2_op.op == OP_COPY_READ;
+      result.record_beats <= s2_op.op == OP_READ;
+      result.index        <= s2_op.index;
+      result.header       <= result_header(s2_op.tag, status, kind, color);
+    end
+  end
+
+  assign result_valid  = s3_returns;
+  assign result_record = s3_record;
+
+  // ====================================================================
+  // Queue flags
+  // ====================================================================
+
+  // Ingress stops while fewer entries are free than the requests that can
+  // still arrive, and at most two of those are record writes. The
+  // sequencer sends only into a nearly empty queue, at most one operation
+  // every second cycle, so its own operation always fits too.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop   <= 1'b1;
+      seq_ok <= 1'b0;
+    end else begin
+      stop   <= sweeping | (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT)) |
+                (data_count_next > 3'(DATA_DEPTH - 2));
+      seq_ok <= ~sweeping & (queue_count_next <= 4'd1) & (data_count_next == 3'd0);
+    end
+  end
+
+endmodule

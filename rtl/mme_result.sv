@@ -1,0 +1,324 @@
+// ----------------------------------------------------------------------
+// mme_result.sv
+// Return stations, result merge, result buffer and port
+// ----------------------------------------------------------------------
+
+module mme_result
+  import mme_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         reset_sync,
+
+  // Result port
+  output logic                         res_valid,
+  input  logic                         res_ready,
+  output logic [31:0]                  res_data,
+
+  // Bank token registers
+  input  logic [NUM_BANKS-1:0]         bank_result_valid,
+  input  bank_result_t [NUM_BANKS-1:0] bank_result,
+  input  logic [NUM_BANKS-1:0][127:0]  bank_record,
+  output logic [NUM_BANKS-1:0]         bank_return_credit,
+  output logic [NUM_BANKS-1:0]         bank_data_credit,
+
+  // Results without a bank operation
+  input  logic                         short_valid,
+  input  short_result_t                short_result,
+  output logic                         short_stop,
+  output logic                         short_seq_ok,
+
+  // Copy data for the sequencer
+  output logic                         copy_valid,
+  output logic [127:0]                 copy_record,
+
+  // Credits and counters
+  output logic                         result_taken,
+  output logic                         count_update
+);
+
+  localparam int SHORT_DEPTH = 8;
+  localparam int BANK_BITS   = $clog2(NUM_BANKS);
+
+  // ====================================================================
+  // Return stations
+  // ====================================================================
+
+  bank_result_t [NUM_BANKS-1:0][RETURN_DEPTH-1:0] station;
+  logic [NUM_BANKS-1:0][1:0]                      station_head;
+  logic [NUM_BANKS-1:0][1:0]                      station_tail;
+  logic [NUM_BANKS-1:0][2:0]                      station_count;
+  logic [NUM_BANKS-1:0][127:0]                    station_record;
+  logic [NUM_BANKS-1:0]                           station_pop;
+  logic [NUM_BANKS-1:0]                           station_ready;
+  bank_result_t [NUM_BANKS-1:0]                   station_front;
+
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_station
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        station_head[i]  <= 2'd0;
+        station_tail[i]  <= 2'd0;
+        station_count[i] <= 3'd0;
+      end else begin
+        station_head[i]  <= station_head[i] + 2'(station_pop[i]);
+        station_tail[i]  <= station_tail[i] + 2'(bank_result_valid[i]);
+        station_count[i] <= station_count[i] + 3'(bank_result_valid[i]) - 3'(station_pop[i]);
+      end
+    end
+
+    // The bank holds one record-carrying operation at a time in flight
+    always_ff @(posedge clk) begin
+      if (bank_result_valid[i]) begin
+        station[i][station_tail[i]] <= bank_result[i];
+      end
+      if (bank_result_valid[i] & (bank_result[i].record_beats | bank_result[i].to_seq)) begin
+        station_record[i] <= bank_record[i];
+      end
+    end
+
+    assign station_ready[i] = station_count[i] != 3'd0;
+    assign station_front[i] = station[i][station_head[i]];
+  end
+
+  // ====================================================================
+  // Short result queue
+  // ====================================================================
+
+  short_result_t [SHORT_DEPTH-1:0] short_queue;
+  logic [2:0]                      short_head;
+  logic [2:0]                      short_tail;
+  logic [3:0]                      short_count;
+  logic [3:0]                      short_count_next;
+  logic                            short_pop;
+  logic                            short_ready;
+  short_result_t                   short_front;
+
+  assign short_count_next = short_count + 4'(short_valid) - 4'(short_pop);
+  assign short_ready      = short_count != 4'd0;
+  assign short_front      = short_queue[short_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_head  <= 3'd0;
+      short_tail  <= 3'd0;
+      short_count <= 4'd0;
+    end else begin
+      short_head  <= short_head + 3'(short_pop);
+      short_tail  <= short_tail + 3'(short_valid);
+      short_count <= short_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (short_valid) begin
+      short_queue[short_tail] <= short_result;
+    end
+  end
+
+  // Room for the requests in flight, and the sequencer sends only into a
+  // nearly empty queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_stop   <= 1'b1;
+      short_seq_ok <= 1'b0;
+    end else begin
+      short_stop   <= short_count_next > 4'(SHORT_DEPTH - IN_FLIGHT);
+      short_seq_ok <= short_count_next <= 4'd1;
+    end
+  end
+
+  // ====================================================================
+  // Merge
+  // ====================================================================
+
+  // Short results go first and the banks take turns. A packet keeps the
+  // merge until its last beat, one beat a cycle.
+  logic                 locked;
+  logic                 locked_short;
+  logic [BANK_BITS-1:0] locked_bank;
+  logic [2:0]           locked_beat;
+  logic [BANK_BITS-1:0] last_bank;
+
+  logic                 pick_valid;
+  logic                 pick_short;
+  logic [BANK_BITS-1:0] pick_bank;
+  logic                 any_bank;
+  logic [BANK_BITS-1:0] turn_bank;
+
+  always_comb begin
+    any_bank  = 1'b0;
+    turn_bank = '0;
+    for (int step = NUM_BANKS; step >= 1; step--) begin
+      if (station_ready[(int'(last_bank) + step) % NUM_BANKS]) begin
+        any_bank  = 1'b1;
+        turn_bank = BANK_BITS'((int'(last_bank) + step) % NUM_BANKS);
+      end
+    end
+  end
+
+  always_comb begin
+    if (locked) begin
+      pick_valid = 1'b1;
+      pick_short = locked_short;
+      pick_bank  = locked_bank;
+    end else begin
+      pick_valid = short_ready | any_bank;
+      pick_short = short_ready;
+      pick_bank  = turn_bank;
+    end
+  end
+
+  bank_result_t          bank_front;
+  logic [127:0]          bank_data;
+  logic [2:0]            beat;
+  logic [2:0]            packet_beats;
+  logic                  last_beat;
+  logic                  to_seq;
+  logic                  write_valid;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [31:0]           write_data;
+  logic                  data_ok;
+
+  assign bank_front = station_front[pick_bank];
+  assign bank_data  = station_record[pick_bank];
+  assign beat       = locked ? locked_beat : 3'd0;
+
+  always_comb begin
+    if (pick_short) begin
+      packet_beats = short_front.beats;
+      to_seq       = 1'b0;
+      write_index  = short_front.index + INDEX_BITS'(beat);
+      data_ok      = 1'b1;
+      case (beat)
+        3'd0:    write_data = short_front.header;
+        3'd1:    write_data = short_front.data;
+        default: write_data = 32'd0;
+      endcase
+    end else begin
+      packet_beats = bank_front.record_beats ? 3'd5 : 3'd1;
+      to_seq       = bank_front.to_seq;
+      write_index  = bank_front.index + INDEX_BITS'(beat);
+      data_ok      = bank_front.header[15:12] == STATUS_OK;
+      case (beat)
+        3'd0:    write_data = bank_front.header;
+        3'd1:    write_data = data_ok ? bank_data[31:0]   : 32'd0;
+        3'd2:    write_data = data_ok ? bank_data[63:32]  : 32'd0;
+        3'd3:    write_data = data_ok ? bank_data[95:64]  : 32'd0;
+        default: write_data = data_ok ? bank_data[127:96] : 32'd0;
+      endcase
+    end
+  end
+
+  assign last_beat   = beat == packet_beats - 3'd1;
+  assign write_valid = pick_valid & ~to_seq;
+  assign short_pop   = pick_valid & pick_short & last_beat;
+
+  always_comb begin
+    station_pop = '0;
+    if (pick_valid & ~pick_short & last_beat) begin
+      station_pop[pick_bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      locked      <= 1'b0;
+      locked_beat <= 3'd0;
+      last_bank   <= BANK_BITS'(NUM_BANKS - 1);
+    end else begin
+      locked      <= pick_valid & ~last_beat;
+      locked_beat <= beat + 3'd1;
+      if (pick_valid & ~pick_short & ~locked) begin
+        last_bank <= pick_bank;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid & ~locked) begin
+      locked_short <= pick_short;
+      locked_bank  <= pick_bank;
+    end
+  end
+
+  // Credits go back to the bank as the station entries leave
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_return_credit <= '0;
+      bank_data_credit   <= '0;
+      copy_valid         <= 1'b0;
+      count_update       <= 1'b0;
+    end else begin
+      bank_return_credit <= station_pop;
+      bank_data_credit   <= '0;
+      if (pick_valid & ~pick_short & last_beat & (bank_front.record_beats | bank_front.to_seq)) begin
+        bank_data_credit[pick_bank] <= 1'b1;
+      end
+      copy_valid   <= pick_valid & ~pick_short & to_seq;
+      count_update <= pick_valid & ~pick_short & ~to_seq & (beat == 3'd0) &
+                      (bank_front.header[11:8] == KIND_UPDATE) &
+                      (bank_front.header[15:12] == STATUS_OK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid & ~pick_short & to_seq) begin
+      copy_record <= bank_data;
+    end
+  end
+
+  // ====================================================================
+  // Result buffer
+  // ====================================================================
+
+  // Every result beat has a place reserved in order of acceptance, so
+  // results leave in that order whatever the bank latencies.
+  logic [RESULT_DEPTH-1:0]        buffer_valid;
+  logic [RESULT_DEPTH-1:0][31:0]  buffer;
+  logic [INDEX_BITS-1:0]          head;
+  logic                           output_valid;
+  logic [31:0]                    output_data;
+  logic                           load;
+  logic                           from_buffer;
+  logic                           from_merge;
+
+  assign res_valid    = output_valid & ~reset_sync & ~rst;
+  assign res_data     = output_data;
+  assign load         = ~output_valid | (res_valid & res_ready);
+  assign from_buffer  = buffer_valid[head];
+  assign from_merge   = write_valid & (write_index == head);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= '0;
+      head         <= '0;
+      output_valid <= 1'b0;
+      result_taken <= 1'b0;
+    end else begin
+      result_taken <= res_valid & res_ready;
+      if (load) begin
+        output_valid <= from_buffer | from_merge;
+        head         <= head + INDEX_BITS'(from_buffer | from_merge);
+      end
+      for (int k = 0; k < RESULT_DEPTH; k++) begin
+        if (load & (from_buffer | from_merge) & (head == INDEX_BITS'(k))) begin
+          buffer_valid[k] <= 1'b0;
+        end else if (write_valid & (write_index == INDEX_BITS'(k))) begin
+          buffer_valid[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      buffer[write_index] <= write_data;
+    end
+    if (load) begin
+      output_data <= from_buffer ? buffer[head] : write_data;
+    end
+  end
+
+endmodule

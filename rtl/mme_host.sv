@@ -157,6 +157,8 @@ module mme_host (
   // --------------------------------------------------------------------
 
   logic         request_clk;
+  logic         write_address_clk;
+  logic         read_address_clk;
   logic         request_odd;
   logic [127:0] request_record;
   logic [47:5]  write_address;
@@ -171,13 +173,33 @@ module mme_host (
     .gated_clk   (request_clk)
   );
 
-  // Both address registers load on every request, so each sits at its own
-  // pins without a multiplexer.
   always_ff @(posedge request_clk) begin
     request_odd    <= req_handle[0];
     request_record <= req_record;
-    write_address  <= {host_base, req_handle[11:1]};
-    read_address   <= {host_base, req_handle[11:1]};
+  end
+
+  // Each address register loads straight from the request and sits at its
+  // own pins. Their separate gates also keep synthesis from merging them.
+  mme_icg u_icg_write_address (
+    .clk         (clk),
+    .enable      (accept && req_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  mme_icg u_icg_read_address (
+    .clk         (clk),
+    .enable      (accept && !req_write),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    write_address <= {host_base, req_handle[11:1]};
+  end
+
+  always_ff @(posedge read_address_clk) begin
+    read_address <= {host_base, req_handle[11:1]};
   end
 
   // --------------------------------------------------------------------

@@ -22,9 +22,16 @@ module mme_rst #(
 
   assign reset_sync = ~rst_n_sync;
 
-  // One register per unit, placed beside the unit it resets
-  always_ff @(posedge clk) begin
-    unit_reset <= {UNITS{reset_sync}};
+  // One register per unit, placed beside the unit that it resets. Each is a
+  // flop of its own so that synthesis can mark the copies to be kept apart.
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    logic reset_copy;
+
+    always_ff @(posedge clk) begin
+      reset_copy <= reset_sync;
+    end
+
+    assign unit_reset[unit] = reset_copy;
   end
 
 endmodule

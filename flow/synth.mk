@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------
+# synth.mk
+# Synthesis target of the MME
+# ----------------------------------------------------------------------
+# Included by the top Makefile. 'make synth' writes build/mme/synth/mme.v.
+
+MME_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+
+SYNTH_DIR     := $(MME_ROOT)/build/mme/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/mme.v
+SYNTH_WORK    := $(SYNTH_DIR)/orfs
+SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/mme/base
+SYNTH_REPORTS := $(SYNTH_WORK)/reports/asap7/mme/base
+
+SYNTH_RTL := $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MME_ROOT)/design.json)
+
+SYNTH_INPUTS := $(addprefix $(MME_ROOT)/,$(SYNTH_RTL) design.json) \
+                $(wildcard $(MME_ROOT)/constraints/*.sdc) \
+                $(MME_ROOT)/flow/config.mk \
+                $(MME_ROOT)/flow/synth.tcl \
+                $(MME_ROOT)/flow/synth.mk
+
+# ======================================================================
+# Input digest
+# ======================================================================
+
+# The digest file changes only when an input's content does, so a fresh
+# checkout or a touched file does not rerun synthesis.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@cd $(MME_ROOT) && sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+# ORFS runs from the project's root, where the SDC files find each other.
+# Its own results are cleared first, since it judges inputs by date.
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_WORK)
+	cd $(MME_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(MME_ROOT)/flow/config.mk \
+	  WORK_HOME=$(SYNTH_WORK) \
+	  synth
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+
+.PHONY: synth FORCE
+synth: $(SYNTH_NETLIST)
+
+FORCE:

@@ -10,14 +10,18 @@ MME design review
 The plan of the MME was reviewed before design work by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and its area,
 pin, timing and power budgets. A second review of the revised plan worked the
-migration, flow control and reset again. Each finding is entered once, with
-the fix now in the MME design specification or the reason why there is none.
+migration, flow control and reset again. The message-level Murphi model of
+the migration protocol then found faults of its own. Each finding is entered
+once, with the fix now in the MME design specification or the reason why
+there is none.
 
 1. Findings
 ===========
 
 The findings are listed in the following table. Rows R1 to R13 come from the
-first review and rows S1 to S5 from the second. A test is named by the run of
+first review, rows S1 to S5 from the second, and rows M1 to M5 from the
+Murphi model (MME migration protocol and its Murphi models, sections 5 and
+6). A test is named by the run of
 the testbench that exercises it (``+test=NAME``). Whether a run passes is
 recorded in the run table, not here. Cases that need a routed layout are due
 with the first full pass of the flow.
@@ -122,8 +126,8 @@ with the first full pass of the flow.
        result pins landed about 65 um west of the centre that the long-run
        lengths assumed.
      - medium
-     - Pins at a 0.192 um pitch, AXI over the west half, ingress and result
-       at about 150 to 169 um, location SRAMs east of them.
+     - Ingress and result pins at 0.2 um at the centre of the edge, AXI
+       spread over the west half up to them, location SRAMs east of them.
      - Pin script and the floorplan check in CI. The pin landing in the
        layout picture is due with the first full pass.
    * - R12
@@ -182,3 +186,46 @@ with the first full pass of the flow.
        minimum reset length of 4 cycles includes the added cycles.
      - ``reset`` (pulses of exactly 4 cycles at a random phase, outputs
        checked at every edge)
+   * - M1
+     - A move between banks commits while its copy-write waits for room in
+       the destination queue. An update looked up then goes straight to the
+       destination, reaches the empty slot first and returns ``NO_RECORD``.
+     - high
+     - The handle's requests go to the log until the copy-write has passed
+       the dispatch station, and the override is not dropped before that.
+     - Planned for ``migrate`` (a move between banks with the destination
+       queue held near its reserve and updates through the commit)
+   * - M2
+     - An update's result waits in a bank's skid buffer while the handle
+       moves to host, and a later ``HOST`` result from the dispatch return
+       leaves first.
+     - high
+     - The copy data and the slot-check answer return through the bank's
+       return path, behind every earlier result of the handle.
+     - Planned for ``migrate`` (``res_ready`` held through a move to host
+       and back)
+   * - M3
+     - A ``HOST`` result of a host-resident handle waits in the dispatch
+       return while the handle is loaded, and a replayed result from the
+       bank leaves first.
+     - high
+     - A drain marker for a host source passes the dispatch return before
+       the copy is taken.
+     - Planned for ``migrate`` (``res_ready`` held through a load)
+   * - M4
+     - A ``RECORD_READ`` of the frozen handle refused at lookup returns
+       ``BUSY`` ahead of the results of updates logged before it.
+     - medium
+     - Refused requests of the frozen handle take the route of its updates
+       and get ``BUSY`` where they end.
+     - Planned for ``migrate`` (refused requests between logged updates,
+       results checked in order)
+   * - M5
+     - A ``LOC_WRITE`` that moves a handle out of a bank outside a
+       migration lets the immediate result of a later request overtake the
+       results still in the bank pipeline.
+     - medium
+     - Open. Either the per-handle result order exempts remaps outside a
+       migration, or the lookup holds such results back. Neither Murphi
+       model covers remaps outside a migration.
+     - None yet

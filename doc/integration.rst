@@ -52,8 +52,9 @@ Every interface pin is on the south edge, on M5 and M7, in the order that the
 neighbours froze, from west to east: AXI4 AW, W, B, AR, R, then ingress, then
 result. Within each channel the signals follow the order of the MME interface
 specification, section 1, and each bus runs LSB first. Clock, reset and scan
-are on the west edge on M4 and M6. No pin is on the north or east edge. The
-pin counts per edge are listed in the following table.
+are on the west edge on M4 and M6, from south to north ``scan_in[15:0]``,
+``scan_en``, ``rst_n``, ``clk`` and ``scan_out[15:0]``. No pin is on the north
+or east edge. The pin counts per edge are listed in the following table.
 
 ===========  ===========================================  =======
 Edge         Groups                                       Pins
@@ -65,10 +66,10 @@ West         ``clk``, ``rst_n``, ``scan_en``              3
 West         ``scan_in[15:0]``, ``scan_out[15:0]``        32
 ===========  ===========================================  =======
 
-The pitch of 0.192 um and the position of every group are derived in the MME
-design specification, section 9.5. The AXI pins span about 139 um from the
-west end of the south edge, and the ingress and result pins about 19 um near
-its centre. The bridge and the pipeline must place their own pins facing
+The pitch and the position of every group are derived in the MME design
+specification, section 9.5. The AXI pins span about 146 um from the west end
+of the south edge at a pitch of about 0.2 um, and the ingress and result pins
+20 um at the centre of the edge. The bridge and the pipeline must place their own pins facing
 these spans so that no bus crosses another in the channel.
 
 2.2 Electrical
@@ -137,13 +138,14 @@ ports close is discarded, and so is every result in flight.
 ========
 
 The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. Its
-supply pins are the M9 straps of both nets, 0.96 um wide at a pitch of
-10.8 um per net across the whole width of the block. The chip's grid must
+supply pins are the M9 straps of both nets, 1.6 um wide at a pitch of
+21.6 um per net, each running the full height of the block. The chip's grid must
 connect to every M9 strap at least every 50 um along its length.
 
 The static IR drop is limited to 3% per rail for the chip as a whole, and the
-drops of the levels add. The block takes 1% of it (7 mV at 0.7 V) from its M9
-pins down, and the chip's grid above those pins gets the other 2%. The block's
+drops of the levels add. The block takes 1.5% of it (10.5 mV at 0.7 V) from
+its M9 pins down, and the chip's grid above those pins gets the other 1.5%.
+Feeding each strap every 50 um costs about 0.5% along the strap. The block's
 estimated power is 77 mW, of which 52 mW is the stated SRAM power and 25 mW
 the logic, which draws 110 mA on each rail. These are the plan's estimates
 until the power check of the block's workload run gives the figure.

@@ -28,8 +28,8 @@ Throughput                              1 request per cycle                     
 Request to result, uncontended          9 or 10 cycles, bound 12                    Section 3
 Standard cells                          about 40,400 at 8 banks                     Plan's estimate
 Macros                                  16 (17,719 um2)                             Platform LEF
-Core outline                            317.52 x 158.76 um at 53%                   Section 9.1 (estimate)
-Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate)
+Core outline                            318.06 x 159.03 um at 53%                   Section 9.1 (estimate)
+Static IR drop inside the block         about 0.9% worst, 1.5% share of 3%          Section 10 (estimate)
 ======================================  ==========================================  ======================
 
 1. Operation
@@ -163,40 +163,78 @@ credit and takes one again at replay, ahead of ingress.
 
 The sequencer takes commands from a queue of four and runs one at a time. The
 handle under migration is held in the override register, which the lookup
-compares at edge 2. The steps are as follows.
+compares at edge 2, so the freeze and the redirect take no ingress cycle and
+no location SRAM cycle. A migration passes the following steps, each after
+the previous one has ended.
 
-1. Freeze. The override is set. From the next lookup on, the handle's updates go
-   to the log.
-2. Drain and copy. The copy-read is issued only after every request looked up
-   before the freeze has passed the dispatch station, so it enters the source
-   queue behind them and forwarding gives it their result. The record goes to
-   the destination slot or to the write staging SRAM.
-3. Host transfer. A move to host memory writes one 32-byte beat with half-beat
-   strobes. A load reads the beat and takes the addressed half. A load waits
-   until no write is outstanding.
-4. Replay and redirect. Logged updates replay in order into the destination.
-   While the log holds any request of the handle, counting those on their way
-   in or out, new requests of the handle are logged behind them. When it holds
-   none, the override sends them straight to the destination.
-5. Location write and source clear. The new entry is written by
-   read-modify-write in the first cycle in which the lookups leave that location
-   SRAM free, or in a cycle taken from ingress after 64 cycles without one. The
-   override is dropped once every lookup that read the old word has passed
-   edge 2. The source slot is then cleared, for a move to another bank and for a
-   move to host memory alike.
+1. Start. The handle's entry is read through the bypass of the
+   read-modify-write station. Commands that fail the checks of the MME
+   interface specification, section 6, end at once without a freeze.
+2. Freeze. The override is set, and from the next lookup on the handle's
+   requests go to the log.
+3. Drain. The sequencer waits until every request looked up before the
+   freeze has passed the dispatch station.
+4. Source and slot check. A copy-read goes to the source bank (a drain marker
+   for a host source) and a slot check to the destination bank. Both answers
+   return through the bank's return path and the result merge.
+5. Host transfer. A move to host memory writes one 32-byte beat with
+   half-beat strobes and waits for B. A load reads the beat, takes the
+   addressed half and waits for R.
+6. Commit. The copy-write and the source clear are sent, and the location
+   write is posted to the read-modify-write station. On ``SLOT_BUSY`` or
+   ``AXI_ERROR`` the source stays the live place instead.
+7. Replay. Logged requests go to the live place, oldest first.
+8. Drop. The override is dropped and the command's result is sent.
 
-On an AXI error or a destination slot that holds a valid record, the migration
-ends with an error result, the handle returns to its source and the log replays
-there.
+The source slot is cleared after every successful move out of a bank, to
+another bank or to host memory. The location write is made in the first
+cycle in which the lookups leave that location SRAM free, or in a cycle taken
+from ingress after 64 cycles without one.
 
-4.2 Refusals
-------------
+4.2 Protocol rules
+------------------
 
-Requests that could undo a migration are refused rather than ordered. A
-``LOC_WRITE`` to the handle under migration, a ``RECORD_WRITE`` or
+The routing of the frozen handle's requests, the order of results, the
+commit and drop conditions, the sequencer's states and the lane rules are
+those of the MME migration protocol and its Murphi models, sections 1.2 to
+2.2, which the message-level model checked for ownership, data, order and
+deadlock. The RTL keeps every one of them. The rules that the model showed to
+be needed beyond the plan are the following.
+
+- The frozen handle's requests go to the log until the copy-write has passed
+  the dispatch station, and the override is not dropped before that.
+- The copy data and the slot-check answer leave the bank through its return
+  path, so every earlier result of the handle has passed the merge when the
+  sequencer holds the copy. A host source sends a drain marker through the
+  dispatch return for the same reason.
+- A refused request of the frozen handle (``RECORD_READ``, ``RECORD_WRITE``
+  or ``LOC_WRITE``) takes the route of its updates and gets its ``BUSY``
+  result where it ends, so that result stays in order.
+
+The sequencer also keeps the lane rule of section 3.3, and replayed requests
+take their result credits ahead of ingress.
+
+4.3 Refusals and decisions
+--------------------------
+
+A ``LOC_WRITE`` to the handle under migration, a ``RECORD_WRITE`` or
 ``RECORD_READ`` of that handle, and a ``RECORD_WRITE`` to any handle mapped to
 its source or destination slot return ``BUSY`` (MME interface specification,
-sections 4 and 5.3).
+sections 4 and 5.3). Writing the models fixed the following points.
+
+- A command's result is sent when the migration ends, after the results of
+  updates of the handle accepted after the command. The per-handle order of
+  results does not include it.
+- The slot check is made after the drain, on the destination queue, and a
+  migration that finds the slot valid ends with an error return, because the
+  handle is already frozen.
+- ``SLOT_BUSY`` sees only the slot's valid bit. Software must not migrate a
+  handle into a slot that another location entry still names.
+
+A ``LOC_WRITE`` that moves a handle outside a migration, while earlier
+requests of that handle are still in a bank pipeline, lets the immediate
+results of later requests (``HOST``, ``UNMAPPED``) overtake theirs. Neither
+model covers it, and it stays open (section 12.6).
 
 5. Memories
 ===========
@@ -250,8 +288,10 @@ the registers, as the MME integration notes describe.
 The clock tree reaches about 13,000 flops (a third of the cells, the plan's
 estimate), 18 macro clock pins and the clock gates. Each bank pipeline, the
 host staging path and the log have their own ``mme_icg`` gate, mapped to the
-kit's ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. A unit's gate
-enable includes the unit's reset, so gated flops also see the reset edge.
+kit's ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. Gated clocks
+drive only data registers, which have no reset, because the valid flags and
+pointers that qualify them are on the free-running clock and are reset. The
+log's gate is also opened by its reset.
 
 The cycle budget of a register-to-register path at SS is about 845 ps after the
 setup uncertainty (30 ps), the flop's clock-to-output (about 90 ps for
@@ -288,8 +328,8 @@ Edge       Event
 =========  ===================================================================
 S          First synchronizer flop holds the low level
 S + 1      ``reset_sync`` high, every port handshake output low
-S + 2      ``unit_reset`` high at every unit, clock gate enables forced on
-S + 3      Every unit register, gated ones included, takes its reset value
+S + 2      ``unit_reset`` high at every unit
+S + 3      Every register with a reset takes its reset value
 =========  ===================================================================
 
 Edge S is the first edge after the fall, or the second when the fall lands in
@@ -326,10 +366,12 @@ than cleared by their registers (section 7).
 -----------
 
 The core area is the cell area plus the macro area at 53% starting
-utilization, in a rectangle twice as wide as tall with the long side south. The
-cell area is the plan's estimate of 9,000 um2 (40,400 cells at about 0.22 um2
-each) until the area report of the first full-size synthesis of the flow
-replaces it. The derivation is listed in the following table.
+utilization, in a rectangle twice as wide as tall with the long side south.
+The floorplan script counts each flop at the size of its scan twin, which
+replaces it before placement. The cell area is the plan's estimate of
+9,000 um2 (40,400 cells at about 0.22 um2 each) until the floorplan report of
+the first full-size synthesis replaces it. The derivation is listed in the
+following table.
 
 ==================================  ======================================================
 Item                                Value
@@ -341,13 +383,14 @@ Staging SRAMs                       2 x 33.25 x 46.80 = 3,112.2 um2
 Macros                              17,718.8 um2
 Cells (plan's estimate)             9,000 um2
 Core area at 53%                    (9,000 + 17,718.8) / 0.53 = 50,413 um2
-Core, 2:1                           317.52 x 158.76 um (5,880 sites, 588 rows)
+Core, 2:1                           318.06 x 159.03 um (5,890 sites, 589 rows), 52.8%
+Die                                 320.22 x 161.19 um, with a 1.08 um margin
 ==================================  ======================================================
 
-The width and height are rounded to the 0.054 um site and the 0.27 um row.
-At 10 banks the same rule gives about 341 x 171 um. The floorplan script
-derives the outline from the netlist's cell area and ``NUM_BANKS``, so these
-figures change with the first synthesis.
+The height is rounded up to the 0.27 um row and the width to the 0.054 um
+site. At 10 banks the same rule gives about 341 x 171 um. Because the script
+derives the outline from the netlist and ``NUM_BANKS``, every figure of
+sections 9 and 10 that depends on the outline moves with the first synthesis.
 
 9.2 Regions
 -----------
@@ -358,50 +401,50 @@ to the bank row in the north. They are listed in the following table.
 ==================  ==========================  ========================================================
 Region              Place                       Contents
 ==================  ==========================  ========================================================
-Bank row            North, full width           Eight record SRAMs in four pairs, MY and R0, pins facing
-                                                a shared channel that holds both bank pipelines
-Host mover          South-west                  Write staging SRAM over the W pins, read staging SRAM
-                                                over the R pins, AXI port registers along the edge
-Lookup and result   South, centre               Ingress and result port registers, the four location
-                                                SRAMs, dispatch station, result merge
-Control             South-east                  Sequencer, log register files, registers, and a
-                                                low-density area beside the log kept for the overflow
-                                                guard of the late change
+Bank row            North, full width           Record SRAMs in pairs, the west one MY and the east one
+                                                R0, pins facing a channel that holds both bank pipelines
+Host mover          South-west                  Write staging SRAM (MY) over the W pins, read staging
+                                                SRAM (R0) over the R pins, the mover between them, AXI
+                                                port registers along the edge
+Lookup and result   South, centre               Ingress and result port registers, the location SRAMs
+                                                in two facing pairs from about 146 to 241 um, dispatch
+                                                station and result merge in their channels
+Control             South-east                  Sequencer, registers, the log register files as a facing
+                                                pair at the east edge, and a 10 um wide area at 20%
+                                                density west of the log, kept for the overflow guard
 ==================  ==========================  ========================================================
 
-A bank pair with its channel is about 67 um wide: two macros of 16.72 um,
-2 um halos, and about 30 um of channel for two bank pipelines of 3,000 cells
-at 53%. Four pairs take about 268 um of the 317.52 um width. The band south of
-the bank row is about 70 um high, enough for the staging SRAMs (46.8 um) with
-the AXI port registers below them.
+At 8 banks the pairs sit at a pitch of 79.5 um, which leaves a channel of
+46.1 um between the two SRAMs of a pair. After the halos and the hold-buffer
+strips about 41 um remain for two bank pipelines of about 660 um2 each. The
+south row sits 10.8 um above the core edge, below a band of 74 um under the
+bank row, which leaves room for the port registers below the staging SRAMs.
 
 9.3 Halos and hold-buffer room
 ------------------------------
 
-Every macro has a 2 um halo on each side. On the pin side it gives the M4 pins
-their access and keeps cells from the pin escape, and on the other sides it
-leaves room for the M5 straps at the macro edge and the power grid's cut at
-the boundary.
+Every macro has a halo of 1.08 um (four rows) on each side, kept free of
+cells. It gives the M4 pins their access and leaves room for the macro's own
+grid at its edge.
 
 Each SRAM input needs about 55 ps of hold at FF (50 ps derated by 10%) plus
-10 ps of uncertainty, against about 35 ps of flop clock-to-output at FF. The
-difference of 30 to 50 ps takes one or two ``HB4xp67_ASAP7_75t_R`` hold
-buffers (about 34 ps each at FF, 0.102 um2) or two to five smaller ones, so the
-room is sized at 0.25 um2 per input beside the driving flop (0.36 um2). The
-band outside the pin-side halo is kept at 50% density. Its width follows from
-the inputs per macro, as listed in the following table.
+10 ps of uncertainty, against about 35 ps of flop clock-to-output at FF, after
+the clock tree. Repair adds two to five buffers per input. The room is sized
+for the upper figure: a strip beside each pin-side halo is held at 50% density,
+wide enough for five ``BUFx2_ASAP7_75t_R`` (0.0729 um2) per input. The strips
+are listed in the following table.
 
 =======================  =======  ============  ==================  ==============
-Macro                    Inputs   Pin edge      Band area           Band width
+Macro                    Inputs   Pin edge      Buffer area         Strip width
 =======================  =======  ============  ==================  ==============
-``fakeram_256x128``      138      84.0 um       84 um2              2.0 um
-``fakeram_256x64``       74       42.0 um       45 um2              2.1 um
-``fakeregfile_128x64``   144      33.6 um       88 um2              5.2 um
-``fakeram7_64x256``      264      46.8 um       161 um2             6.9 um
+``fakeram_256x128``      138      84.0 um       50.3 um2            1.24 um
+``fakeram_256x64``       74       42.0 um       27.0 um2            1.30 um
+``fakeregfile_128x64``   144      33.6 um       52.5 um2            3.13 um
+``fakeram7_64x256``      264      46.8 um       96.2 um2            4.16 um
 =======================  =======  ============  ==================  ==============
 
-Hold buffers total 440 to 650 um2 for the 2,216 inputs, inside the 47% of the
-core that the starting utilization leaves free.
+At five buffers per input the 2,216 inputs take about 808 um2, within the 47%
+of the core that the starting utilization leaves free.
 
 9.4 Long runs and register stations
 -----------------------------------
@@ -416,8 +459,8 @@ l_c = sqrt((t_b + R_b C_b) / (0.38 r c)).
 
 The figures are from the platform. ``BUFx4_ASAP7_75t_R`` in the SS Liberty
 (RVT, 0.63 V, 100 C) has C_b = 0.51 fF, and at 20 ps input slew its delay rises
-by 1.50 kOhm times the load (mean of rise and fall between 11.5 and 23.0 fF) from
-an intercept of t_b = 40 ps. The wire figures are those of the platform's
+by 1.50 kOhm times the load (mean of rise and fall between 11.5 and 23.0 fF)
+from an intercept of t_b = 40 ps. The wire figures are those of the platform's
 ``setRC.tcl``. The results are listed in the following table.
 
 =======  ================  ================  ===============  ===============  ==================
@@ -432,24 +475,24 @@ A 250 um run costs about 160 ps on M6 and M7 with one repeater, and about
 190 ps on M5. Against the cycle budget of about 845 ps (section 6), every long
 run fits within one cycle between two registers when the logic on it is short,
 so each needs one register station and none needs two. The runs are listed in
-the following table.
+the following table, with lengths taken from the regions of section 9.2.
 
-================================  ==========  ==================================================  ==========
+================================  ==========  ==================================================  ==============
 Run                               Length      Registers                                           Est. (ps)
-================================  ==========  ==================================================  ==========
+================================  ==========  ==================================================  ==============
 Dispatch broadcast                ~250 um     Dispatch station (edge 3) to the bank queues        160 + fanout
 Queue level to ingress stop       ~250 um     Bank queue count to the ingress stop register       160
 Result return                     ~250 um     Return station (edge 7), merge, output register     160 + merge
-Record, banks to sequencer        ~330 um     Return station to a sequencer register              200
-Record, sequencer to host mover   ~250 um     Sequencer register to the host request register     160
-AXI W, 256 bits                   ~110 um     Write staging SRAM output to the W port register    240 + 70
-AXI R, 256 bits                   ~110 um     R port register to the read staging SRAM input      70 + 55
-Read staging to sequencer         ~300 um     Read staging SRAM output to a sequencer register    240 + 190
-================================  ==========  ==================================================  ==========
+Record, banks to sequencer        ~300 um     Return station to a sequencer register              190
+Record, sequencer to host mover   ~200 um     Sequencer register to the host request register     130
+AXI W, 256 bits                   ~70 um      Write staging SRAM output to the W port register    240 + 45
+AXI R, 256 bits                   ~70 um      R port register to the read staging SRAM input      45 + 55
+Read staging to sequencer         ~170 um     Read staging SRAM output to a sequencer register    240 + 110
+================================  ==========  ==================================================  ==============
 
 The broadcast and the return are the only stations on the request path, so
 the latency of section 3.1 holds. The record paths carry migration traffic
-only and take no request latency. The W and R paths need no station because
+only and add no request latency. The W and R paths need no station because
 each staging SRAM sits over its pin group. These are estimates from the
 platform's figures until the placed timing of the flow replaces them.
 
@@ -458,30 +501,36 @@ platform's figures until the placed timing of the flow replaces them.
 
 Every interface pin is on the south edge, alternating between M5 and M7, in
 the neighbours' order from west to east: AXI AW, W, B, AR, R, then ingress,
-then result, each bus LSB first. The pin pitch is 0.192 um, the least common
-multiple of the M5 track pitch (0.048 um) and the M7 track pitch (0.064 um), so
-that every pin lies on its layer's track. Each layer then has one pin every
-0.384 um, with seven free M5 tracks or five free M7 tracks between two pins.
-The groups and their spans are listed in the following table. The AXI count is
-that of the ports in the MME interface specification, section 1.
+then result, each bus LSB first. The ingress and result pins form one group
+of 100 at a pitch of 0.2 um, centred on the edge. The 722 AXI pins, counted
+from the ports of the MME interface specification, section 1, are spread
+evenly from 1 um inside the core's west edge to 2 um short of the ingress
+pins, which gives a pitch of 0.203 um. Each pin is snapped to a track of its
+layer, so pins of one layer lie about 0.4 um apart, eight M5 or six M7
+tracks. The groups and their spans for the outline of section 9.1 are listed
+in the following table.
 
 ==========  =======  ============  ===========================
 Group       Pins     Span (um)     Position from west (um)
 ==========  =======  ============  ===========================
-AXI AW      79       15.2          5.0 to 20.2
-AXI W       291      55.9          20.2 to 76.1
-AXI B       8        1.5           76.1 to 77.6
-AXI AR      79       15.2          77.6 to 92.8
-AXI R       265      50.9          92.8 to 143.6
-Ingress     66       12.7          150.0 to 162.7
-Result      34       6.5           162.7 to 169.2
+AXI AW      79       15.8          2.1 to 17.9
+AXI W       291      58.8          18.1 to 76.9
+AXI B       8        1.4           77.1 to 78.5
+AXI AR      79       15.8          78.7 to 94.5
+AXI R       265      53.5          94.7 to 148.2
+Ingress     66       13.0          150.2 to 163.2
+Result      34       6.6           163.4 to 170.0
 ==========  =======  ============  ===========================
 
-The 722 AXI pins span 138.6 um over the west half, with the write staging SRAM
-(33.25 um wide) centred over the W pins and the read staging SRAM over the R
-pins. The ingress and result pins land near the centre of the edge, west of
-the four location SRAMs at about 146 to 226 um. Clock, reset and scan pins are
-on the west edge on the horizontal layers M4 and M6.
+The write staging SRAM is centred over the ``axi_wdata`` pins (about 44 um)
+and the read staging SRAM over the ``axi_rdata`` pins (about 121 um). The
+ingress pins land beside the west pair of location SRAMs, which starts 4 um
+west of ``ing_valid``.
+
+Clock, reset and scan pins are on the west edge, alternating between M4 and
+M6 at a pitch of 1 um, centred midway up the band south of the bank row,
+where the edge is free of macros. From south to north they are
+``scan_in[15:0]``, ``scan_en``, ``rst_n``, ``clk`` and ``scan_out[15:0]``.
 
 10. Power grid
 ==============
@@ -489,24 +538,26 @@ on the west edge on the horizontal layers M4 and M6.
 10.1 Structure
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid's layers
-are listed in the following table. Each pitch is that of one net, with VDD and
-VSS straps offset by half of it.
+Signals route on M2 to M7, and M8 and M9 carry only power. The grid's layers
+are listed in the following table. Each pitch is that of one net, with the
+VDD and VSS straps side by side.
 
 =======  ===========  ==========  ==========  ==================================================
 Layer    Direction    Width       Pitch       Role
 =======  ===========  ==========  ==========  ==================================================
 M1, M2   horizontal   0.018 um    0.54 um     Cell rails on every row boundary
-M5       vertical     0.12 um     5.4 um      Straps over the rails, crossing the SRAMs' M4 pins
+M5       vertical     0.12 um     5.4 um      Straps over the rails
+M5       vertical     0.12 um     2.16 um     Straps over each SRAM, crossing its M4 pins
 M6       horizontal   0.288 um    5.4 um      Straps tying the M5 straps across
-M8       horizontal   0.96 um     5.4 um      Mesh, tied to M5 by stacked vias at each crossing
-M9       vertical     0.96 um     10.8 um     Mesh and supply pins of VDD and VSS
+M7       vertical     0.544 um    21.6 um     Sparse straps from M6 up to the mesh
+M8       horizontal   1.6 um      21.6 um     Mesh
+M9       vertical     1.6 um      21.6 um     Mesh and supply pins of VDD and VSS
 =======  ===========  ==========  ==========  ==================================================
 
-The M5 straps reach every macro's supply pins where they cross its M4 stripes,
-at least three times per net over each 16.72 um macro and at least once over a
-register file. The M8 pitch sets the length of an M5 strap between two feeds,
-which bounds the drop over the densest macro.
+The SRAMs bring their supplies as M4 bars across their width, one net every
+1.536 um. The straps over them reach every bar at least three times per net,
+even over the 8.36 um register file, and meet the core's M6 straps. The M7
+straps take about 5% of the M7 tracks.
 
 10.2 Static IR drop
 -------------------
@@ -523,30 +574,34 @@ replaces the logic figure.
 Each strap segment is taken as a line fed at both ends that draws its current
 evenly, so its drop is i r L^2 / 8. Resistances are the platform's
 (``setRC.tcl`` for M1 to M7, the extraction rules for M8 and M9), scaled to the
-strap width, with 11.8, 8.2 and 6.3 Ohm per via cut. The worst places are
-listed in the following table, with the macro's power drawn evenly over its
-area and its M4 stripes.
+strap width, with 11.8, 8.2 and 6.3 Ohm per cut of V4 and V5, V6 and V7, and
+V8, and cut counts from the overlap of each crossing. The M6 to M9 levels are
+taken at 3.0 uA/um2, the mean density of the bank row (record SRAMs with the
+logic of their channel), where they give 5.1 mV, mostly on the M7 straps
+(2.8 mV). The worst places are listed in the following table, with a macro's
+power drawn evenly over its area and its M4 bars.
 
-================================  ============  ==========  ==========  ==========  ===========
-Place                             Density       Rails, M4   M5          M8, vias    Total
-================================  ============  ==========  ==========  ==========  ===========
-Logic at 3 times mean density     3.3 uA/um2    0.6 mV      0.3 mV      0.2 mV      1.1 mV
-Record SRAM (256x128)             4.1 uA/um2    0.1 mV      0.3 mV      0.3 mV      0.7 mV
-Location SRAM (256x64)            5.1 uA/um2    0.2 mV      0.4 mV      0.3 mV      0.9 mV
-Log register file (128x64)        10.2 uA/um2   1.6 mV      1.2 mV      0.9 mV      3.6 mV
-================================  ============  ==========  ==========  ==========  ===========
+================================  ============  ==============  ==============  ===========
+Place                             Density       Local levels    M6 to M9        Total
+================================  ============  ==============  ==============  ===========
+Logic at 3 times mean density     3.3 uA/um2    1.2 mV          5.1 mV          6.3 mV
+Record SRAM (256x128)             4.1 uA/um2    0.4 mV          5.1 mV          5.5 mV
+Location SRAM (256x64)            5.1 uA/um2    0.5 mV          5.1 mV          5.6 mV
+Log register file (128x64)        10.2 uA/um2   0.9 mV          5.1 mV          6.0 mV
+================================  ============  ==============  ==============  ===========
 
-The worst drop inside the block is about 3.6 mV (0.5%), over a register file
-crossed by one M5 strap of each net. It rests on the SRAMs' stated power and
-abstract views, so it is an estimate, to be replaced by the IR check of the
-routed layout.
+The local levels are the rails and M5 for logic, and M5 and the M4 bars for a
+macro, with their vias. The worst drop inside the block is about 6.3 mV
+(0.9%). It rests on the SRAMs' stated power and abstract views and on the
+estimated logic power, so it is an estimate, to be replaced by the IR check of
+the routed layout.
 
 In the chip the drops of the levels add, so the 3% per rail is shared between
-them. The block takes 1% (7 mV) for its own grid from its M9 pins down, and
-leaves 2% to the levels above. The M9 straps themselves must be fed by the
-chip at most every 50 um along their length. Each carries about 24 uA per um
-(2.2 uA/um2 over 10.8 um), so the drop along it is 2.7 mV (0.4%) at a 50 um
-feed pitch and 28 mV (3.9%) if it were fed only at its ends.
+them. The block takes 1.5% (10.5 mV) for its own grid from its M9 pins down,
+and leaves 1.5% to the levels above. The M9 straps must be fed by the chip at
+most every 50 um along their length. Each carries about 47 uA per um
+(2.2 uA/um2 over 21.6 um), so the drop along it is 3.3 mV (0.5%) at a 50 um
+feed pitch and 33 mV (4.7%) if it were fed only at its ends.
 
 11. Throughput and latency budgets
 ==================================
@@ -609,3 +664,13 @@ idle time modulo 2^24 (MME interface specification, section 5.2).
 An AXI error response or an occupied destination slot ends the migration as
 in section 4.1. The record stays at its source, the entry is unchanged, and
 every logged update is applied there once.
+
+12.6 Remap outside a migration
+------------------------------
+
+A ``LOC_WRITE`` that moves a handle from a bank to host memory, or unmaps it,
+while earlier requests of the handle are still in the bank pipeline, lets the
+immediate result of a later request leave before theirs. This breaks the
+per-handle order of results of the MME interface specification, section 3.
+It is an open point: either that section exempts remaps outside a migration,
+or the lookup holds such immediate results behind the handle's bank results.

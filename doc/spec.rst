@@ -23,10 +23,10 @@ main figures are listed in the following table.
 Item                                    Value                                       Source
 ======================================  ==========================================  ======================
 Core clock                              1.0 GHz at SS, 0.63 V, 100 C                Requirement
-Meter banks (``NUM_BANKS``)             8 (legal 6 to 10)                           Plan, section 2
+Meter banks (``NUM_BANKS``)             8 (legal 6 to 10)                           Section 2
 Throughput                              1 request per cycle                         Section 11
 Request to result, uncontended          9 or 10 cycles, bound 12                    Section 3
-Standard cells                          about 40,400 at 8 banks                     Plan's estimate
+Standard cells                          about 40,400 at 8 banks                     Section 2 (estimate)
 Macros                                  16 (17,719 um2)                             Platform LEF
 Core outline                            318.06 x 159.03 um at 53%                   Section 9.1 (estimate)
 Static IR drop inside the block         about 0.9% worst, 1.5% share of 3%          Section 10 (estimate)
@@ -198,8 +198,7 @@ The routing of the frozen handle's requests, the order of results, the
 commit and drop conditions, the sequencer's states and the lane rules are
 those of the MME migration protocol and its Murphi models, sections 1.2 to
 2.2, which the message-level model checked for ownership, data, order and
-deadlock. The RTL keeps every one of them. The rules that the model showed to
-be needed beyond the plan are the following.
+deadlock. The RTL keeps every one of them. The model added the following rules.
 
 - The frozen handle's requests go to the log until the copy-write has passed
   the dispatch station, and the override is not dropped before that.

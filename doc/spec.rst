@@ -198,7 +198,8 @@ The routing of the frozen handle's requests, the order of results, the
 commit and drop conditions, the sequencer's states and the lane rules are
 those of the MME migration protocol and its Murphi models, sections 1.2 to
 2.2, which the message-level model checked for ownership, data, order and
-deadlock. The RTL keeps every one of them. The model added the following rules.
+deadlock. The RTL must keep every one of them. The model added the following
+rules.
 
 - The frozen handle's requests go to the log until the copy-write has passed
   the dispatch station, and the override is not dropped before that.

@@ -24,6 +24,75 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the functional interfaces
+# ----------------------------------------------------------------------
+
+# Ingress in scan shift
+[[timing.port]]
+name      = "ing_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# Result in scan shift
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# AXI4 manager in scan shift
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Scan data, 40% of the period to the tester
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 5
+
+# Clock, reset and scan enable
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------
 # SRAM macros
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Synthesis, physical flow and checks of the MME
+# ----------------------------------------------------------------------
+
+include flow/synth.mk
+
+BUILD    := $(MME_ROOT)/build/mme
+LOGS     := $(BUILD)/logs
+OPENROAD := openroad -no_init -exit
+SIGNOFF  := signoff
+
+export MME_BUILD   := $(BUILD)
+export MME_NETLIST := $(SYNTH_NETLIST)
+export MME_SDC     := constraints/func.sdc
+export MME_VT      := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(MME_ROOT)/flow/config.mk)
+export FLOW_HOME
+
+CONSTRAINTS := $(wildcard $(MME_ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+.PHONY: floorplan pdn scan gpl place layout model \
+        check-floorplan check-floorplan-bad ci-place
+
+# ======================================================================
+# Stage digests
+# ======================================================================
+
+# A stage reruns when its digest changes. The digest covers the stage's
+# own inputs, the digest of the stage before it, the threshold voltages
+# and the tool, and is rewritten only when that content changes.
+define digest
+	@mkdir -p $(@D)
+	@cd $(MME_ROOT) && { sha256sum $(1); echo "$(MME_VT)"; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage writes its log, and prints the end of it when it fails
+define stage
+	@mkdir -p $(LOGS)
+	@echo "openroad flow/$(1).tcl > $(LOGS)/$(2).log"
+	@cd $(MME_ROOT) && $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# ======================================================================
+# Physical flow
+# ======================================================================
+
+$(BUILD)/2_floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call digest,$(SYNTH_NETLIST) flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/pin_order.txt)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
+	$(call stage,floorplan,2_floorplan)
+
+$(BUILD)/3_pdn.sha256: $(BUILD)/2_floorplan.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/pdn.tcl)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256 | $(BUILD)/2_floorplan.odb
+	$(call stage,pdn,3_pdn)
+
+$(BUILD)/3_scan.sha256: $(BUILD)/3_pdn.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/scan.tcl)
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.sha256 | $(BUILD)/3_pdn.odb
+	$(call stage,scan,3_scan)
+
+$(BUILD)/4_gpl.sha256: $(BUILD)/3_scan.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/global_place.tcl $(CONSTRAINTS))
+
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sha256 | $(BUILD)/3_scan.odb
+	$(call stage,global_place,4_gpl)
+
+$(BUILD)/4_place.sha256: $(BUILD)/4_gpl.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/place.tcl $(CONSTRAINTS))
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.sha256 | $(BUILD)/4_gpl.odb
+	$(call stage,place,4_place)
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/3_scan.odb
+gpl:       $(BUILD)/4_gpl.odb
+place:     $(BUILD)/4_place.odb
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+# Floorplan and scan targets on the globally placed design
+check-floorplan: $(BUILD)/4_gpl.odb
+	cd $(MME_ROOT) && CHECK_DB=$(BUILD)/4_gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy with one fault of each kind, which must fail
+# with every fault named
+check-floorplan-bad: $(BUILD)/4_gpl.odb
+	@mkdir -p $(LOGS)
+	cd $(MME_ROOT) && CHECK_DB=$(BUILD)/4_gpl.odb \
+	  $(OPENROAD) tests/cases/floorplan_faults.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a faulty design"; exit 1; fi; \
+	  for item in utilization halo pin-order macro-orientation scan-flops routing-layers; do \
+	    grep -q "^FAIL $$item" $(LOGS)/check_floorplan_bad.log \
+	      || { echo "check_floorplan missed the $$item fault"; exit 1; }; \
+	  done; \
+	  echo "check_floorplan failed on every fault, as it must"
+
+# CI: flow through global placement with its gates, the early sign-off
+# and the floorplan check
+ci-place: $(BUILD)/4_gpl.odb
+	cd $(MME_ROOT) && $(SIGNOFF) run signoff/mme.toml --early $(BUILD)/4_gpl.odb
+	$(MAKE) --no-print-directory check-floorplan
+
+# ======================================================================
+# Layout picture
+# ======================================================================
+
+layout: $(BUILD)/4_place.odb
+	cd $(MME_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(BUILD)/4_place.odb \
+	  $(OPENROAD) scripts/layout_image.tcl
+
+# ======================================================================
+# Protocol models
+# ======================================================================
+
+model:
+	$(MAKE) -C model

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# pdn.tcl
+# Power grid from cell rails to the M9 mesh
+# ----------------------------------------------------------------------
+
+set stage_input      2_floorplan.odb
+set read_constraints 0
+source flow/common.tcl
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Cell rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Local straps
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+
+# Mesh and supply pins. M6 and M8 run the same way, so sparse M7 straps
+# join them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 0.96  -spacing 4.44  -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 0.96  -spacing 4.44  -pitch 10.8 -offset 1.5
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default cut arrays break the deck's via spacing on V6 and V8, so the
+# cuts are spread to 78 nm and 114 nm pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------
+
+# The SRAMs bring their supplies as M4 bars across their width. M5
+# straps over each SRAM cross the bars and meet the core's M6 straps.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] < 0} {
+    lappend sram_masters [$master getName]
+  }
+}
+
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Checks and save
+# ----------------------------------------------------------------------
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build/3_pdn.odb

@@ -126,8 +126,8 @@ with the first full pass of the flow.
        result pins landed about 65 um west of the centre that the long-run
        lengths assumed.
      - medium
-     - Ingress and result pins at 0.2 um at the centre of the edge, AXI
-       spread over the west half up to them, location SRAMs east of them.
+     - Pins at a 0.192 um pitch, AXI from 5 to 143 um, ingress and result at
+       about 150 to 170 um, location SRAMs east of them.
      - Pin script and the floorplan check in CI. The pin landing in the
        layout picture is due with the first full pass.
    * - R12

@@ -67,10 +67,11 @@ West         ``scan_in[15:0]``, ``scan_out[15:0]``        32
 ===========  ===========================================  =======
 
 The pitch and the position of every group are derived in the MME design
-specification, section 9.5. The AXI pins span about 146 um from the west end
-of the south edge at a pitch of about 0.2 um, and the ingress and result pins
-20 um at the centre of the edge. The bridge and the pipeline must place their own pins facing
-these spans so that no bus crosses another in the channel.
+specification, section 9.5. The AXI pins span about 138 um from 5 um off the
+west end of the south edge at a pitch of 0.192 um, and the ingress and result
+pins 19 um at the centre of the edge. The bridge and the pipeline must place
+their own pins facing these spans so that no bus crosses another in the
+channel.
 
 2.2 Electrical
 --------------
@@ -138,14 +139,14 @@ ports close is discarded, and so is every result in flight.
 ========
 
 The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. Its
-supply pins are the M9 straps of both nets, 1.6 um wide at a pitch of
-21.6 um per net, each running the full height of the block. The chip's grid must
+supply pins are the M9 straps of both nets, 0.96 um wide at a pitch of
+10.8 um per net, each running the full height of the block. The chip's grid must
 connect to every M9 strap at least every 50 um along its length.
 
 The static IR drop is limited to 3% per rail for the chip as a whole, and the
-drops of the levels add. The block takes 1.5% of it (10.5 mV at 0.7 V) from
-its M9 pins down, and the chip's grid above those pins gets the other 1.5%.
-Feeding each strap every 50 um costs about 0.5% along the strap. The block's
+drops of the levels add. The block takes 1% of it (7 mV at 0.7 V) from its M9
+pins down, and the chip's grid above those pins gets the other 2%. Feeding
+each strap every 50 um costs about 0.4% along the strap. The block's
 estimated power is 77 mW, of which 52 mW is the stated SRAM power and 25 mW
 the logic, which draws 110 mA on each rail. These are the plan's estimates
 until the power check of the block's workload run gives the figure.

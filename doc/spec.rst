@@ -29,7 +29,7 @@ Request to result, uncontended          9 or 10 cycles, bound 12                
 Standard cells                          about 40,400 at 8 banks                     Section 2 (estimate)
 Macros                                  16 (17,719 um2)                             Platform LEF
 Core outline                            318.06 x 159.03 um at 53%                   Section 9.1 (estimate)
-Static IR drop inside the block         about 0.9% worst, 1.5% share of 3%          Section 10 (estimate)
+Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate)
 ======================================  ==========================================  ======================
 
 1. Operation
@@ -416,16 +416,16 @@ Control             South-east                  Sequencer, registers, the log re
 
 At 8 banks the pairs sit at a pitch of 79.5 um, which leaves a channel of
 46.1 um between the two SRAMs of a pair. After the halos and the hold-buffer
-strips about 41 um remain for two bank pipelines of about 660 um2 each. The
-south row sits 10.8 um above the core edge, below a band of 74 um under the
-bank row, which leaves room for the port registers below the staging SRAMs.
+strips about 40 um remain for two bank pipelines of about 660 um2 each. The
+south row sits 10.8 um above the core edge, in a band of 73 um under the bank
+row, which leaves room for the port registers below the staging SRAMs.
 
 9.3 Halos and hold-buffer room
 ------------------------------
 
-Every macro has a halo of 1.08 um (four rows) on each side, kept free of
-cells. It gives the M4 pins their access and leaves room for the macro's own
-grid at its edge.
+Every macro has a halo of 2 um on each side, kept free of cells. On the pin
+side it gives the 0.31 um spaced M4 pins their access, and on every side it
+leaves room for the macro's own grid and the core grid's cut at its edge.
 
 Each SRAM input needs about 55 ps of hold at FF (50 ps derated by 10%) plus
 10 ps of uncertainty, against about 35 ps of flop clock-to-output at FF, after
@@ -502,33 +502,33 @@ platform's figures until the placed timing of the flow replaces them.
 Every interface pin is on the south edge, alternating between M5 and M7, in
 the neighbours' order from west to east: AXI AW, W, B, AR, R, then ingress,
 then result, each bus LSB first. The ingress and result pins form one group
-of 100 at a pitch of 0.2 um, centred on the edge. The 722 AXI pins, counted
-from the ports of the MME interface specification, section 1, are spread
-evenly from 1 um inside the core's west edge to 2 um short of the ingress
-pins, which gives a pitch of 0.203 um. Each pin is snapped to a track of its
-layer, so pins of one layer lie about 0.4 um apart, eight M5 or six M7
-tracks. The groups and their spans for the outline of section 9.1 are listed
-in the following table.
+of 100, centred on the edge. The 722 AXI pins, counted from the ports of the
+MME interface specification, section 1, start 5 um from the west corner. The
+pin pitch is 0.192 um, the least common multiple of the M5 track pitch
+(0.048 um) and the M7 track pitch (0.064 um), so that every pin lies on a
+track of its layer. Each layer then has one pin every 0.384 um, with seven
+free M5 tracks or five free M7 tracks between two of its pins. The groups and
+their spans for the outline of section 9.1 are listed in the following table.
 
 ==========  =======  ============  ===========================
 Group       Pins     Span (um)     Position from west (um)
 ==========  =======  ============  ===========================
-AXI AW      79       15.8          2.1 to 17.9
-AXI W       291      58.8          18.1 to 76.9
-AXI B       8        1.4           77.1 to 78.5
-AXI AR      79       15.8          78.7 to 94.5
-AXI R       265      53.5          94.7 to 148.2
-Ingress     66       13.0          150.2 to 163.2
-Result      34       6.6           163.4 to 170.0
+AXI AW      79       15.0          5.0 to 20.0
+AXI W       291      55.7          20.2 to 75.9
+AXI B       8        1.3           76.0 to 77.4
+AXI AR      79       15.0          77.6 to 92.6
+AXI R       265      50.7          92.7 to 143.4
+Ingress     66       12.5          150.5 to 163.0
+Result      34       6.3           163.2 to 169.5
 ==========  =======  ============  ===========================
 
-The write staging SRAM is centred over the ``axi_wdata`` pins (about 44 um)
-and the read staging SRAM over the ``axi_rdata`` pins (about 121 um). The
+The write staging SRAM is centred over the ``axi_wdata`` pins (about 45 um)
+and the read staging SRAM over the ``axi_rdata`` pins (about 118 um). The
 ingress pins land beside the west pair of location SRAMs, which starts 4 um
 west of ``ing_valid``.
 
 Clock, reset and scan pins are on the west edge, alternating between M4 and
-M6 at a pitch of 1 um, centred midway up the band south of the bank row,
+M6 at a pitch of 0.96 um (five times 0.192 um), centred midway up the band south of the bank row,
 where the edge is free of macros. From south to north they are
 ``scan_in[15:0]``, ``scan_en``, ``rst_n``, ``clk`` and ``scan_out[15:0]``.
 
@@ -550,14 +550,15 @@ M5       vertical     0.12 um     5.4 um      Straps over the rails
 M5       vertical     0.12 um     2.16 um     Straps over each SRAM, crossing its M4 pins
 M6       horizontal   0.288 um    5.4 um      Straps tying the M5 straps across
 M7       vertical     0.544 um    21.6 um     Sparse straps from M6 up to the mesh
-M8       horizontal   1.6 um      21.6 um     Mesh
-M9       vertical     1.6 um      21.6 um     Mesh and supply pins of VDD and VSS
+M8       horizontal   0.96 um     10.8 um     Mesh
+M9       vertical     0.96 um     10.8 um     Mesh and supply pins of VDD and VSS
 =======  ===========  ==========  ==========  ==================================================
 
 The SRAMs bring their supplies as M4 bars across their width, one net every
 1.536 um. The straps over them reach every bar at least three times per net,
 even over the 8.36 um register file, and meet the core's M6 straps. The M7
-straps take about 5% of the M7 tracks.
+straps take about 5% of the M7 tracks. The vias from M6 to M9 use spread
+cut arrays (78 nm on V6, 114 nm on V8) to keep the kit's via spacing.
 
 10.2 Static IR drop
 -------------------
@@ -577,31 +578,31 @@ evenly, so its drop is i r L^2 / 8. Resistances are the platform's
 strap width, with 11.8, 8.2 and 6.3 Ohm per cut of V4 and V5, V6 and V7, and
 V8, and cut counts from the overlap of each crossing. The M6 to M9 levels are
 taken at 3.0 uA/um2, the mean density of the bank row (record SRAMs with the
-logic of their channel), where they give 5.1 mV, mostly on the M7 straps
-(2.8 mV). The worst places are listed in the following table, with a macro's
+logic of their channel), where they give 2.4 mV, mostly on the M6 straps
+(1.25 mV) between M7 straps 21.6 um apart. The worst places are listed in the following table, with a macro's
 power drawn evenly over its area and its M4 bars.
 
 ================================  ============  ==============  ==============  ===========
 Place                             Density       Local levels    M6 to M9        Total
 ================================  ============  ==============  ==============  ===========
-Logic at 3 times mean density     3.3 uA/um2    1.2 mV          5.1 mV          6.3 mV
-Record SRAM (256x128)             4.1 uA/um2    0.4 mV          5.1 mV          5.5 mV
-Location SRAM (256x64)            5.1 uA/um2    0.5 mV          5.1 mV          5.6 mV
-Log register file (128x64)        10.2 uA/um2   0.9 mV          5.1 mV          6.0 mV
+Logic at 3 times mean density     3.3 uA/um2    1.2 mV          2.4 mV          3.5 mV
+Record SRAM (256x128)             4.1 uA/um2    0.4 mV          2.4 mV          2.7 mV
+Location SRAM (256x64)            5.1 uA/um2    0.5 mV          2.4 mV          2.8 mV
+Log register file (128x64)        10.2 uA/um2   0.9 mV          2.4 mV          3.3 mV
 ================================  ============  ==============  ==============  ===========
 
 The local levels are the rails and M5 for logic, and M5 and the M4 bars for a
-macro, with their vias. The worst drop inside the block is about 6.3 mV
-(0.9%). It rests on the SRAMs' stated power and abstract views and on the
+macro, with their vias. The worst drop inside the block is about 3.5 mV
+(0.5%). It rests on the SRAMs' stated power and abstract views and on the
 estimated logic power, so it is an estimate, to be replaced by the IR check of
 the routed layout.
 
 In the chip the drops of the levels add, so the 3% per rail is shared between
-them. The block takes 1.5% (10.5 mV) for its own grid from its M9 pins down,
-and leaves 1.5% to the levels above. The M9 straps must be fed by the chip at
-most every 50 um along their length. Each carries about 47 uA per um
-(2.2 uA/um2 over 21.6 um), so the drop along it is 3.3 mV (0.5%) at a 50 um
-feed pitch and 33 mV (4.7%) if it were fed only at its ends.
+them. The block takes 1% (7 mV) for its own grid from its M9 pins down, and
+leaves 2% to the levels above. The M9 straps must be fed by the chip at most
+every 50 um along their length. Each carries about 23 uA per um (2.2 uA/um2
+over 10.8 um), so the drop along it is 2.7 mV (0.4%) at a 50 um feed pitch
+and 28 mV (3.9%) if it were fed only at its ends.
 
 11. Throughput and latency budgets
 ==================================

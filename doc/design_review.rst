@@ -88,8 +88,9 @@ with the first full pass of the flow.
      - Rate codes of a 4-bit mantissa and exponent make the refill a short
        multiply and shift. A registered SRAM output with write-back at plus 5
        is the fallback, inside the latency bound.
-     - Placed timing of the bank stages at SS with the SLVT share, planned
-       for the flow's placement run
+     - Run record "First synthesis at eight banks": the stage misses by
+       151 ps before any wire, so the fallback is the planned fix. Placed
+       timing with the SLVT share is planned for the placement run.
    * - R7
      - Record reads while ``res_ready`` is low produce five beats each
        against one credit each, and the result FIFO overflows.
@@ -112,8 +113,9 @@ with the first full pass of the flow.
      - The sum is corrected to about 40,400 cells at 8 banks, hold buffers
        are counted apart, and the floorplan takes any bank count from 6 to
        10.
-     - First full-size synthesis and the ``NUM_BANKS`` choice, planned for
-       the flow's synthesis run
+     - Run record "First synthesis at eight banks": 155,214 cells at 8
+       banks and 124,445 at 6, far above the estimate, so the sizing rule
+       picks 6
    * - R10
      - The latency count missed the edge at which the result is taken and
        the result FIFO's edge, so it was one or two cycles short.

@@ -146,10 +146,12 @@ connect to every M9 strap at least every 50 um along its length.
 The static IR drop is limited to 3% per rail for the chip as a whole, and the
 drops of the levels add. The block takes 1% of it (7 mV at 0.7 V) from its M9
 pins down, and the chip's grid above those pins gets the other 2%. Feeding
-each strap every 50 um costs about 0.4% along the strap. The block's
-estimated power is 77 mW, of which 52 mW is the stated SRAM power and 25 mW
-the logic, which draws 110 mA on each rail. These are the plan's estimates
-until the power check of the block's workload run gives the figure.
+each strap every 50 um costs about 0.3% along the strap. The block's
+estimated power is 97 mW, of which 52 mW is the stated SRAM power and 45 mW
+the estimated logic of the first synthesis at 8 banks, which draws 139 mA on
+each rail.
+These are estimates until the power check of the block's workload run gives
+the figure.
 
 6. Neighbours
 =============

@@ -26,9 +26,9 @@ Core clock                              1.0 GHz at SS, 0.63 V, 100 C            
 Meter banks (``NUM_BANKS``)             8 (legal 6 to 10)                           Section 2
 Throughput                              1 request per cycle                         Section 11
 Request to result, uncontended          9 or 10 cycles, bound 12                    Section 3
-Standard cells                          about 40,400 at 8 banks                     Section 2 (estimate)
+Standard cells                          155,214 at 8 banks                          Section 2 (synthesis)
 Macros                                  16 (17,719 um2)                             Platform LEF
-Core outline                            318.06 x 159.03 um at 53%                   Section 9.1 (estimate)
+Core outline                            381.8 x 190.9 um at 53%                     Section 9.1
 Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate)
 ======================================  ==========================================  ======================
 
@@ -52,30 +52,35 @@ ingress cycle (section 4).
 2. Units
 ========
 
-Each unit is one module in its own file. The units and their first estimates at
-8 banks are listed in the following table. The estimates are the plan's until
-the first full-size synthesis replaces them (section 9.1).
+Each unit is one module in its own file. The units are listed in the
+following table with the plan's first estimates at 8 banks and the counts of
+the run record "First synthesis at eight banks" (synthesis with the
+hierarchy kept, 154,599 cells in all).
 
-==================  ==========================================================================  ==============
-Module              Function                                                                    Cells (est.)
-==================  ==========================================================================  ==============
-``mme_ingress``     Ingress port register, packet decode, result credits, ingress stop          1,500
-``mme_loc``         Location table on four 256x64 SRAMs, lookup, read-modify-write, sweep       1,500
-``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane                    2,000
-``mme_bank``        Bank queue, record SRAM, refill, token update, forwarding, write-back       3,000 each
-``mme_result``      Return stations, round-robin merge, 64-beat result FIFO, port register      2,500
-``mme_seq``         Migration command queue, override register, copy, replay, source clear      3,000
-``mme_log``         Pending-update log of 256 entries on two 128x64 register files              800
-``mme_host``        AXI4 manager with write and read staging SRAMs and port registers           3,500
-``mme_cfg``         Registers, counters, register read data                                     1,500
-``mme_rst``         Reset synchronizer and registered reset distribution                        100
-==================  ==========================================================================  ==============
+==================  ===============================================================  ============  ============
+Module              Function                                                         Estimate      Synthesis
+==================  ===============================================================  ============  ============
+``mme_ingress``     Ingress port register, packet decode, result credits, stop       1,500         2,166
+``mme_loc``         Location table on four 256x64 SRAMs, lookup, RMW, sweep          1,500         7,352
+``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane         2,000         2,513
+``mme_bank``        Queue, record SRAM, refill, token update, forwarding             3,000 each    13,529 each
+``mme_result``      Return stations, round-robin merge, result FIFO, port register   2,500         26,880
+``mme_seq``         Command queue, override register, copy, replay, source clear     3,000         2,737
+``mme_log``         Pending-update log of 256 entries on two register files          800           1,488
+``mme_host``        AXI4 manager with staging SRAMs and port registers               3,500         2,202
+``mme_cfg``         Registers, counters, register read data                          1,500         988
+``mme_rst``         Reset synchronizer and registered reset distribution             100
+==================  ===============================================================  ============  ============
 
-The total is about 40,400 cells at 8 banks and 46,400 at 10, before scan
-insertion and repair. Hold repair at the SRAM inputs adds 4,000 to 10,000
-buffers, counted apart (section 9.3). Macros, clock gates and synchronizer
-flops sit behind the wrappers ``mme_sram_256x128``, ``mme_sram_256x64``,
-``mme_sram_64x256``, ``mme_sram_128x64``, ``mme_icg`` and ``mme_sync``.
+The first synthesis gives 155,214 cells at 8 banks (22,086 flops, 19,256 um2)
+and 124,445 at 6 banks, about 15,400 cells for each bank. The banks and the
+result merge hold 87% of them, mostly in flop queues and buffers, so every
+legal bank count lies far above the plan's estimate of about 50,000 cells, and
+6 banks comes nearest. Hold repair at the SRAM inputs adds 4,000 to 10,000
+buffers after the clock tree (section 9.3). Macros, clock gates and
+synchronizer flops sit behind the wrappers ``mme_sram_256x128``,
+``mme_sram_256x64``, ``mme_sram_64x256``, ``mme_sram_128x64``, ``mme_icg``
+and ``mme_sync``.
 
 3. Pipeline
 ===========
@@ -131,7 +136,10 @@ multiply by at most 15 and a shift, with saturation at 2^20 - 1. It follows the
 SRAM clock-to-output of 218 ps, derated to 240 ps because the macros have only a
 typical view, and has about 670 ps at SS. If placed timing shows that it does
 not fit within the SLVT cap, the SRAM data is registered first, the write-back
-moves to the read edge plus 5, and forwarding gains a second level.
+moves to the read edge plus 5, and forwarding gains a second level. The run
+record "First synthesis at eight banks" shows the stage 151 ps short at SS
+before any wire, so this fallback is the planned fix. It moves every later
+stage of section 3.1 by one edge, and the latency becomes 10 or 11 cycles.
 
 3.3 Flow control
 ----------------
@@ -285,8 +293,8 @@ derates of 5% early and late on cells and nets. The macros carry 10% because
 their views are typical only. Port delays count from the mean clock arrival at
 the registers, as the MME integration notes describe.
 
-The clock tree reaches about 13,000 flops (a third of the cells, the plan's
-estimate), 18 macro clock pins and the clock gates. Each bank pipeline, the
+The clock tree reaches 22,086 flops at 8 banks (first synthesis), 18 macro
+clock pins and 15 clock gates. Each bank pipeline, the
 host staging path and the log have their own ``mme_icg`` gate, mapped to the
 kit's ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. Gated clocks
 drive only data registers, which have no reset, because the valid flags and
@@ -353,8 +361,8 @@ rises (MME interface specification, section 10).
 
 Every flop except the two synchronizer flops is a scan flop on one of 16
 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement so that
-each chain stays local. The chains are balanced within one flop, about 810
-flops each at the estimated 13,000. Shift runs at 10 ns with ``scan_en`` high,
+each chain stays local. The chains are balanced within one flop, about 1,380
+flops each at 8 banks. Shift runs at 10 ns with ``scan_en`` high,
 which also opens every clock gate through its test enable. The kit's scan flops
 have no reset pin, which is why the ports are gated by ``reset_sync`` rather
 than cleared by their registers (section 7).
@@ -367,30 +375,32 @@ than cleared by their registers (section 7).
 
 The core area is the cell area plus the macro area at 53% starting
 utilization, in a rectangle twice as wide as tall with the long side south.
-The floorplan script counts each flop at the size of its scan twin, which
-replaces it before placement. The cell area is the plan's estimate of
-9,000 um2 (40,400 cells at about 0.22 um2 each) until the floorplan report of
-the first full-size synthesis replaces it. The derivation is listed in the
-following table.
+The floorplan script counts each flop at the size of its scan twin
+(``SDFHx1_ASAP7_75t_R``, 0.3645 um2 for 0.2916 um2), which replaces it before
+placement. The cell areas are those of the run record "First synthesis at
+eight banks". The derivation is listed in the following table.
 
-==================================  ======================================================
-Item                                Value
-==================================  ======================================================
-Record SRAMs                        8 x 16.72 x 84.00 = 11,236.0 um2
-Location SRAMs                      4 x 16.72 x 42.00 = 2,808.9 um2
-Log register files                  2 x 8.36 x 33.60 = 561.8 um2
-Staging SRAMs                       2 x 33.25 x 46.80 = 3,112.2 um2
-Macros                              17,718.8 um2
-Cells (plan's estimate)             9,000 um2
-Core area at 53%                    (9,000 + 17,718.8) / 0.53 = 50,413 um2
-Core, 2:1                           318.06 x 159.03 um (5,890 sites, 589 rows), 52.8%
-Die                                 320.22 x 161.19 um, with a 1.08 um margin
-==================================  ======================================================
+==================================  ================================  ================================
+Item                                8 banks                           6 banks
+==================================  ================================  ================================
+Record SRAMs (16.72 x 84.00)        11,236.0 um2                      8,426.9 um2
+Location SRAMs (4 x 16.72 x 42.00)  2,808.9 um2                       2,808.9 um2
+Log (2 x 8.36 x 33.60)              561.8 um2                         561.8 um2
+Staging (2 x 33.25 x 46.80)         3,112.2 um2                       3,112.2 um2
+Macros                              17,718.8 um2                      14,909.8 um2
+Cells, synthesis                    19,256 um2                        15,450 um2
+Cells, flops as scan twins          20,866 um2                        16,772 um2
+Core area at 53%                    72,802 um2                        59,776 um2
+Core, 2:1                           381.8 x 190.9 um (707 rows)       346.2 x 173.1 um (641 rows)
+Die                                 384.0 x 193.0 um                  348.4 x 175.2 um
+==================================  ================================  ================================
 
-The height is rounded up to the 0.27 um row and the width to the 0.054 um
-site. At 10 banks the same rule gives about 341 x 171 um. Because the script
-derives the outline from the netlist and ``NUM_BANKS``, every figure of
-sections 9 and 10 that depends on the outline moves with the first synthesis.
+The height is rounded up to the 0.27 um row, the width to the 0.054 um site,
+and the die adds a margin of 1.08 um on each side. The plan's estimate of
+9,000 um2 of cells gave 318.1 x 159.0 um, which the synthesis replaces.
+Because the script derives the outline from the netlist and ``NUM_BANKS``,
+the figures of sections 9 and 10 below are given for 8 banks, the value that
+the RTL holds now, and move with the bank count and every new netlist.
 
 9.2 Regions
 -----------
@@ -407,18 +417,21 @@ Host mover          South-west                  Write staging SRAM (MY) over the
                                                 SRAM (R0) over the R pins, the mover between them, AXI
                                                 port registers along the edge
 Lookup and result   South, centre               Ingress and result port registers, the location SRAMs
-                                                in two facing pairs from about 146 to 241 um, dispatch
+                                                in two facing pairs from about 178 to 273 um, dispatch
                                                 station and result merge in their channels
 Control             South-east                  Sequencer, registers, the log register files as a facing
                                                 pair at the east edge, and a 10 um wide area at 20%
                                                 density west of the log, kept for the overflow guard
 ==================  ==========================  ========================================================
 
-At 8 banks the pairs sit at a pitch of 79.5 um, which leaves a channel of
-46.1 um between the two SRAMs of a pair. After the halos and the hold-buffer
-strips about 40 um remain for two bank pipelines of about 660 um2 each. The
-south row sits 10.8 um above the core edge, in a band of 73 um under the bank
-row, which leaves room for the port registers below the staging SRAMs.
+At 8 banks the pairs sit at a pitch of 95.5 um, which leaves a channel of
+62.0 um between the two SRAMs of a pair, and 55.5 um after the halos and the
+hold-buffer strips. Two bank pipelines of the first synthesis take about
+3,360 um2, or 6,330 um2 at 53%, which needs a channel of 75 um beside the
+84 um SRAMs. At 8 banks the bank logic therefore spills about a quarter of its area
+south of the bank row. At 6 banks the pitch is 115.4 um and the channel of
+75.5 um holds it. The south row sits 10.8 um above the core edge, in a band
+of 105 um under the bank row at 8 banks.
 
 9.3 Halos and hold-buffer room
 ------------------------------
@@ -518,8 +531,8 @@ AXI W       291      55.7          20.2 to 75.9
 AXI B       8        1.3           76.0 to 77.4
 AXI AR      79       15.0          77.6 to 92.6
 AXI R       265      50.7          92.7 to 143.4
-Ingress     66       12.5          150.5 to 163.0
-Result      34       6.3           163.2 to 169.5
+Ingress     66       12.5          182.4 to 194.9
+Result      34       6.3           195.1 to 201.4
 ==========  =======  ============  ===========================
 
 The write staging SRAM is centred over the ``axi_wdata`` pins (about 45 um)
@@ -566,10 +579,10 @@ cut arrays (78 nm on V6, 114 nm on V8) to keep the kit's via spacing.
 The drop is estimated at the power of the typical corner (0.7 V), at which
 3% is 21 mV per rail. The SRAM power is the stated 4 mW per 256x128, 2.5 mW per
 256x64, 3 mW per 64x256 and 2 mW per 128x64, 52 mW in all. The logic power is
-estimated at 25 mW: about 13,000 flops at about 1.3 uW each with their share of
-the clock tree (from the TT Liberty's internal and pin power of
-``SDFHx1_ASAP7_75t_R``), and about 5 mW of combinational logic at 15% activity.
-The total is 77 mW, or 110 mA per rail. The power check of the workload run
+estimated at 45 mW: 22,086 flops at about 1.3 uW each with their share of the
+clock tree (from the TT Liberty's internal and pin power of
+``SDFHx1_ASAP7_75t_R``), and about 16 mW for 133,000 other cells at 15%
+activity. The total is 97 mW, or 139 mA per rail. The power check of the workload run
 replaces the logic figure.
 
 Each strap segment is taken as a line fed at both ends that draws its current
@@ -585,14 +598,14 @@ power drawn evenly over its area and its M4 bars.
 ================================  ============  ==============  ==============  ===========
 Place                             Density       Local levels    M6 to M9        Total
 ================================  ============  ==============  ==============  ===========
-Logic at 3 times mean density     3.3 uA/um2    1.2 mV          2.4 mV          3.5 mV
+Logic at 3 times mean density     3.5 uA/um2    1.3 mV          2.4 mV          3.7 mV
 Record SRAM (256x128)             4.1 uA/um2    0.4 mV          2.4 mV          2.7 mV
 Location SRAM (256x64)            5.1 uA/um2    0.5 mV          2.4 mV          2.8 mV
 Log register file (128x64)        10.2 uA/um2   0.9 mV          2.4 mV          3.3 mV
 ================================  ============  ==============  ==============  ===========
 
 The local levels are the rails and M5 for logic, and M5 and the M4 bars for a
-macro, with their vias. The worst drop inside the block is about 3.5 mV
+macro, with their vias. The worst drop inside the block is about 3.7 mV
 (0.5%). It rests on the SRAMs' stated power and abstract views and on the
 estimated logic power, so it is an estimate, to be replaced by the IR check of
 the routed layout.
@@ -600,9 +613,9 @@ the routed layout.
 In the chip the drops of the levels add, so the 3% per rail is shared between
 them. The block takes 1% (7 mV) for its own grid from its M9 pins down, and
 leaves 2% to the levels above. The M9 straps must be fed by the chip at most
-every 50 um along their length. Each carries about 23 uA per um (2.2 uA/um2
-over 10.8 um), so the drop along it is 2.7 mV (0.4%) at a 50 um feed pitch
-and 28 mV (3.9%) if it were fed only at its ends.
+every 50 um along their length. Each carries about 21 uA per um (1.9 uA/um2
+over 10.8 um), so the drop along it is 2.4 mV (0.3%) at a 50 um feed pitch
+and 35 mV (5%) if it were fed only at its ends.
 
 11. Throughput and latency budgets
 ==================================

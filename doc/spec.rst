@@ -294,9 +294,9 @@ their views are typical only. Port delays count from the mean clock arrival at
 the registers, as the MME integration notes describe.
 
 The clock tree reaches 22,086 flops at 8 banks (first synthesis), 18 macro
-clock pins and 15 clock gates. Each bank pipeline, the
-host staging path and the log have their own ``mme_icg`` gate, mapped to the
-kit's ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable. Gated clocks
+clock pins and 15 clock gates. Each bank pipeline, the host staging path and
+the log have their own ``mme_icg`` gates, mapped to the kit's
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on the test enable. Gated clocks
 drive only data registers, which have no reset, because the valid flags and
 pointers that qualify them are on the free-running clock and are reset. The
 log's gate is also opened by its reset.
@@ -350,8 +350,8 @@ rises and every unit has taken its reset by the edge at which the synchronizer
 first samples the rise. The port handshakes close at the second edge after the
 fall, or at the third when that first sample is lost.
 
-After the release, ``reset_sync`` falls two edges after the rise is sampled
-and ``unit_reset`` one edge later. A sweep of 256 cycles then writes every
+After the release, ``reset_sync`` falls at the edge after the one at which the
+first flop samples the rise, and ``unit_reset`` one edge later. A sweep of 256 cycles then writes every
 location word unmapped and every bank record zero, all SRAMs in parallel, with
 ``ing_ready`` low. ``ing_ready`` rises at most 270 cycles after ``rst_n``
 rises (MME interface specification, section 10).
@@ -362,8 +362,8 @@ rises (MME interface specification, section 10).
 Every flop except the two synchronizer flops is a scan flop on one of 16
 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement so that
 each chain stays local. The chains are balanced within one flop, about 1,380
-flops each at 8 banks. Shift runs at 10 ns with ``scan_en`` high,
-which also opens every clock gate through its test enable. The kit's scan flops
+flops each at 8 banks. Shift runs at 10 ns with ``scan_en`` high, which also
+opens every clock gate through its test enable. The kit's scan flops
 have no reset pin, which is why the ports are gated by ``reset_sync`` rather
 than cleared by their registers (section 7).
 

@@ -142,7 +142,7 @@ module mme
   entry_t                migration_source;
   entry_t                migration_destination;
 
-  // Sequencer requests on the location table
+  // Sequencer access to the location table
   logic                  seq_loc_valid;
   logic                  seq_loc_write;
   logic [11:0]           seq_loc_handle;
@@ -249,11 +249,6 @@ module mme
     .credit_return      (credit_return),
     .seq_credit_request (seq_credit_request),
     .seq_credit_grant   (seq_credit_grant),
-    .seq_loc_valid      (seq_loc_valid),
-    .seq_loc_write      (seq_loc_write),
-    .seq_loc_handle     (seq_loc_handle),
-    .seq_loc_entry      (seq_loc_entry),
-    .seq_loc_ready      (seq_loc_ready),
     .lookup_valid       (lookup_valid),
     .lookup_word        (lookup_word),
     .request_valid      (request_valid),
@@ -280,6 +275,11 @@ module mme
     .override_redirect  (override_redirect),
     .override_target    (override_target),
     .override_source    (override_source),
+    .seq_loc_valid      (seq_loc_valid),
+    .seq_loc_write      (seq_loc_write),
+    .seq_loc_handle     (seq_loc_handle),
+    .seq_loc_entry      (seq_loc_entry),
+    .seq_loc_ready      (seq_loc_ready),
     .routed_valid       (routed_valid),
     .routed_request     (routed_request),
     .routed_data        (routed_data),

@@ -99,7 +99,7 @@ module mme_dispatch
   logic [2:0]  beats;
 
   assign req  = routed_request;
-  assign live = routed_valid & ~req.internal;
+  assign live = routed_valid;
 
   // The log keeps every request of the handle behind the ones it holds,
   // counting a push in the station and a replay on its way out.

@@ -28,13 +28,6 @@ module mme_ingress
   input  logic [2:0]   seq_credit_request,
   output logic         seq_credit_grant,
 
-  // Sequencer access to the location table
-  input  logic         seq_loc_valid,
-  input  logic         seq_loc_write,
-  input  logic [11:0]  seq_loc_handle,
-  input  entry_t       seq_loc_entry,
-  output logic         seq_loc_ready,
-
   // Location SRAM read, one cycle ahead of the request register
   output logic         lookup_valid,
   output logic [9:0]   lookup_word,
@@ -140,7 +133,6 @@ module mme_ingress
 
   logic        issue;
   logic        issue_record;
-  logic        seq_slot;
   logic [63:0] issue_beat;
 
   // A record write issues on its last beat with the header kept aside
@@ -148,38 +140,25 @@ module mme_ingress
   assign issue        = (header & (kind != KIND_TIME) & (kind != KIND_RECORD_WRITE)) | issue_record;
   assign issue_beat   = issue_record ? header_beat : beat;
 
-  // The sequencer takes the location table in a cycle without a request
-  assign seq_slot      = seq_loc_valid & ~issue;
-  assign seq_loc_ready = seq_slot;
-
-  assign lookup_valid  = issue | seq_slot;
-  assign lookup_word  = issue ? issue_beat[59:50] : seq_loc_handle[11:2];
+  assign lookup_valid = issue;
+  assign lookup_word  = issue_beat[59:50];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= lookup_valid;
+      request_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      request.internal <= 1'b0;
       request.kind     <= issue_beat[63:60];
       request.handle   <= issue_beat[59:48];
       request.argument <= issue_beat[47:16];
       request.address  <= issue_beat[55:48];
       request.time_ext <= time_next;
       request.tag      <= issue_beat[15:0];
-    end else if (seq_slot) begin
-      request.internal <= 1'b1;
-      request.kind     <= seq_loc_write ? KIND_LOC_WRITE : KIND_LOC_READ;
-      request.handle   <= seq_loc_handle;
-      request.argument <= {seq_loc_entry, 16'd0};
-      request.address  <= 8'd0;
-      request.time_ext <= time_now;
-      request.tag      <= 16'd0;
     end
     if (issue_record) begin
       request_data <= {beat, record_low};
@@ -191,25 +170,67 @@ module mme_ingress
   // ====================================================================
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_after_decode;
+  logic [CREDIT_BITS-1:0] credits_base;
   logic [CREDIT_BITS-1:0] credits_next;
-  logic [2:0]             decode_beats;
-  logic [CREDIT_BITS-1:0] reserve;
+  logic [1:0]             port_data_beats;
+  logic                   port_header;
+  logic [3:0]             port_kind;
+  logic [3:0][CREDIT_BITS-1:0] credits_if;
+  logic [3:0]             room_if;
+  logic [1:0]             port_choice;
+  logic                   credit_ok;
 
-  assign decode_beats = header ? result_beats(kind) : 3'd0;
-
-  // Room is kept for a beat that the port may accept at the next edge
-  assign credits_after_decode = credits - CREDIT_BITS'(decode_beats);
-  assign reserve              = ready_q ? CREDIT_BITS'(5) : CREDIT_BITS'(0);
-  assign seq_credit_grant     = (seq_credit_request != 3'd0) &
-                                (credits_after_decode >= reserve + CREDIT_BITS'(seq_credit_request));
-
-  always_comb begin
-    credits_next = credits_after_decode + CREDIT_BITS'(credit_return) + CREDIT_BITS'(result_taken);
-    if (seq_credit_grant) begin
-      credits_next = credits_next - CREDIT_BITS'(seq_credit_request);
+  // Credits are taken as the beat is accepted, by the kind on the port,
+  // so the only room held back is for the beat of the next edge. The four
+  // possible counts are formed from registers and the late port kind only
+  // selects one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_data_beats <= 2'd0;
+    end else if (accept) begin
+      if (port_header & (port_kind == KIND_RECORD_WRITE)) begin
+        port_data_beats <= 2'd2;
+      end else if (~port_header) begin
+        port_data_beats <= port_data_beats - 2'd1;
+      end
     end
   end
+
+  assign port_header = port_data_beats == 2'd0;
+  assign port_kind   = ing_data[63:60];
+
+  assign seq_credit_grant = (seq_credit_request != 3'd0) &
+                            (credits >= CREDIT_BITS'(seq_credit_request) + (ready_q ? CREDIT_BITS'(5) : CREDIT_BITS'(0)));
+
+  always_comb begin
+    credits_base = credits + CREDIT_BITS'(credit_return) + CREDIT_BITS'(result_taken);
+    if (seq_credit_grant) begin
+      credits_base = credits_base - CREDIT_BITS'(seq_credit_request);
+    end
+    credits_if[0] = credits_base;
+    credits_if[1] = credits_base - CREDIT_BITS'(1);
+    credits_if[2] = credits_base - CREDIT_BITS'(2);
+    credits_if[3] = credits_base - CREDIT_BITS'(5);
+    for (int k = 0; k < 4; k++) begin
+      room_if[k] = credits_if[k] >= CREDIT_BITS'(5);
+    end
+  end
+
+  always_comb begin
+    port_choice = 2'd0;
+    if (accept & port_header) begin
+      case (port_kind)
+        KIND_TIME:        port_choice = 2'd0;
+        KIND_RECORD_READ: port_choice = 2'd3;
+        KIND_LOC_READ:    port_choice = 2'd2;
+        KIND_REG_READ:    port_choice = 2'd2;
+        default:          port_choice = 2'd1;
+      endcase
+    end
+  end
+
+  assign credits_next = credits_if[port_choice];
+  assign credit_ok    = room_if[port_choice];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,20 +244,18 @@ module mme_ingress
   // Back-pressure
   // ====================================================================
 
-  logic       credit_ok;
   logic       log_ok;
   logic [5:0] starve_count;
   logic       bubble;
 
-  assign credit_ok = credits_next >= (ready_q ? CREDIT_BITS'(10) : CREDIT_BITS'(5));
   assign log_ok    = log_occupancy <= 9'(LOG_DEPTH - IN_FLIGHT);
 
-  // A sequencer or pending location write that has waited 64 cycles
-  // takes one ingress cycle.
+  // A location word that has waited 64 cycles for a free SRAM cycle takes
+  // one ingress cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       starve_count <= 6'd0;
-    end else if ((seq_loc_valid & ~seq_slot) | loc_starved) begin
+    end else if (loc_starved) begin
       starve_count <= starve_count + 6'd1;
     end else begin
       starve_count <= 6'd0;

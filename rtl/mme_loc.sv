@@ -27,6 +27,15 @@ module mme_loc
   input  entry_t       override_target,
   input  entry_t       override_source,
 
+  // Sequencer port
+  input  logic         seq_loc_valid,
+  input  logic         seq_loc_write,
+  input  logic [11:0]  seq_loc_handle,
+  input  entry_t       seq_loc_entry,
+  output logic         seq_loc_ready,
+  output logic         seq_entry_valid,
+  output entry_t       seq_entry,
+
   // Lookup register
   output logic         routed_valid,
   output request_t     routed_request,
@@ -37,10 +46,6 @@ module mme_loc
   output entry_t       routed_target,
   output entry_t       routed_source,
   output logic         routed_write_bad,
-
-  // Entry read for the sequencer
-  output logic         seq_entry_valid,
-  output entry_t       seq_entry,
 
   // Flow control
   output logic         loc_stop,
@@ -67,7 +72,7 @@ module mme_loc
   end
 
   // ====================================================================
-  // Pending words
+  // SRAM cycles
   // ====================================================================
 
   logic [PENDING-1:0]       pending_valid;
@@ -75,25 +80,31 @@ module mme_loc
   logic [PENDING-1:0][63:0] pending_data;
 
   logic [3:0]               read_select;
+  logic [3:0]               side_select;
   logic [3:0]               write_select;
   logic [3:0][2:0]          write_entry;
   logic [PENDING-1:0]       pending_written;
 
-  // Lookups take their SRAM, and any other SRAM writes its
-  // lowest-numbered pending word.
+  // Lookups take their SRAM first. The sequencer port reads an SRAM that
+  // the lookup leaves free, and a pending word is written to an SRAM that
+  // neither uses.
   always_comb begin
     read_select     = 4'd0;
+    side_select     = 4'd0;
     write_select    = 4'd0;
     write_entry     = '0;
     pending_written = '0;
     if (lookup_valid) begin
       read_select[lookup_word[1:0]] = 1'b1;
     end
+    if (seq_loc_valid & ~sweeping & ~read_select[seq_loc_handle[3:2]]) begin
+      side_select[seq_loc_handle[3:2]] = 1'b1;
+    end
     for (int j = 0; j < 4; j++) begin
       for (int k = PENDING - 1; k >= 0; k--) begin
         if (pending_valid[k] & (pending_word[k][1:0] == 2'(j))) begin
           write_entry[j]  = 3'(k);
-          write_select[j] = ~read_select[j] & ~sweeping;
+          write_select[j] = ~read_select[j] & ~side_select[j] & ~sweeping;
         end
       end
       if (write_select[j]) begin
@@ -101,6 +112,8 @@ module mme_loc
       end
     end
   end
+
+  assign seq_loc_ready = |side_select;
 
   // ====================================================================
   // Location SRAMs
@@ -114,10 +127,13 @@ module mme_loc
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      ram_ce[j]    = read_select[j] | write_select[j] | sweeping;
+      ram_ce[j]    = read_select[j] | side_select[j] | write_select[j] | sweeping;
       ram_we[j]    = write_select[j] | sweeping;
       ram_addr[j]  = pending_word[write_entry[j]][9:2];
       ram_wdata[j] = pending_data[write_entry[j]];
+      if (side_select[j]) begin
+        ram_addr[j] = seq_loc_handle[11:4];
+      end
       if (read_select[j]) begin
         ram_addr[j] = lookup_word[9:2];
       end
@@ -138,13 +154,44 @@ module mme_loc
   );
 
   // ====================================================================
-  // Lookup
+  // Newest copy of a word
   // ====================================================================
 
-  logic [9:0]  word_address;
   logic        routed_word_write;
   logic [9:0]  routed_word;
   logic [63:0] routed_word_data;
+  logic        side_valid;
+  logic        side_write;
+  logic [11:0] side_handle;
+  entry_t      side_new;
+  logic        side_routed_valid;
+  logic        side_routed_write;
+  logic [9:0]  side_routed_word;
+  logic [63:0] side_routed_data;
+
+  // The word written by the lookup or sequencer register ahead is newer
+  // than a pending word, which is newer than the SRAM. A lookup and a
+  // sequencer read never take one word in the same cycle, since they would
+  // need the same SRAM.
+  function automatic logic [63:0] newest(input logic [9:0] address, input logic [63:0] stored);
+    newest = stored;
+    for (int k = 0; k < PENDING; k++) begin
+      if (pending_valid[k] & (pending_word[k] == address)) begin
+        newest = pending_data[k];
+      end
+    end
+    if (routed_valid & routed_word_write & (routed_word == address)) begin
+      newest = routed_word_data;
+    end
+    if (side_routed_valid & side_routed_write & (side_routed_word == address)) begin
+      newest = side_routed_data;
+    end
+  endfunction
+
+  // ====================================================================
+  // Lookup
+  // ====================================================================
+
   logic [63:0] word;
   logic [63:0] new_word;
   entry_t      entry;
@@ -153,22 +200,7 @@ module mme_loc
   logic        write_bad;
   logic        write_accept;
 
-  assign word_address = request.handle[11:2];
-
-  // Newest copy of the word: the write in the lookup register, then a
-  // pending word, then the SRAM
-  always_comb begin
-    word = read_data[request.handle[3:2]];
-    for (int k = 0; k < PENDING; k++) begin
-      if (pending_valid[k] & (pending_word[k] == word_address)) begin
-        word = pending_data[k];
-      end
-    end
-    if (routed_valid & routed_word_write & (routed_word == word_address)) begin
-      word = routed_word_data;
-    end
-  end
-
+  assign word  = newest(request.handle[11:2], read_data[request.handle[3:2]]);
   assign entry = word[16 * request.handle[1:0] +: 16];
 
   // Entry as stored
@@ -181,11 +213,10 @@ module mme_loc
     end
   end
 
-  assign hit          = override_valid & (override_handle == request.handle) & ~request.internal;
+  assign hit          = override_valid & (override_handle == request.handle);
   assign write_bad    = (written.state == STATE_FROZEN) |
                         ((written.state == STATE_BANK) & (written.bank >= 4'(NUM_BANKS)));
-  assign write_accept = request_valid & (request.kind == KIND_LOC_WRITE) &
-                        (request.internal | (~write_bad & ~hit));
+  assign write_accept = request_valid & (request.kind == KIND_LOC_WRITE) & ~write_bad & ~hit;
 
   always_comb begin
     new_word = word;
@@ -212,57 +243,127 @@ module mme_loc
       routed_target    <= override_target;
       routed_source    <= override_source;
       routed_write_bad <= write_bad;
-      routed_word      <= word_address;
+      routed_word      <= request.handle[11:2];
       routed_word_data <= new_word;
     end
   end
 
-  assign seq_entry_valid = routed_valid & routed_request.internal;
-  assign seq_entry       = routed_entry;
+  // ====================================================================
+  // Sequencer port
+  // ====================================================================
+
+  logic [63:0] side_word;
+  logic [63:0] side_new_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_valid        <= 1'b0;
+      side_routed_valid <= 1'b0;
+    end else begin
+      side_valid        <= seq_loc_ready;
+      side_routed_valid <= side_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_loc_ready) begin
+      side_write  <= seq_loc_write;
+      side_handle <= seq_loc_handle;
+      side_new    <= seq_loc_entry;
+    end
+  end
+
+  assign side_word = newest(side_handle[11:2], read_data[side_handle[3:2]]);
+
+  always_comb begin
+    side_new_word = side_word;
+    side_new_word[16 * side_handle[1:0] +: 16] = side_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_valid) begin
+      side_routed_write <= side_write;
+      side_routed_word  <= side_handle[11:2];
+      side_routed_data  <= side_new_word;
+      seq_entry         <= side_word[16 * side_handle[1:0] +: 16];
+    end
+  end
+
+  assign seq_entry_valid = side_routed_valid;
 
   // ====================================================================
   // Pending word update
   // ====================================================================
 
-  logic               insert;
-  logic [PENDING-1:0] insert_match;
-  logic [PENDING-1:0] insert_select;
+  // The lookup and sequencer registers never hold the same word, so each
+  // either updates its own pending word or takes a free one.
+  logic               insert_lane;
+  logic               insert_side;
+  logic [PENDING-1:0] lane_match;
+  logic [PENDING-1:0] side_match;
+  logic [PENDING-1:0] lane_select;
+  logic [PENDING-1:0] side_select_pending;
+  logic [PENDING-1:0] free_after_lane;
 
-  assign insert = routed_valid & routed_word_write;
+  assign insert_lane = routed_valid & routed_word_write;
+  assign insert_side = side_routed_valid & side_routed_write;
 
   always_comb begin
-    insert_select = '0;
+    lane_select         = '0;
+    side_select_pending = '0;
     for (int k = 0; k < PENDING; k++) begin
-      insert_match[k] = pending_valid[k] & (pending_word[k] == routed_word);
+      lane_match[k] = pending_valid[k] & (pending_word[k] == routed_word);
+      side_match[k] = pending_valid[k] & (pending_word[k] == side_routed_word);
     end
     for (int k = PENDING - 1; k >= 0; k--) begin
       if (~pending_valid[k]) begin
-        insert_select    = '0;
-        insert_select[k] = 1'b1;
+        lane_select    = '0;
+        lane_select[k] = 1'b1;
       end
     end
-    if (|insert_match) begin
-      insert_select = insert_match;
+    if (|lane_match) begin
+      lane_select = lane_match;
+    end
+    free_after_lane = ~pending_valid & ~(insert_lane ? lane_select : '0);
+    for (int k = PENDING - 1; k >= 0; k--) begin
+      if (free_after_lane[k]) begin
+        side_select_pending    = '0;
+        side_select_pending[k] = 1'b1;
+      end
+    end
+    if (|side_match) begin
+      side_select_pending = side_match;
     end
   end
 
   // A word updated in the cycle of its SRAM write stays pending with the
   // new data, since the SRAM took the old one.
+  logic [PENDING-1:0] pending_valid_next;
+
+  always_comb begin
+    for (int k = 0; k < PENDING; k++) begin
+      pending_valid_next[k] = (pending_valid[k] & ~pending_written[k]) |
+                              (insert_lane & lane_select[k]) |
+                              (insert_side & side_select_pending[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= '0;
     end else begin
-      for (int k = 0; k < PENDING; k++) begin
-        pending_valid[k] <= (pending_valid[k] & ~pending_written[k]) | (insert & insert_select[k]);
-      end
+      pending_valid <= pending_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PENDING; k++) begin
-      if (insert & insert_select[k]) begin
+      if (insert_lane & lane_select[k]) begin
         pending_word[k] <= routed_word;
         pending_data[k] <= routed_word_data;
+      end else if (insert_side & side_select_pending[k]) begin
+        pending_word[k] <= side_routed_word;
+        pending_data[k] <= side_routed_data;
       end
     end
   end
@@ -271,12 +372,14 @@ module mme_loc
   // Flow control
   // ====================================================================
 
+  // Four location writes of the ingress and one of the sequencer can still
+  // arrive after the stop is registered.
   logic [2:0] pending_count;
 
   always_comb begin
     pending_count = 3'd0;
     for (int k = 0; k < PENDING; k++) begin
-      pending_count = pending_count + 3'(pending_valid[k]);
+      pending_count = pending_count + 3'(pending_valid_next[k]);
     end
   end
 
@@ -288,6 +391,8 @@ module mme_loc
     end
   end
 
-  assign loc_starved = (|pending_valid) & (write_select == 4'd0);
+  // A word or a sequencer access that finds no free SRAM cycle asks the
+  // ingress for one after a while.
+  assign loc_starved = ((|pending_valid) & (write_select == 4'd0)) | (seq_loc_valid & ~seq_loc_ready);
 
 endmodule

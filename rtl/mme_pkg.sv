@@ -88,7 +88,6 @@ package mme_pkg;
 
   // Decoded request between the ingress and the dispatch station
   typedef struct packed {
-    logic        internal;
     logic [3:0]  kind;
     logic [11:0] handle;
     logic [31:0] argument;

@@ -133,8 +133,10 @@ module mme_result
   // Merge
   // ====================================================================
 
-  // Short results go first and the banks take turns. A packet keeps the
-  // merge until its last beat, one beat a cycle.
+  // The packet that the output register waits for goes first, then short
+  // results, and the banks take turns. A packet keeps the merge until its
+  // last beat, one beat a cycle.
+  logic [INDEX_BITS-1:0] head;
   logic                 locked;
   logic                 locked_short;
   logic [BANK_BITS-1:0] locked_bank;
@@ -146,6 +148,10 @@ module mme_result
   logic [BANK_BITS-1:0] pick_bank;
   logic                 any_bank;
   logic [BANK_BITS-1:0] turn_bank;
+
+  logic                 short_first;
+  logic                 bank_first;
+  logic [BANK_BITS-1:0] first_bank;
 
   always_comb begin
     any_bank  = 1'b0;
@@ -159,10 +165,26 @@ module mme_result
   end
 
   always_comb begin
+    short_first = short_ready & (short_front.index == head);
+    bank_first  = 1'b0;
+    first_bank  = '0;
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (station_ready[i] & ~station_front[i].to_seq & (station_front[i].index == head)) begin
+        bank_first = 1'b1;
+        first_bank = BANK_BITS'(i);
+      end
+    end
+  end
+
+  always_comb begin
     if (locked) begin
       pick_valid = 1'b1;
       pick_short = locked_short;
       pick_bank  = locked_bank;
+    end else if (bank_first & ~short_first) begin
+      pick_valid = 1'b1;
+      pick_short = 1'b0;
+      pick_bank  = first_bank;
     end else begin
       pick_valid = short_ready | any_bank;
       pick_short = short_ready;
@@ -277,7 +299,6 @@ module mme_result
   // results leave in that order whatever the bank latencies.
   logic [RESULT_DEPTH-1:0]        buffer_valid;
   logic [RESULT_DEPTH-1:0][31:0]  buffer;
-  logic [INDEX_BITS-1:0]          head;
   logic                           output_valid;
   logic [31:0]                    output_data;
   logic                           load;

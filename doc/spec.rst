@@ -64,7 +64,7 @@ Module              Function                                                    
 ``mme_loc``         Location table on four 256x64 SRAMs, lookup, RMW, sweep          1,500         7,352
 ``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane         2,000         2,513
 ``mme_bank``        Queue, record SRAM, refill, token update, forwarding             3,000 each    13,529 each
-``mme_result``      Return stations, round-robin merge, result FIFO, port register   2,500         26,880
+``mme_result``      Return stations, oldest-first merge, result FIFO, port register  2,500         26,880
 ``mme_seq``         Command queue, override register, copy, replay, source clear     3,000         2,737
 ``mme_log``         Pending-update log of 256 entries on two register files          800           1,488
 ``mme_host``        AXI4 manager with staging SRAMs and port registers               3,500         2,202

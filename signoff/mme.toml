@@ -139,3 +139,22 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after placement, and the RTL ties scan_out low until then"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock",
+          "axi_awcache", "axi_awprot", "axi_awqos", "axi_wlast",
+          "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock",
+          "axi_arcache", "axi_arprot", "axi_arqos",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]"]
+reason = "the AXI4 port issues single-beat INCR bursts of 32 bytes with ID 0, fixed cache and protection, at 32-byte aligned addresses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid", "axi_rid", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "IDs and RLAST are ignored with one single-beat transaction outstanding, and only response bit 1 tells OKAY and EXOKAY from an error"

@@ -16,8 +16,9 @@ SYNTH_REPORTS := $(SYNTH_WORK)/reports/asap7/mme/base
 SYNTH_RTL := $(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MME_ROOT)/design.json)
 
+# The netlist does not depend on the SDC, since ABC takes its period from
+# config.mk.
 SYNTH_INPUTS := $(addprefix $(MME_ROOT)/,$(SYNTH_RTL) design.json) \
-                $(wildcard $(MME_ROOT)/constraints/*.sdc) \
                 $(MME_ROOT)/flow/config.mk \
                 $(MME_ROOT)/flow/synth.tcl \
                 $(MME_ROOT)/flow/synth.mk
@@ -26,11 +27,12 @@ SYNTH_INPUTS := $(addprefix $(MME_ROOT)/,$(SYNTH_RTL) design.json) \
 # Input digest
 # ======================================================================
 
-# The digest file changes only when an input's content does, so a fresh
-# checkout or a touched file does not rerun synthesis.
+# The digest file changes only when an input's content or the Yosys
+# version does, so a fresh checkout or a touched file does not rerun
+# synthesis.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@cd $(MME_ROOT) && sha256sum $(SYNTH_INPUTS) > $@.new
+	@cd $(MME_ROOT) && { sha256sum $(SYNTH_INPUTS); yosys -V; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ======================================================================

@@ -3,6 +3,8 @@
 # Asynchronous reset input of the MME
 # ----------------------------------------------------------------------
 
+# A zero input delay only gives rst_n a launch clock for check_setup. The
+# maximum delay below is what bounds it.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 
 # rst_n is asynchronous to clk and reaches only the first stage of its

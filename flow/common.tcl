@@ -22,6 +22,12 @@ set srams {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
 
 source $platform/liberty_suppressions.tcl
 
+# The kit's FF views of XOR, XNOR and HA have arcs that its SS views lack
+# (STA-1111), and the SRAM views are read once for both corners
+# (STA-1140). Neither changes the timing.
+suppress_message STA 1111
+suppress_message STA 1140
+
 # The SRAMs have a typical view only, which serves both corners.
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {

@@ -59,16 +59,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-set columns    8
-set per_column [expr {int(ceil([llength $flops] / double($columns)))}]
-set by_x       [lsort -integer -index 1 $flops]
-set chains     {}
+set columns 8
+set count   [llength $flops]
+set by_x    [lsort -integer -index 1 $flops]
+set order   {}
 for {set column 0} {$column < $columns} {incr column} {
-  set column_flops [lsort -integer -index 2 \
-    [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-  set half [expr {int(ceil([llength $column_flops] / 2.0))}]
-  lappend chains [lrange $column_flops 0 [expr {$half - 1}]]
-  lappend chains [lrange $column_flops $half end]
+  set first [expr {$column * $count / $columns}]
+  set last  [expr {($column + 1) * $count / $columns - 1}]
+  lappend order {*}[lsort -integer -index 2 [lrange $by_x $first $last]]
+}
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend chains [lrange $order [expr {$chain * $count / $chain_count}] \
+    [expr {($chain + 1) * $count / $chain_count - 1}]]
 }
 
 set row_band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]

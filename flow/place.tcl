@@ -9,6 +9,12 @@ source flow/common.tcl
 
 set block [ord::get_db_block]
 
+# The partial blockages of the floorplan steer global placement only. The
+# legalizer takes them as hard and then rejects the taps inside them.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # ----------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------
@@ -56,12 +62,9 @@ puts $fh [format "%-24s %10d" "cells" $cells]
 puts $fh [format "%-24s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 puts $fh [format "%-24s %10.1f %%" "utilization" [expr {100 * $used_area / $core_area}]]
 close $fh
-foreach corner {slow fast} {
-  puts "corner $corner" >> $summary
-  report_worst_slack -max -corner $corner -digits 1 >> $summary
-  report_worst_slack -min -corner $corner -digits 1 >> $summary
-  report_tns -max -corner $corner -digits 1 >> $summary
-}
+report_worst_slack -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_tns -digits 1 >> $summary
 
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/4_place_paths.rpt

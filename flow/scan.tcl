@@ -11,8 +11,37 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # The reset synchronizer stays plain, so that no chain passes through a
-# flop whose input is asynchronous.
-set unscanned {*u_rst.u_sync.*}
+# flop whose input is asynchronous. Its two flops are found from rst_n,
+# through buffers and inverters.
+proc flops_behind {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set first_stage [flops_behind [[$block findBTerm rst_n] getNet]]
+if {[llength $first_stage] != 1} {
+  error "rst_n reaches [llength $first_stage] flops, expected the synchronizer's first"
+}
+set unscanned [concat $first_stage [flops_behind [[[lindex $first_stage 0] findITerm QN] getNet]]]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
@@ -29,7 +58,7 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![string match DFF* $master_name] || [string match $unscanned [$inst getName]]} {
+  if {![string match DFF* $master_name] || [lsearch -exact $unscanned $inst] >= 0} {
     continue
   }
   if {![regsub {^DFFHQN(x[0-9])} $master_name {SDFH\1} twin_name]} {

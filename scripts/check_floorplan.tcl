@@ -30,8 +30,6 @@ set hold_density       50
 set guard_density      30
 set bank_channel       10.0
 set chain_count        16
-set unscanned          {*u_rst.u_sync.*}
-set unscanned_count    2
 set signal_top_layer   M7
 set supply_layers      {M8 M9}
 set supply_pin_layer   M9
@@ -258,14 +256,12 @@ if {$legal} {
   puts "SKIP halo-cells: the placement is not legalized, so only the rows are held to the halos"
 }
 
-# Half-density strip beside each pin edge, wide enough to keep the area
-# of five hold buffers per input free
+# Room beside each pin edge for five hold buffers per input, in a strip
+# at most half filled, and a low-density reserve west of the log. Both
+# are measured from the cells, since the blockages that steer global
+# placement are gone after it.
 set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set blockages {}
-foreach blockage [$block getBlockages] {
-  lappend blockages [list [$blockage getMaxDensity] {*}[box_um [$blockage getBBox]]]
-}
-set problems {}
+set regions {}
 foreach inst $macros {
   set inputs 0
   foreach mterm [[$inst getMaster] getMTerms] {
@@ -274,37 +270,60 @@ foreach inst $macros {
     }
   }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set need [expr {$hold_buffers * $inputs * [area_um2 $hold_buffer] / ($y1 - $y0) / (1 - $hold_density / 100.0)}]
-  set edge [expr {[$inst getOrient] eq "MY" ? $x1 : $x0}]
-  set found 0
-  foreach entry $blockages {
-    lassign $entry density b0 c0 b1 c1
-    if {$density <= $hold_density && $density > 0 && $c0 <= $y0 + 1e-3 && $c1 >= $y1 - 1e-3 &&
-        ($b1 - $b0) >= $need - 0.06 &&
-        (abs($b0 - $edge - $halo) < 0.1 || abs($edge - $b1 - $halo) < 0.1)} {
-      set found 1
-    }
+  set width [expr {$hold_buffers * $inputs * [area_um2 $hold_buffer] / ($y1 - $y0) / (1 - $hold_density / 100.0)}]
+  if {[$inst getOrient] eq "MY"} {
+    set region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $width}] $y1]
+  } else {
+    set region [list [expr {$x0 - $halo - $width}] $y0 [expr {$x0 - $halo}] $y1]
   }
-  if {!$found} {
-    lappend problems [format "%s lacks a %.1f um hold strip on its pin edge" [$inst getName] $need]
-  }
+  lappend regions [list hold-room [$inst getName] $hold_density $region]
 }
-verdict hold-room $problems
-
-set problems {}
 set logs [macros_of fakeregfile_128x64]
 lassign [box_um [[lindex $logs 0] getBBox]] x0 y0 x1 y1
-set found 0
-foreach entry $blockages {
-  lassign $entry density b0 c0 b1 c1
-  if {$density > 0 && $density <= $guard_density && $b1 <= $x0 && $x0 - $b1 < 5.0 && $c1 > $y0 && $c0 < $y1} {
-    set found 1
+set guard_x1 [expr {$x0 - $halo - 2.0}]
+lappend regions [list guard log $guard_density [list [expr {$guard_x1 - 10.0}] $y0 $guard_x1 $y1]]
+
+set index 0
+foreach entry $regions {
+  set filled($index) 0.0
+  incr index
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] a0 b0 a1 b1
+  set x [expr {($a0 + $a1) / 2}]
+  set y [expr {($b0 + $b1) / 2}]
+  set index 0
+  foreach entry $regions {
+    lassign [lindex $entry 3] r0 s0 r1 s1
+    if {$x >= $r0 && $x < $r1 && $y >= $s0 && $y < $s1} {
+      set filled($index) [expr {$filled($index) + [area_um2 $master]}]
+    }
+    incr index
   }
 }
-if {!$found} {
-  lappend problems "no low-density reserve beside the log"
+foreach item {hold-room guard} {
+  set problems {}
+  set highest 0.0
+  set index 0
+  foreach entry $regions {
+    lassign $entry kind name limit region
+    lassign $region r0 s0 r1 s1
+    set density [expr {100 * $filled($index) / (($r1 - $r0) * ($s1 - $s0))}]
+    if {$kind eq $item} {
+      set highest [expr {max($highest, $density)}]
+    }
+    if {$kind eq $item && $density > $limit} {
+      lappend problems [format "%s: %.0f%% filled beside %s, at most %d%%" $kind $density $name $limit]
+    }
+    incr index
+  }
+  puts [format "%s density at most %.0f%%" $item $highest]
+  verdict $item $problems
 }
-verdict guard $problems
 
 # ----------------------------------------------------------------------
 # Pins
@@ -409,44 +428,68 @@ verdict pin-spread $problems
 # Scan
 # ----------------------------------------------------------------------
 
-# Net that drives this one through buffers only
-proc source_net {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# The reset synchronizer, found from rst_n, stays plain
+proc flops_behind {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
+    set nets $next
   }
-  return $net
+  return $found
+}
+
+set first_stage [flops_behind [[$block findBTerm rst_n] getNet]]
+set unscanned   $first_stage
+foreach inst $first_stage {
+  lappend unscanned {*}[flops_behind [[$inst findITerm QN] getNet]]
 }
 
 set problems {}
-set scan_enable [[$block findBTerm scan_en] getNet]
-set plain {}
+if {[llength $first_stage] != 1 || [llength $unscanned] != 2} {
+  lappend problems "the reset synchronizer is not two flops behind rst_n"
+}
+# Nets that carry scan_en, through buffers
+set enable_nets [dict create]
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match DFF* $name]} {
-    if {[string match $unscanned [$inst getName]]} {
-      lappend plain [$inst getName]
-    } else {
+    if {[lsearch -exact $unscanned $inst] < 0} {
       lappend problems "[$inst getName] is a plain $name"
     }
   } elseif {[string match SDF* $name]} {
     lappend scan_flops $inst
-    if {[source_net [[$inst findITerm SE] getNet]] ne $scan_enable} {
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
       lappend problems "[$inst getName] has its scan enable off scan_en"
     }
   }
-}
-if {[llength $plain] > $unscanned_count} {
-  lappend problems "[llength $plain] flops are left out of scan, at most $unscanned_count may be"
 }
 verdict scan-flops $problems
 

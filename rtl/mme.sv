@@ -150,11 +150,9 @@ module mme
   logic                  seq_loc_ready;
 
   // Bank row broadcast
-  logic                  lane_a_valid;
-  logic [3:0]            lane_a_bank;
+  logic [NUM_BANKS-1:0]  lane_a_select;
   bank_op_t              lane_a_op;
-  logic                  lane_b_valid;
-  logic [3:0]            lane_b_bank;
+  logic [NUM_BANKS-1:0]  lane_b_select;
   bank_op_t              lane_b_op;
   logic [127:0]          record_bus;
 
@@ -299,7 +297,9 @@ module mme
   // Dispatch station
   // ====================================================================
 
-  mme_dispatch u_dispatch (
+  mme_dispatch #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_dispatch (
     .clk                   (clk),
     .rst                   (unit_reset[UNIT_DISPATCH]),
     .routed_valid          (routed_valid),
@@ -330,11 +330,9 @@ module mme
     .seq_op_record         (seq_op_record),
     .seq_op_result         (seq_op_result),
     .seq_op_ready          (seq_op_ready),
-    .lane_a_valid          (lane_a_valid),
-    .lane_a_bank           (lane_a_bank),
+    .lane_a_select         (lane_a_select),
     .lane_a_op             (lane_a_op),
-    .lane_b_valid          (lane_b_valid),
-    .lane_b_bank           (lane_b_bank),
+    .lane_b_select         (lane_b_select),
     .lane_b_op             (lane_b_op),
     .record_bus            (record_bus),
     .short_valid           (short_valid),
@@ -361,11 +359,9 @@ module mme
       .clk           (clk),
       .rst           (unit_reset[UNIT_BANK + i]),
       .scan_en       (scan_en),
-      .lane_a_valid  (lane_a_valid),
-      .lane_a_bank   (lane_a_bank),
+      .lane_a_hit    (lane_a_select[i]),
       .lane_a_op     (lane_a_op),
-      .lane_b_valid  (lane_b_valid),
-      .lane_b_bank   (lane_b_bank),
+      .lane_b_hit    (lane_b_select[i]),
       .lane_b_op     (lane_b_op),
       .record_bus    (record_bus),
       .return_credit (bank_return_credit[i]),

@@ -13,11 +13,9 @@ module mme_bank
   input  logic         scan_en,
 
   // Dispatch station broadcast
-  input  logic         lane_a_valid,
-  input  logic [3:0]   lane_a_bank,
+  input  logic         lane_a_hit,
   input  bank_op_t     lane_a_op,
-  input  logic         lane_b_valid,
-  input  logic [3:0]   lane_b_bank,
+  input  logic         lane_b_hit,
   input  bank_op_t     lane_b_op,
   input  logic [127:0] record_bus,
 
@@ -48,8 +46,8 @@ module mme_bank
   logic     s2_valid;
   logic [3:0] queue_count;
 
-  assign in_a = lane_a_valid & (lane_a_bank == 4'(BANK));
-  assign in_b = lane_b_valid & (lane_b_bank == 4'(BANK));
+  assign in_a = lane_a_hit;
+  assign in_b = lane_b_hit;
 
   assign active = in_a | in_b | (queue_count != 4'd0) | s1_valid | s2_valid | sweeping;
 
@@ -97,13 +95,11 @@ module mme_bank
   bank_op_t                   head_op;
   logic                       head_valid;
   logic                       issue;
-  logic                       issue_direct;
-  logic                       issue_queued;
-  logic                       write_b;
-  logic                       write_a;
   logic [3:0]                 queue_count_next;
 
-  // The sequencer's operation goes ahead of the lookup lane's
+  // Every arriving operation is written, the sequencer's ahead of the
+  // lookup lane's. With the queue empty the head is read straight from
+  // the broadcast, so the late broadcast passes only multiplexers.
   always_comb begin
     head_op    = queue[queue_head];
     head_valid = queue_count != 4'd0;
@@ -113,31 +109,26 @@ module mme_bank
     end
   end
 
-  assign issue_direct = issue & (queue_count == 4'd0);
-  assign issue_queued = issue & ~issue_direct;
-  assign write_b      = in_b & ~issue_direct;
-  assign write_a      = in_a & ~(issue_direct & ~in_b);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= 3'd0;
       queue_tail  <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_head  <= queue_head + 3'(issue_queued);
-      queue_tail  <= queue_tail + 3'(write_b) + 3'(write_a);
+      queue_head  <= queue_head + 3'(issue);
+      queue_tail  <= queue_tail + 3'(in_b) + 3'(in_a);
       queue_count <= queue_count_next;
     end
   end
 
-  assign queue_count_next = queue_count + 4'(write_b) + 4'(write_a) - 4'(issue_queued);
+  assign queue_count_next = queue_count + 4'(in_b) + 4'(in_a) - 4'(issue);
 
   always_ff @(posedge gated_clk) begin
-    if (write_b) begin
+    if (in_b) begin
       queue[queue_tail] <= lane_b_op;
     end
-    if (write_a) begin
-      queue[queue_tail + 3'(write_b)] <= lane_a_op;
+    if (in_a) begin
+      queue[queue_tail + 3'(in_b)] <= lane_a_op;
     end
   end
 
@@ -186,13 +177,35 @@ module mme_bank
   logic       take_return;
   logic       take_data;
 
-  assign needs_return = (head_op.op == OP_UPDATE) | (head_op.op == OP_READ) |
-                        (head_op.op == OP_WRITE) | (head_op.op == OP_COPY_READ);
-  assign needs_data   = (head_op.op == OP_READ) | (head_op.op == OP_COPY_READ);
+  function automatic logic returns_result(input logic [2:0] op);
+    returns_result = (op == OP_UPDATE) | (op == OP_READ) | (op == OP_WRITE) | (op == OP_COPY_READ);
+  endfunction
 
-  assign issue = read_edge & head_valid & ~sweeping &
-                 (~needs_return | (return_credits != 3'd0)) &
-                 (~needs_data | data_credit_free);
+  function automatic logic returns_record(input logic [2:0] op);
+    returns_record = (op == OP_READ) | (op == OP_COPY_READ);
+  endfunction
+
+  // Room in the return station, decided for each candidate in parallel
+  function automatic logic room_for(input logic [2:0] op, input logic credit, input logic record_credit);
+    room_for = (~returns_result(op) | credit) & (~returns_record(op) | record_credit);
+  endfunction
+
+  logic has_credit;
+  logic room;
+
+  assign has_credit   = return_credits != 3'd0;
+  assign needs_return = returns_result(head_op.op);
+  assign needs_data   = returns_record(head_op.op);
+
+  always_comb begin
+    room = room_for(queue[queue_head].op, has_credit, data_credit_free);
+    if (queue_count == 4'd0) begin
+      room = in_b ? room_for(lane_b_op.op, has_credit, data_credit_free) :
+                    room_for(lane_a_op.op, has_credit, data_credit_free);
+    end
+  end
+
+  assign issue = read_edge & head_valid & ~sweeping & room;
 
   assign take_return = issue & needs_return;
   assign take_data   = issue & needs_data;
@@ -224,7 +237,7 @@ module mme_bank
   // ones, three edges after their read.
   assign ram_ce    = issue | s3_valid | sweeping;
   assign ram_we    = s3_valid | sweeping;
-  assign ram_addr  = sweeping ? sweep_count[7:0] : (issue ? head_op.slot : s3_slot);
+  assign ram_addr  = sweeping ? sweep_count[7:0] : (read_edge ? head_op.slot : s3_slot);
   assign ram_wdata = sweeping ? 128'd0 : s3_record;
 
   mme_sram_256x128 u_ram (
@@ -258,10 +271,19 @@ module mme_bank
 
   // The operation now in the refill register writes back after this read,
   // so its token register is taken instead of the SRAM.
+  logic forward;
+
+  always_comb begin
+    forward = s2_op.slot == queue[queue_head].slot;
+    if (queue_count == 4'd0) begin
+      forward = in_b ? (s2_op.slot == lane_b_op.slot) : (s2_op.slot == lane_a_op.slot);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (issue) begin
+    if (read_edge) begin
       s1_op      <= head_op;
-      s1_forward <= s2_valid & (s2_op.slot == head_op.slot);
+      s1_forward <= s2_valid & forward;
     end
   end
 

@@ -5,7 +5,9 @@
 
 module mme_dispatch
   import mme_pkg::*;
-(
+#(
+  parameter int NUM_BANKS = 8
+) (
   input  logic                  clk,
   input  logic                  rst,
 
@@ -49,11 +51,9 @@ module mme_dispatch
   output logic                  seq_op_ready,
 
   // Dispatch station
-  output logic                  lane_a_valid,
-  output logic [3:0]            lane_a_bank,
+  output logic [NUM_BANKS-1:0]  lane_a_select,
   output bank_op_t              lane_a_op,
-  output logic                  lane_b_valid,
-  output logic [3:0]            lane_b_bank,
+  output logic [NUM_BANKS-1:0]  lane_b_select,
   output bank_op_t              lane_b_op,
   output logic [127:0]          record_bus,
 
@@ -259,17 +259,25 @@ module mme_dispatch
   // Dispatch station
   // ====================================================================
 
+  // Each bank receives its own select line
+  function automatic logic [NUM_BANKS-1:0] bank_select(input logic [3:0] bank);
+    bank_select = '0;
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      bank_select[i] = bank == 4'(i);
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_a_valid   <= 1'b0;
-      lane_b_valid   <= 1'b0;
+      lane_a_select  <= '0;
+      lane_b_select  <= '0;
       short_valid    <= 1'b0;
       log_push_valid <= 1'b0;
       command_push   <= 1'b0;
       credit_return  <= 3'd0;
     end else begin
-      lane_a_valid   <= live & to_bank;
-      lane_b_valid   <= seq_take & seq_op_to_bank;
+      lane_a_select  <= (live & to_bank) ? bank_select(place.bank) : '0;
+      lane_b_select  <= (seq_take & seq_op_to_bank) ? bank_select(seq_op_bank) : '0;
       short_valid    <= (live & to_short) | (seq_take & ~seq_op_to_bank);
       log_push_valid <= live & to_log;
       command_push   <= live & to_command;
@@ -283,7 +291,6 @@ module mme_dispatch
   // Lookup lane
   always_ff @(posedge clk) begin
     if (live & to_bank) begin
-      lane_a_bank        <= place.bank;
       lane_a_op.op       <= op;
       lane_a_op.slot     <= place.slot;
       lane_a_op.length   <= req.argument[31:16];
@@ -296,7 +303,6 @@ module mme_dispatch
   // Sequencer lane
   always_ff @(posedge clk) begin
     if (seq_take & seq_op_to_bank) begin
-      lane_b_bank     <= seq_op_bank;
       lane_b_op       <= seq_op;
       lane_b_op.index <= tail + INDEX_BITS'(lookup_allocate);
     end

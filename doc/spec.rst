@@ -493,7 +493,7 @@ the following table, with lengths taken from the regions of section 9.2.
 ================================  ==========  ==================================================  ==============
 Run                               Length      Registers                                           Est. (ps)
 ================================  ==========  ==================================================  ==============
-Dispatch broadcast                ~250 um     Dispatch station (edge 3) to the bank queues        160 + fanout
+Dispatch broadcast                ~250 um     Dispatch station (edge 3) to the bank SRAM address  160 + 55
 Queue level to ingress stop       ~250 um     Bank queue count to the ingress stop register       160
 Result return                     ~250 um     Return station (edge 7), merge, output register     160 + merge
 Record, banks to sequencer        ~300 um     Return station to a sequencer register              190
@@ -503,8 +503,11 @@ AXI R, 256 bits                   ~70 um      R port register to the read stagin
 Read staging to sequencer         ~170 um     Read staging SRAM output to a sequencer register    240 + 110
 ================================  ==========  ==================================================  ==============
 
-The broadcast and the return are the only stations on the request path, so
-the latency of section 3.1 holds. The record paths carry migration traffic
+The broadcast reaches each bank on its own select line. With the bank's
+queue empty it passes only multiplexers into the SRAM address, which must be
+set up 55 ps (derated) before edge 4, so this run carries the least logic of
+any. The broadcast and the return are the only stations on the request path,
+so the latency of section 3.1 holds. The record paths carry migration traffic
 only and add no request latency. The W and R paths need no station because
 each staging SRAM sits over its pin group. These are estimates from the
 platform's figures until the placed timing of the flow replaces them.

@@ -505,8 +505,7 @@ Read staging to sequencer         ~170 um     Read staging SRAM output to a sequ
 
 The broadcast reaches each bank on its own select line. With the bank's
 queue empty it passes only multiplexers into the SRAM address, which must be
-set up 55 ps (derated) before edge 4, so this run carries the least logic of
-any. The broadcast and the return are the only stations on the request path,
+set up 55 ps (derated) before edge 4. The broadcast and the return are the only stations on the request path,
 so the latency of section 3.1 holds. The record paths carry migration traffic
 only and add no request latency. The W and R paths need no station because
 each staging SRAM sits over its pin group. These are estimates from the

@@ -2,9 +2,13 @@
 # layout_image.tcl
 # Layout picture of the placed MME
 # ----------------------------------------------------------------------
-#
-# Writes doc/layout.png from the database in LAYOUT_DB. The image writer
-# runs headless, so its display settings stay at their defaults.
 
 read_db $::env(LAYOUT_DB)
-save_image -width 800 doc/layout.png
+
+# The grid would hide the cells, so the picture shows the macros, pins
+# and the placement density instead.
+save_image -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option [list {Heat Maps/Placement Density} true] \
+  doc/layout.png

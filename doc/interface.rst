@@ -160,7 +160,8 @@ Code    Name            Meaning
 ======  ==============  ================================================================
 
 Results of one handle leave in the order in which their requests were
-accepted. Results of different handles, and of requests that name no handle,
+accepted, except across a ``LOC_WRITE`` that moves the handle: results of
+requests accepted before and after such a write may leave in either order. Results of different handles, and of requests that name no handle,
 may leave in any order. The tag is returned so that the classifier can match
 them. A multi-beat result packet is never interleaved with another.
 
@@ -381,10 +382,10 @@ ingress pauses.
 10. Reset
 =========
 
-``rst_n`` is synchronized inside the block, both as it falls and as it rises.
-It must be held low
-for at least 4 cycles of ``clk``. From the second rising edge after ``rst_n``
-falls, ``ing_ready``, ``res_valid`` and every AXI valid and ready output are
+``rst_n`` is synchronized inside the block, both as it falls and as it
+rises. It must be held low for at least 4 cycles of ``clk``. From the second
+rising edge after ``rst_n`` falls (the third when the fall comes too close
+to the first edge to be sampled there), ``ing_ready``, ``res_valid`` and every AXI valid and ready output are
 low, and they change only at rising edges of ``clk``. Every request, result
 and migration in flight is then discarded. The bridge's AXI port must be
 reset by the same ``rst_n``.

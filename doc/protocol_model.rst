@@ -38,7 +38,10 @@ Step   Name                       Action
 2      Freeze                     Set the override (handle, source, destination). From the
                                   next lookup on, requests of the handle go to the log.
 3      Drain                      Wait until every request looked up before the freeze has
-                                  passed the dispatch station.
+                                  passed the dispatch station. With the pipeline of the
+                                  design specification, the copy-read enters the
+                                  sequencer lane at the second edge after the freeze at
+                                  the earliest.
 4      Source and check           Send the copy-read to the source bank, or a drain marker
                                   to the dispatch return for a host source. Send the slot
                                   check to the destination bank for a bank destination.
@@ -102,9 +105,10 @@ The following rules hold at the end of a migration.
 - The location write is posted to the read-modify-write station with the
   commit. No location write is made on an error.
 - The override is dropped only when the log holds no request of the handle
-  (counted as in section 1.2), the copy-write has passed the dispatch
-  station, the location write has been made in the SRAM, and every lookup
-  that read the SRAM before that write has passed the lookup stage.
+  (counted as in section 1.2), the lookup register holds no request of the
+  handle, the copy-write has passed the dispatch station, the location write
+  has been made in the SRAM, and every lookup that read the SRAM before that
+  write has passed the lookup stage.
 - The slot check is sent after the drain, so that it enters the destination
   queue behind every request looked up before the freeze. ``SLOT_BUSY`` is
   decided before any AXI transfer starts, which keeps the order of outcomes
@@ -139,9 +143,11 @@ State        May send on its lane                  Accepts                      
 Sequencer operations share the bank queues with ingress traffic. These rules
 keep both from overrunning a queue or the log.
 
-- Ingress stops while any bank queue, or the log, has fewer free entries than
-  the ingress reserve (the requests that can be in flight between
-  ``ing_ready`` and the queue).
+- Ingress stops while any bank queue has fewer free entries than the ingress
+  reserve (5, the requests that can be in flight between ``ing_ready`` and
+  the queue) plus the sequencer's operations in flight to that queue plus
+  one if the sequencer's next operation waits for that queue. The log stops
+  ingress while it has fewer than 5 free entries.
 - The sequencer may send to a bank only when that queue's free entries exceed
   the ingress reserve plus its own operations in flight to it.
 - When both lanes reach one bank queue in the same cycle, the sequencer's
@@ -231,10 +237,93 @@ Full size, safety           27,929,457      204        No error
 Liveness configuration      1,398,416       28         No error
 ==========================  ==============  =========  ================================
 
+4.3 Results
+-----------
+
+The runs of ``make -C model pipeline`` gave the figures in the following
+table.
+
+==========================  ==============  =========  ================================
+Run                         States          Time (s)   Result
+==========================  ==============  =========  ================================
+Other bank and host         13,001,091      217        No error
+Within bank 0               5,460,633       92         No error
+==========================  ==============  =========  ================================
+
 4. Pipeline model
 =================
 
-The pipeline model is not yet written.
+4.1 Contents
+------------
+
+``model/pipeline.m`` advances every register of the lookup, log, dispatch
+and bank pipelines by one clock edge per rule, with the ingress request, the
+migration command and the AXI response as inputs chosen at each edge. It
+holds the following, with the edges of the design specification, section 3.
+
+- Ingress register (edge 0), location SRAM read (edge 1), lookup register
+  with the override compare and the bypass of the waiting word (edge 2),
+  and the dispatch station with its lookup lane, sequencer lane, log push
+  and short-result path (edge 3).
+- One location word that holds the entries of both handles, the
+  read-modify-write station with one waiting word, written in a cycle in
+  which no lookup reads the SRAM, and ingress held for one cycle once a word
+  has waited the limit. The redirect is an internal request that enters at
+  edge 0 like a ``LOC_WRITE``.
+- Per bank, the queue of 8 entries, the read on the bank's own phase, the
+  refill and token registers, the write-back at read + 3 and one level of
+  forwarding from the token register to the refill stage, by slot, for
+  every kind of operation.
+- The log, the command queue, the sequencer with its list of operations to
+  send, and an AXI manager whose response comes one to three cycles after
+  the request, OKAY or an error.
+- Back-pressure: ingress stops while any queue has fewer free entries than
+  the reserve of 5 plus the sequencer's operations in flight to it and
+  waiting for it, while the log has fewer than 5 free entries, and while a
+  location word or the redirect has waited the limit.
+
+The model's configuration is given in the following table.
+
+=========================  ==========  ====================================================
+Item                       Value       Note
+=========================  ==========  ====================================================
+Handles                    2           H0 in bank 0 slot 0, H1 in bank 1 slot 1
+Banks, slots per bank      2, 2
+Requests of H0             3           Each ``UPDATE`` or ``RECORD_READ``, tracked by number
+Requests of H1             unbounded   ``UPDATE`` at any edge, without identity
+``LOC_WRITE`` of H1        1           Same location word as H0
+Migrations                 1           H0 to bank 1 slot 0, to bank 0 slot 1, or to host
+Bank queue, reserve        8, 5        As specified
+Log                        6
+Location write limit       2 cycles    64 in the design
+=========================  ==========  ====================================================
+
+The run is split in two by the migration destination, because one run of all
+three took about 260 s of the 300 s limit: one run has the moves to the other
+bank and to host memory, the other the move within bank 0.
+
+The checks are those of the message-level model, made on the forwarded data
+at the token stage. H0's requests must be applied, and their result places
+reserved at the dispatch station, in acceptance order. The result buffer
+releases places in that order, as the result unit of the RTL does, so the
+model checks the reservation order rather than the port. Deadlock is checked
+by two bounded counters with an invariant each: no progress of any unit for 12
+cycles while work is outstanding, and no step of the sequencer (a state
+change, an operation sent or a log entry replayed) for 32 cycles while a
+migration runs. A queue, log or command queue overflow stops the run.
+
+4.2 What it leaves out
+----------------------
+
+- The result merge, the result FIFO and its credits. ``res_ready`` is always
+  high.
+- The queue bypass: an operation enters its queue at edge 4 and is read at
+  edge 5 at the earliest, one edge later than the specification's edge 4.
+- A second migration, H1's data and order (H1 is load only), the meter
+  arithmetic, and the start of a migration, whose entry read is taken
+  directly rather than by an internal request.
+- The 64-cycle location write limit and the 256-entry log, scaled to 2 cycles
+  and 6 entries.
 
 5. Counterexamples
 ==================

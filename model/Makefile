@@ -12,7 +12,9 @@ CFLAGS  ?= -O2 -mcx16
 
 MIGRATION_RULES := DRAIN COPY_IN_ORDER HOST_MARKER REFUSE_IN_ORDER \
                    COUNT_IN_FLIGHT STALE_LOOKUP CLEAR_SOURCE DIRECT_AFTER_COPY
-PIPELINE_RULES  :=
+PIPELINE_RULES  := FORWARD_ALL DRAIN DIRECT_AFTER_COPY COUNT_IN_FLIGHT STATION_BYPASS \
+                   LANE_RESERVE INGRESS_COUNTS_LANE LANE_PRIORITY DROP_AFTER_LOOKUP \
+                   DROP_AFTER_WRITE
 
 .PHONY: all migration pipeline counterexamples clean
 .DELETE_ON_ERROR:
@@ -24,8 +26,9 @@ all: migration pipeline counterexamples
 # ---------------------------------------------------------------------
 
 # The liveness pass of rumur grows faster than the state count, so the
-# full-size runs check safety and stuck states only, and a smaller
-# configuration checks that every state can reach rest.
+# full-size message model checks safety and stuck states only, and a
+# smaller configuration checks that every state can reach rest. The
+# pipeline model runs in two parts split by migration destination.
 $(BUILD)/%_safety.m: %.m | $(BUILD)
 	sed -e '/^liveness/,/;$$/d' $< > $@
 
@@ -33,6 +36,15 @@ $(BUILD)/migration_live.m: migration.m | $(BUILD)
 	sed -e 's/^\(  H0_REQUESTS *:\) 3;/\1 2;/' -e 's/^\(  H1_REQUESTS *:\) 2;/\1 1;/' $< > $@
 	grep -q 'H0_REQUESTS *: 2;' $@
 	grep -q 'H1_REQUESTS *: 1;' $@
+
+$(BUILD)/pipeline_other.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  DEST_SAME_BANK *:\) true;/\1 false;/' $< > $@
+	grep -q 'DEST_SAME_BANK *: false;' $@
+
+$(BUILD)/pipeline_same.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  DEST_OTHER_BANK *:\) true;/\1 false;/' -e 's/^\(  DEST_HOST *:\) true;/\1 false;/' $< > $@
+	grep -q 'DEST_OTHER_BANK *: false;' $@
+	grep -q 'DEST_HOST *: false;' $@
 
 $(BUILD)/migration_no_%.m: migration.m | $(BUILD)
 	sed -e '/^liveness/,/;$$/d' -e 's/^\(  RULE_$* *:\) true;/\1 false;/' $< > $@
@@ -77,8 +89,9 @@ migration: $(BUILD)/migration_safety.bin $(BUILD)/migration_live.bin
 	@$(call expect_pass,$(BUILD)/migration_safety.bin,$(BUILD)/migration_safety.log)
 	@$(call expect_pass,$(BUILD)/migration_live.bin,$(BUILD)/migration_live.log)
 
-pipeline: $(BUILD)/pipeline_safety.bin
-	@$(call expect_pass,$(BUILD)/pipeline_safety.bin,$(BUILD)/pipeline_safety.log)
+pipeline: $(BUILD)/pipeline_other.bin $(BUILD)/pipeline_same.bin
+	@$(call expect_pass,$(BUILD)/pipeline_other.bin,$(BUILD)/pipeline_other.log)
+	@$(call expect_pass,$(BUILD)/pipeline_same.bin,$(BUILD)/pipeline_same.log)
 
 counterexamples: $(foreach r,$(MIGRATION_RULES),$(BUILD)/migration_no_$(r).bin) \
                  $(foreach r,$(PIPELINE_RULES),$(BUILD)/pipeline_no_$(r).bin)

@@ -35,6 +35,11 @@ foreach inst [$block getInsts] {
 remove_buffers
 buffer_ports
 
+# High-fanout nets get buffer trees by gain before placement, so that the
+# placer puts each branch near its loads. Repaired after placement, the
+# same nets became serial chains of 15 to 20 buffers.
+repair_design -pre_placement -buffer_gain 4.0
+
 global_placement \
   -timing_driven \
   -routability_driven \

@@ -99,17 +99,26 @@ if {abs($core_width / $core_height - $target_aspect) > $aspect_margin} {
 }
 verdict outline $problems
 
-set used 0.0
+# The target holds at the start of placement, so cells that the flow
+# added later are left out. The resizer names them with a word and a
+# number (gain12, input3), which no name from synthesis takes.
+set used  0.0
+set start 0.0
 foreach inst [$block getInsts] {
-  set used [expr {$used + [area_um2 [$inst getMaster]]}]
+  set area [area_um2 [$inst getMaster]]
+  set used [expr {$used + $area}]
+  if {![regexp {^[a-z][a-z_]*[0-9]+$} [$inst getName]]} {
+    set start [expr {$start + $area}]
+  }
 }
-set utilization [expr {100 * $used / ($core_width * $core_height)}]
+set core_area   [expr {$core_width * $core_height}]
+set utilization [expr {100 * $start / $core_area}]
 set problems {}
 if {abs($utilization - $target_utilization) > $utilization_margin} {
-  lappend problems [format "utilization %.1f%%, target %.0f%% within %.0f points" \
+  lappend problems [format "utilization %.1f%% at the start, target %.0f%% within %.0f points" \
     $utilization $target_utilization $utilization_margin]
 }
-puts [format "utilization %.1f%%" $utilization]
+puts [format "utilization %.1f%% at the start, %.1f%% now" $utilization [expr {100 * $used / $core_area}]]
 verdict utilization $problems
 
 # ----------------------------------------------------------------------

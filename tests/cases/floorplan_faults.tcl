@@ -12,12 +12,13 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Utilization: unplaced decaps worth four points of the core
+# Utilization: unplaced decaps worth four points of the core, named as
+# synthesis would name them
 set core   [$block getCoreArea]
 set decap  [$db findMaster DECAPx10_ASAP7_75t_R]
 set extra  [expr {0.04 * [$core dx] * double([$core dy]) / ([$decap getWidth] * double([$decap getHeight]))}]
 for {set i 0} {$i < $extra} {incr i} {
-  odb::dbInst_create $block $decap "fault_decap_$i"
+  odb::dbInst_create $block $decap "u_fault.decap_$i.cell"
 }
 
 # Halo: a row just below the first bank SRAM

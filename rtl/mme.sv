@@ -263,6 +263,7 @@ module mme
   ) u_loc (
     .clk                (clk),
     .rst                (unit_reset[UNIT_LOC]),
+    .scan_en            (scan_en),
     .lookup_valid       (lookup_valid),
     .lookup_word        (lookup_word),
     .request_valid      (request_valid),
@@ -384,6 +385,7 @@ module mme
     .clk                (clk),
     .rst                (unit_reset[UNIT_RESULT]),
     .reset_sync         (reset_sync),
+    .scan_en            (scan_en),
     .res_valid          (res_valid),
     .res_ready          (res_ready),
     .res_data           (res_data),

@@ -97,15 +97,22 @@ module mme_bank
   logic                       issue;
   logic [3:0]                 queue_count_next;
 
-  // Every arriving operation is written, the sequencer's ahead of the
-  // lookup lane's. With the queue empty the head is read straight from
-  // the broadcast, so the late broadcast passes only multiplexers.
+  // Every arriving operation is written. The dispatch station sends at
+  // most one operation a cycle to a bank. With the queue empty the head is
+  // read straight from the broadcast, so the late broadcast passes only
+  // multiplexers.
+  bank_op_t arriving;
+  logic     arrive;
+
+  assign arrive   = in_a | in_b;
+  assign arriving = in_b ? lane_b_op : lane_a_op;
+
   always_comb begin
     head_op    = queue[queue_head];
     head_valid = queue_count != 4'd0;
     if (~head_valid) begin
-      head_op    = in_b ? lane_b_op : lane_a_op;
-      head_valid = in_b | in_a;
+      head_op    = arriving;
+      head_valid = arrive;
     end
   end
 
@@ -116,20 +123,31 @@ module mme_bank
       queue_count <= 4'd0;
     end else begin
       queue_head  <= queue_head + 3'(issue);
-      queue_tail  <= queue_tail + 3'(in_b) + 3'(in_a);
+      queue_tail  <= queue_tail + 3'(arrive);
       queue_count <= queue_count_next;
     end
   end
 
-  assign queue_count_next = queue_count + 4'(in_b) + 4'(in_a) - 4'(issue);
+  assign queue_count_next = queue_count + 4'(arrive) - 4'(issue);
 
-  always_ff @(posedge gated_clk) begin
-    if (in_b) begin
-      queue[queue_tail] <= lane_b_op;
+  // Each entry has its own clock gate, which takes the place of a load
+  // enable on every flop of the entry.
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic     entry_clk;
+    bank_op_t entry;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (arrive & (queue_tail == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= arriving;
     end
-    if (in_a) begin
-      queue[queue_tail + 3'(in_b)] <= lane_a_op;
-    end
+
+    assign queue[k] = entry;
   end
 
   // ====================================================================
@@ -160,10 +178,23 @@ module mme_bank
 
   assign data_count_next = data_count + 3'(data_push) - 3'(data_pop);
 
-  always_ff @(posedge gated_clk) begin
-    if (data_push) begin
-      data_queue[data_tail] <= record_bus;
+  for (genvar k = 0; k < DATA_DEPTH; k++) begin : g_data
+    logic data_clk;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (data_push & (data_tail == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    logic [127:0] entry;
+
+    always_ff @(posedge data_clk) begin
+      entry <= record_bus;
     end
+
+    assign data_queue[k] = entry;
   end
 
   // ====================================================================
@@ -200,8 +231,7 @@ module mme_bank
   always_comb begin
     room = room_for(queue[queue_head].op, has_credit, data_credit_free);
     if (queue_count == 4'd0) begin
-      room = in_b ? room_for(lane_b_op.op, has_credit, data_credit_free) :
-                    room_for(lane_a_op.op, has_credit, data_credit_free);
+      room = room_for(arriving.op, has_credit, data_credit_free);
     end
   end
 
@@ -276,15 +306,15 @@ module mme_bank
   always_comb begin
     forward = s2_op.slot == queue[queue_head].slot;
     if (queue_count == 4'd0) begin
-      forward = in_b ? (s2_op.slot == lane_b_op.slot) : (s2_op.slot == lane_a_op.slot);
+      forward = s2_op.slot == arriving.slot;
     end
   end
 
+  // The stage registers of the gated pipeline load at every edge, since
+  // each is read only in the cycle after an operation enters it.
   always_ff @(posedge gated_clk) begin
-    if (read_edge) begin
-      s1_op      <= head_op;
-      s1_forward <= s2_valid & forward;
-    end
+    s1_op      <= head_op;
+    s1_forward <= s2_valid & forward;
   end
 
   // ====================================================================
@@ -294,14 +324,23 @@ module mme_bank
   record_t     record_in;
   logic [23:0] elapsed;
   logic        elapsed_big;
-  logic [34:0] shift_c;
-  logic [34:0] shift_p;
+  logic [19:0] shift_c;
+  logic [19:0] shift_p;
 
   assign record_in   = s1_forward ? s3_record : record_t'(ram_rdata);
   assign elapsed     = s1_op.time_ext - record_in.last;
   assign elapsed_big = elapsed[23:20] != 4'd0;
-  assign shift_c     = {15'd0, elapsed[19:0]} << record_in.cir[7:4];
-  assign shift_p     = {15'd0, elapsed[19:0]} << record_in.pir[7:4];
+  assign shift_c     = elapsed[19:0] << record_in.cir[7:4];
+  assign shift_p     = elapsed[19:0] << record_in.pir[7:4];
+
+  // Bits shifted out at the top, found by a mask of the top exponent bits
+  function automatic logic shifted_out(input logic [19:0] value, input logic [3:0] exponent);
+    logic [19:0] top;
+    for (int i = 0; i < 20; i++) begin
+      top[i] = (i + int'(exponent)) >= 20;
+    end
+    shifted_out = (value & top) != 20'd0;
+  endfunction
 
   record_t      s2_record;
   logic [19:0]  s2_scaled_c;
@@ -326,28 +365,26 @@ module mme_bank
   // Differences against the burst sizes and the length are taken here,
   // ahead of the refill, to keep the token stage to one carry chain.
   always_ff @(posedge gated_clk) begin
-    if (s1_valid) begin
-      s2_op        <= s1_op;
-      s2_record    <= record_in;
-      s2_scaled_c  <= shift_c[19:0];
-      s2_scaled_p  <= shift_p[19:0];
-      s2_full_c    <= (record_in.cir[3:0] != 4'd0) & (elapsed_big | (shift_c[34:20] != 15'd0));
-      s2_full_p    <= (record_in.pir[3:0] != 4'd0) & (elapsed_big | (shift_p[34:20] != 15'd0));
-      s2_tc_over   <= {1'b0, record_in.tc} - {1'b0, record_in.cbs};
-      s2_tp_over   <= {1'b0, record_in.tp} - {1'b0, record_in.pbs};
-      s2_tc_short  <= {1'b0, record_in.tc} - {5'd0, s1_op.length};
-      s2_tp_short  <= {1'b0, record_in.tp} - {5'd0, s1_op.length};
-      s2_cbs_short <= {1'b0, record_in.cbs} - {5'd0, s1_op.length};
-      s2_pbs_short <= {1'b0, record_in.pbs} - {5'd0, s1_op.length};
-    end
+    s2_op        <= s1_op;
+    s2_record    <= record_in;
+    s2_scaled_c  <= shift_c;
+    s2_scaled_p  <= shift_p;
+    s2_full_c    <= (record_in.cir[3:0] != 4'd0) & (elapsed_big | shifted_out(elapsed[19:0], record_in.cir[7:4]));
+    s2_full_p    <= (record_in.pir[3:0] != 4'd0) & (elapsed_big | shifted_out(elapsed[19:0], record_in.pir[7:4]));
+    s2_tc_over   <= {1'b0, record_in.tc} - {1'b0, record_in.cbs};
+    s2_tp_over   <= {1'b0, record_in.tp} - {1'b0, record_in.pbs};
+    s2_tc_short  <= {1'b0, record_in.tc} - {5'd0, s1_op.length};
+    s2_tp_short  <= {1'b0, record_in.tp} - {5'd0, s1_op.length};
+    s2_cbs_short <= {1'b0, record_in.cbs} - {5'd0, s1_op.length};
+    s2_pbs_short <= {1'b0, record_in.pbs} - {5'd0, s1_op.length};
   end
 
   // ====================================================================
   // Token stage
   // ====================================================================
 
-  logic [23:0] refill_c [4];
-  logic [23:0] refill_p [4];
+  logic [25:0] refill_c [2];
+  logic [25:0] refill_p [2];
   logic [19:0] sum_c;
   logic [19:0] sum_p;
   // Only the sign of the burst difference and the sign and low bits of
@@ -367,25 +404,34 @@ module mme_bank
   logic [19:0] taken_c;
   logic [19:0] taken_p;
 
-  // Refill partial products, one per mantissa bit
-  always_comb begin
+  // Refill, rate mantissa times scaled elapsed time, kept as a sum and a
+  // carry vector. The three sums below share it, so only one carry chain
+  // follows each of them.
+  function automatic logic [1:0][25:0] refill(input logic [3:0] mantissa, input logic [19:0] scaled);
+    logic [3:0][25:0] part;
+    logic [25:0]      sum_one;
+    logic [25:0]      carry_one;
     for (int i = 0; i < 4; i++) begin
-      refill_c[i] = s2_record.cir[i] ? (24'(s2_scaled_c) << i) : 24'd0;
-      refill_p[i] = s2_record.pir[i] ? (24'(s2_scaled_p) << i) : 24'd0;
+      part[i] = mantissa[i] ? (26'(scaled) << i) : 26'd0;
     end
+    sum_one   = part[0] ^ part[1] ^ part[2];
+    carry_one = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
+    refill[0] = sum_one ^ carry_one ^ part[3];
+    refill[1] = ((sum_one & carry_one) | (sum_one & part[3]) | (carry_one & part[3])) << 1;
+  endfunction
+
+  always_comb begin
+    {refill_c[1], refill_c[0]} = refill(s2_record.cir[3:0], s2_scaled_c);
+    {refill_p[1], refill_p[0]} = refill(s2_record.pir[3:0], s2_scaled_p);
   end
 
   // Bucket plus refill, and the same less the burst size and the length
-  assign sum_c   = s2_record.tc + refill_c[0][19:0] + refill_c[1][19:0] + refill_c[2][19:0] + refill_c[3][19:0];
-  assign sum_p   = s2_record.tp + refill_p[0][19:0] + refill_p[1][19:0] + refill_p[2][19:0] + refill_p[3][19:0];
-  assign over_c  = {{5{s2_tc_over[20]}}, s2_tc_over} +
-                   26'(refill_c[0]) + 26'(refill_c[1]) + 26'(refill_c[2]) + 26'(refill_c[3]);
-  assign over_p  = {{5{s2_tp_over[20]}}, s2_tp_over} +
-                   26'(refill_p[0]) + 26'(refill_p[1]) + 26'(refill_p[2]) + 26'(refill_p[3]);
-  assign short_c = {{5{s2_tc_short[20]}}, s2_tc_short} +
-                   26'(refill_c[0]) + 26'(refill_c[1]) + 26'(refill_c[2]) + 26'(refill_c[3]);
-  assign short_p = {{5{s2_tp_short[20]}}, s2_tp_short} +
-                   26'(refill_p[0]) + 26'(refill_p[1]) + 26'(refill_p[2]) + 26'(refill_p[3]);
+  assign sum_c   = s2_record.tc + refill_c[0][19:0] + refill_c[1][19:0];
+  assign sum_p   = s2_record.tp + refill_p[0][19:0] + refill_p[1][19:0];
+  assign over_c  = {{5{s2_tc_over[20]}}, s2_tc_over} + refill_c[0] + refill_c[1];
+  assign over_p  = {{5{s2_tp_over[20]}}, s2_tp_over} + refill_p[0] + refill_p[1];
+  assign short_c = {{5{s2_tc_short[20]}}, s2_tc_short} + refill_c[0] + refill_c[1];
+  assign short_p = {{5{s2_tp_short[20]}}, s2_tp_short} + refill_p[0] + refill_p[1];
 
   // Clamp to the burst size, compare and subtract the length
   assign clamp_c  = s2_full_c | ~over_c[25];
@@ -404,7 +450,7 @@ module mme_bank
   logic [127:0] write_data;
   record_t      record_out;
   logic [3:0]   status;
-  logic [3:0]   kind;
+  logic [1:0]   kind;
   logic [1:0]   color;
 
   assign write_data = data_queue[data_head];
@@ -413,7 +459,7 @@ module mme_bank
   always_comb begin
     record_out = s2_record;
     status     = STATUS_OK;
-    kind       = KIND_UPDATE;
+    kind       = KIND_UPDATE[1:0];
     color      = COLOR_NONE;
     case (s2_op.op)
       OP_UPDATE: begin
@@ -437,13 +483,13 @@ module mme_bank
         end
       end
       OP_READ: begin
-        kind = KIND_RECORD_READ;
+        kind = KIND_RECORD_READ[1:0];
         if (~s2_record.valid) begin
           status = STATUS_NO_RECORD;
         end
       end
       OP_WRITE: begin
-        kind       = KIND_RECORD_WRITE;
+        kind       = KIND_RECORD_WRITE[1:0];
         record_out = {write_data[127:120], s2_op.time_ext, write_data[95:0]};
       end
       OP_COPY_WRITE: begin
@@ -475,14 +521,14 @@ module mme_bank
   end
 
   always_ff @(posedge gated_clk) begin
-    if (s2_valid) begin
-      s3_slot             <= s2_op.slot;
-      s3_record           <= record_out;
-      result.to_seq       <= s2_op.op == OP_COPY_READ;
-      result.record_beats <= s2_op.op == OP_READ;
-      result.index        <= s2_op.index;
-      result.header       <= result_header(s2_op.tag, status, kind, color);
-    end
+    s3_slot             <= s2_op.slot;
+    s3_record           <= record_out;
+    result.to_seq    <= s2_op.op == OP_COPY_READ;
+    result.index     <= s2_op.index;
+    result.tag       <= s2_op.tag;
+    result.no_record <= status != STATUS_OK;
+    result.kind      <= kind;
+    result.color     <= color;
   end
 
   assign result_valid  = s3_returns;

@@ -229,11 +229,14 @@ module mme_dispatch
 
   assign lookup_allocate = (live & (to_bank | to_short)) ? beats : 3'd0;
 
-  // The sequencer lane waits while the lookup lane uses the record bus or
-  // the short result path.
+  // The sequencer lane waits while the lookup lane uses its bank, the
+  // record bus or the short result path, so a bank queue takes at most
+  // one operation a cycle.
   assign lookup_record = live & to_bank & (op == OP_WRITE);
   assign seq_record    = seq_op_to_bank & (seq_op.op == OP_COPY_WRITE);
-  assign seq_op_ready  = seq_op_to_bank ? ~(seq_record & lookup_record) : ~(live & to_short);
+  assign seq_op_ready  = seq_op_to_bank ?
+                         ~(seq_record & lookup_record) & ~(live & to_bank & (place.bank == seq_op_bank)) :
+                         ~(live & to_short);
   assign seq_take      = seq_op_valid & seq_op_ready;
 
   always_comb begin
@@ -288,55 +291,35 @@ module mme_dispatch
   assign count_logged = log_push_valid;
   assign logging      = live & to_log;
 
-  // Lookup lane
+  // The station registers are read only in the cycle after their valid
+  // or select is set, so they load at every edge.
   always_ff @(posedge clk) begin
-    if (live & to_bank) begin
-      lane_a_op.op       <= op;
-      lane_a_op.slot     <= place.slot;
-      lane_a_op.length   <= req.argument[31:16];
-      lane_a_op.time_ext <= req.time_ext;
-      lane_a_op.tag      <= req.tag;
-      lane_a_op.index    <= tail;
-    end
-  end
+    lane_a_op.op       <= op;
+    lane_a_op.slot     <= place.slot;
+    lane_a_op.length   <= req.argument[31:16];
+    lane_a_op.time_ext <= req.time_ext;
+    lane_a_op.tag      <= req.tag;
+    lane_a_op.index    <= tail;
 
-  // Sequencer lane
-  always_ff @(posedge clk) begin
-    if (seq_take & seq_op_to_bank) begin
-      lane_b_op       <= seq_op;
-      lane_b_op.index <= tail + INDEX_BITS'(lookup_allocate);
-    end
-  end
+    lane_b_op          <= seq_op;
+    lane_b_op.index    <= tail + INDEX_BITS'(lookup_allocate);
 
-  always_ff @(posedge clk) begin
-    if (lookup_record) begin
-      record_bus <= routed_data;
-    end else if (seq_take & seq_record) begin
-      record_bus <= seq_op_record;
-    end
-  end
+    record_bus         <= lookup_record ? routed_data : seq_op_record;
 
-  always_ff @(posedge clk) begin
     if (live & to_short) begin
       short_result.beats  <= beats;
       short_result.index  <= tail;
       short_result.header <= result_header(req.tag, status, req.kind, COLOR_NONE);
       short_result.data   <= data;
-    end else if (seq_take & ~seq_op_to_bank) begin
-      short_result       <= seq_op_result;
-      short_result.index <= tail + INDEX_BITS'(lookup_allocate);
+    end else begin
+      short_result        <= seq_op_result;
+      short_result.index  <= tail + INDEX_BITS'(lookup_allocate);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (live & to_log) begin
-      log_push_data <= {req.kind, status, req.tag, req.argument[31:16], req.time_ext};
-    end
-    if (live & to_command) begin
-      command_handle      <= req.handle;
-      command_destination <= req.argument[31:16];
-      command_tag         <= req.tag;
-    end
+    log_push_data       <= {req.kind, status, req.tag, req.argument[31:16], req.time_ext};
+    command_handle      <= req.handle;
+    command_destination <= req.argument[31:16];
+    command_tag         <= req.tag;
   end
 
 endmodule

@@ -58,10 +58,9 @@ module mme_ingress
     end
   end
 
+  // Read only in the cycle after a beat is accepted
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat <= ing_data;
-    end
+    beat <= ing_data;
   end
 
   // ====================================================================
@@ -152,17 +151,13 @@ module mme_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      request.kind     <= issue_beat[63:60];
-      request.handle   <= issue_beat[59:48];
-      request.argument <= issue_beat[47:16];
-      request.address  <= issue_beat[55:48];
-      request.time_ext <= time_next;
-      request.tag      <= issue_beat[15:0];
-    end
-    if (issue_record) begin
-      request_data <= {beat, record_low};
-    end
+    request.kind     <= issue_beat[63:60];
+    request.handle   <= issue_beat[59:48];
+    request.argument <= issue_beat[47:16];
+    request.address  <= issue_beat[55:48];
+    request.time_ext <= time_next;
+    request.tag      <= issue_beat[15:0];
+    request_data     <= {beat, record_low};
   end
 
   // ====================================================================

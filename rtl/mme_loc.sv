@@ -10,6 +10,7 @@ module mme_loc
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // SRAM read, one cycle ahead of the request register
   input  logic         lookup_valid,
@@ -82,17 +83,19 @@ module mme_loc
   logic [3:0]               read_select;
   logic [3:0]               side_select;
   logic [3:0]               write_select;
-  logic [3:0][2:0]          write_entry;
+  logic                     write_any;
+  logic [2:0]               write_entry;
   logic [PENDING-1:0]       pending_written;
 
-  // Lookups take their SRAM first. The sequencer port reads an SRAM that
-  // the lookup leaves free, and a pending word is written to an SRAM that
-  // neither uses.
+  // Lookups take their SRAM first and the sequencer port reads an SRAM
+  // that the lookup leaves free. One pending word a cycle is written to an
+  // SRAM that neither uses, the lowest-numbered that can go.
   always_comb begin
     read_select     = 4'd0;
     side_select     = 4'd0;
     write_select    = 4'd0;
-    write_entry     = '0;
+    write_any       = 1'b0;
+    write_entry     = 3'd0;
     pending_written = '0;
     if (lookup_valid) begin
       read_select[lookup_word[1:0]] = 1'b1;
@@ -100,16 +103,15 @@ module mme_loc
     if (seq_loc_valid & ~sweeping & ~read_select[seq_loc_handle[3:2]]) begin
       side_select[seq_loc_handle[3:2]] = 1'b1;
     end
-    for (int j = 0; j < 4; j++) begin
-      for (int k = PENDING - 1; k >= 0; k--) begin
-        if (pending_valid[k] & (pending_word[k][1:0] == 2'(j))) begin
-          write_entry[j]  = 3'(k);
-          write_select[j] = ~read_select[j] & ~side_select[j] & ~sweeping;
-        end
+    for (int k = PENDING - 1; k >= 0; k--) begin
+      if (pending_valid[k] & ~read_select[pending_word[k][1:0]] & ~side_select[pending_word[k][1:0]]) begin
+        write_any   = ~sweeping;
+        write_entry = 3'(k);
       end
-      if (write_select[j]) begin
-        pending_written[write_entry[j]] = 1'b1;
-      end
+    end
+    if (write_any) begin
+      write_select[pending_word[write_entry][1:0]] = 1'b1;
+      pending_written[write_entry]                 = 1'b1;
     end
   end
 
@@ -129,8 +131,8 @@ module mme_loc
     for (int j = 0; j < 4; j++) begin
       ram_ce[j]    = read_select[j] | side_select[j] | write_select[j] | sweeping;
       ram_we[j]    = write_select[j] | sweeping;
-      ram_addr[j]  = pending_word[write_entry[j]][9:2];
-      ram_wdata[j] = pending_data[write_entry[j]];
+      ram_addr[j]  = pending_word[write_entry][9:2];
+      ram_wdata[j] = pending_data[write_entry];
       if (side_select[j]) begin
         ram_addr[j] = seq_loc_handle[11:4];
       end
@@ -233,19 +235,18 @@ module mme_loc
     end
   end
 
+  // Read only in the cycle after a request enters
   always_ff @(posedge clk) begin
-    if (request_valid) begin
-      routed_request   <= request;
-      routed_data      <= request_data;
-      routed_entry     <= entry;
-      routed_hit       <= hit;
-      routed_redirect  <= override_redirect;
-      routed_target    <= override_target;
-      routed_source    <= override_source;
-      routed_write_bad <= write_bad;
-      routed_word      <= request.handle[11:2];
-      routed_word_data <= new_word;
-    end
+    routed_request   <= request;
+    routed_data      <= request_data;
+    routed_entry     <= entry;
+    routed_hit       <= hit;
+    routed_redirect  <= override_redirect;
+    routed_target    <= override_target;
+    routed_source    <= override_source;
+    routed_write_bad <= write_bad;
+    routed_word      <= request.handle[11:2];
+    routed_word_data <= new_word;
   end
 
   // ====================================================================
@@ -266,11 +267,9 @@ module mme_loc
   end
 
   always_ff @(posedge clk) begin
-    if (seq_loc_ready) begin
-      side_write  <= seq_loc_write;
-      side_handle <= seq_loc_handle;
-      side_new    <= seq_loc_entry;
-    end
+    side_write  <= seq_loc_write;
+    side_handle <= seq_loc_handle;
+    side_new    <= seq_loc_entry;
   end
 
   assign side_word = newest(side_handle[11:2], read_data[side_handle[3:2]]);
@@ -281,12 +280,10 @@ module mme_loc
   end
 
   always_ff @(posedge clk) begin
-    if (side_valid) begin
-      side_routed_write <= side_write;
-      side_routed_word  <= side_handle[11:2];
-      side_routed_data  <= side_new_word;
-      seq_entry         <= side_word[16 * side_handle[1:0] +: 16];
-    end
+    side_routed_write <= side_write;
+    side_routed_word  <= side_handle[11:2];
+    side_routed_data  <= side_new_word;
+    seq_entry         <= side_word[16 * side_handle[1:0] +: 16];
   end
 
   assign seq_entry_valid = side_routed_valid;
@@ -356,16 +353,28 @@ module mme_loc
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PENDING; k++) begin
-      if (insert_lane & lane_select[k]) begin
-        pending_word[k] <= routed_word;
-        pending_data[k] <= routed_word_data;
-      end else if (insert_side & side_select_pending[k]) begin
-        pending_word[k] <= side_routed_word;
-        pending_data[k] <= side_routed_data;
-      end
+  for (genvar k = 0; k < PENDING; k++) begin : g_pending
+    logic        entry_clk;
+    logic        from_lane;
+    logic [9:0]  word_entry;
+    logic [63:0] data_entry;
+
+    assign from_lane = insert_lane & lane_select[k];
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (from_lane | (insert_side & side_select_pending[k])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_entry <= from_lane ? routed_word : side_routed_word;
+      data_entry <= from_lane ? routed_word_data : side_routed_data;
     end
+
+    assign pending_word[k] = word_entry;
+    assign pending_data[k] = data_entry;
   end
 
   // ====================================================================
@@ -393,6 +402,6 @@ module mme_loc
 
   // A word or a sequencer access that finds no free SRAM cycle asks the
   // ingress for one after a while.
-  assign loc_starved = ((|pending_valid) & (write_select == 4'd0)) | (seq_loc_valid & ~seq_loc_ready);
+  assign loc_starved = ((|pending_valid) & ~write_any) | (seq_loc_valid & ~seq_loc_ready);
 
 endmodule

@@ -105,12 +105,18 @@ package mme_pkg;
     logic [INDEX_BITS-1:0] index;
   } bank_op_t;
 
+  // A bank returns OK or NO_RECORD, for an update, a record read or a
+  // record write, so its header travels in compact form.
   typedef struct packed {
     logic                  to_seq;
-    logic                  record_beats;
     logic [INDEX_BITS-1:0] index;
-    logic [31:0]           header;
+    logic [15:0]           tag;
+    logic                  no_record;
+    logic [1:0]            kind;
+    logic [1:0]            color;
   } bank_result_t;
+
+
 
   // Result packet that does not come from a bank. Beats after the second
   // carry zero.
@@ -152,6 +158,20 @@ package mme_pkg;
       KIND_TIME:        result_beats = 3'd0;
       default:          result_beats = 3'd1;
     endcase
+  endfunction
+
+
+  function automatic logic [31:0] bank_header(
+    input logic [15:0] tag,
+    input logic        no_record,
+    input logic [1:0]  kind,
+    input logic [1:0]  color
+  );
+    bank_header = result_header(tag, no_record ? STATUS_NO_RECORD : STATUS_OK, {2'd0, kind}, color);
+  endfunction
+
+  function automatic logic record_beats(input logic to_seq, input logic [1:0] kind);
+    record_beats = ~to_seq & ({2'd0, kind} == KIND_RECORD_READ);
   endfunction
 
 endpackage

@@ -11,6 +11,7 @@ module mme_result
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         reset_sync,
+  input  logic                         scan_en,
 
   // Result port
   output logic                         res_valid,
@@ -68,15 +69,41 @@ module mme_result
       end
     end
 
-    // The bank holds one record-carrying operation at a time in flight
-    always_ff @(posedge clk) begin
-      if (bank_result_valid[i]) begin
-        station[i][station_tail[i]] <= bank_result[i];
+    // Entries and the record register load through their own clock gates.
+    // The bank holds one record-carrying operation at a time in flight.
+    for (genvar k = 0; k < RETURN_DEPTH; k++) begin : g_entry
+      logic         entry_clk;
+      bank_result_t entry;
+
+      mme_icg u_icg (
+        .clk         (clk),
+        .enable      (bank_result_valid[i] & (station_tail[i] == 2'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= bank_result[i];
       end
-      if (bank_result_valid[i] & (bank_result[i].record_beats | bank_result[i].to_seq)) begin
-        station_record[i] <= bank_record[i];
-      end
+
+      assign station[i][k] = entry;
     end
+
+    logic         record_clk;
+    logic [127:0] record;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (bank_result_valid[i] & (record_beats(bank_result[i].to_seq, bank_result[i].kind) | bank_result[i].to_seq)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= bank_record[i];
+    end
+
+    assign station_record[i] = record;
 
     assign station_ready[i] = station_count[i] != 3'd0;
     assign station_front[i] = station[i][station_head[i]];
@@ -111,10 +138,22 @@ module mme_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (short_valid) begin
-      short_queue[short_tail] <= short_result;
+  for (genvar k = 0; k < SHORT_DEPTH; k++) begin : g_short
+    logic          entry_clk;
+    short_result_t entry;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (short_valid & (short_tail == 3'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= short_result;
     end
+
+    assign short_queue[k] = entry;
   end
 
   // Room for the requests in flight, and the sequencer sends only into a
@@ -219,12 +258,12 @@ module mme_result
         default: write_data = 32'd0;
       endcase
     end else begin
-      packet_beats = bank_front.record_beats ? 3'd5 : 3'd1;
+      packet_beats = record_beats(bank_front.to_seq, bank_front.kind) ? 3'd5 : 3'd1;
       to_seq       = bank_front.to_seq;
       write_index  = bank_front.index + INDEX_BITS'(beat);
-      data_ok      = bank_front.header[15:12] == STATUS_OK;
+      data_ok      = ~bank_front.no_record;
       case (beat)
-        3'd0:    write_data = bank_front.header;
+        3'd0:    write_data = bank_header(bank_front.tag, bank_front.no_record, bank_front.kind, bank_front.color);
         3'd1:    write_data = data_ok ? bank_data[31:0]   : 32'd0;
         3'd2:    write_data = data_ok ? bank_data[63:32]  : 32'd0;
         3'd3:    write_data = data_ok ? bank_data[95:64]  : 32'd0;
@@ -275,20 +314,18 @@ module mme_result
     end else begin
       bank_return_credit <= station_pop;
       bank_data_credit   <= '0;
-      if (pick_valid & ~pick_short & last_beat & (bank_front.record_beats | bank_front.to_seq)) begin
+      if (pick_valid & ~pick_short & last_beat & (record_beats(bank_front.to_seq, bank_front.kind) | bank_front.to_seq)) begin
         bank_data_credit[pick_bank] <= 1'b1;
       end
       copy_valid   <= pick_valid & ~pick_short & to_seq;
       count_update <= pick_valid & ~pick_short & ~to_seq & (beat == 3'd0) &
-                      (bank_front.header[11:8] == KIND_UPDATE) &
-                      (bank_front.header[15:12] == STATUS_OK);
+                      ({2'd0, bank_front.kind} == KIND_UPDATE) & ~bank_front.no_record;
     end
   end
 
+  // Read by the sequencer only in the cycle of copy_valid
   always_ff @(posedge clk) begin
-    if (pick_valid & ~pick_short & to_seq) begin
-      copy_record <= bank_data;
-    end
+    copy_record <= bank_data;
   end
 
   // ====================================================================
@@ -333,10 +370,25 @@ module mme_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      buffer[write_index] <= write_data;
+  for (genvar k = 0; k < RESULT_DEPTH; k++) begin : g_buffer
+    logic        entry_clk;
+    logic [31:0] entry;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (write_valid & (write_index == INDEX_BITS'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_data;
     end
+
+    assign buffer[k] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (load) begin
       output_data <= from_buffer ? buffer[head] : write_data;
     end

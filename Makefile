@@ -96,7 +96,7 @@ check-floorplan: $(BUILD)/4_gpl.odb
 # with every fault named
 check-floorplan-bad: $(BUILD)/4_gpl.odb
 	@mkdir -p $(LOGS)
-	cd $(MME_ROOT) && CHECK_DB=$(BUILD)/4_gpl.odb \
+	@cd $(MME_ROOT) && CHECK_DB=$(BUILD)/4_gpl.odb \
 	  $(OPENROAD) tests/cases/floorplan_faults.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "check_floorplan passed a faulty design"; exit 1; fi; \

@@ -31,7 +31,7 @@ for file in "$reference" "$report"; do
 done
 
 # Chain order at stitching, and the netlist to shift
-if ! SCAN_DB="$reference" SCAN_CHAINS="$out/chains.txt" \
+if ! SCAN_DB="$reference" SCAN_CHAINS="$out/chains.txt" SCAN_NETLIST= \
         timeout 600 openroad -no_init -exit -threads 1 tests/scan/chains.tcl > "$out/chains.log" 2>&1; then
     tail -n 5 "$out/chains.log"
     fail "the chain order could not be read from $reference"
@@ -40,7 +40,7 @@ netlist="${SCAN_NETLIST:-}"
 if [ -z "$netlist" ]; then
     [ -f "$database" ] || fail "no database to shift"
     netlist="$out/netlist.v"
-    if ! SCAN_DB="$database" SCAN_NETLIST="$netlist" \
+    if ! SCAN_DB="$database" SCAN_NETLIST="$netlist" SCAN_CHAINS= \
             timeout 600 openroad -no_init -exit -threads 1 tests/scan/chains.tcl > "$out/netlist.log" 2>&1; then
         tail -n 5 "$out/netlist.log"
         fail "no netlist from $database"

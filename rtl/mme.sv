@@ -221,7 +221,7 @@ module mme
   logic [7:0]            cfg_write_address;
   logic [31:0]           cfg_write_data;
   logic [31:0]           host_base;
-  logic                  count_update;
+  logic [1:0]            count_update;
   logic                  count_logged;
   logic                  count_migration;
   logic                  count_migration_error;

@@ -29,7 +29,7 @@ module mme_cfg
   input  logic [2:0]  command_count,
 
   // Events
-  input  logic        count_update,
+  input  logic [1:0]  count_update,
   input  logic        count_logged,
   input  logic        count_migration,
   input  logic        count_migration_error
@@ -70,7 +70,7 @@ module mme_cfg
       if (write_valid & (write_address == REG_HOST_BASE)) begin
         host_base <= write_data;
       end
-      updates          <= updates + 32'(count_update);
+      updates          <= updates + {30'd0, count_update};
       logged           <= logged + 32'(count_logged);
       migrations       <= migrations + 32'(count_migration);
       migration_errors <= migration_errors + 32'(count_migration_error);

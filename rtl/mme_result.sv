@@ -37,7 +37,7 @@ module mme_result
 
   // Credits and counters
   output logic                         result_taken,
-  output logic                         count_update
+  output logic [1:0]                   count_update
 );
 
   localparam int SHORT_DEPTH = 8;
@@ -276,10 +276,43 @@ module mme_result
   assign write_valid = pick_valid & ~to_seq;
   assign short_pop   = pick_valid & pick_short & last_beat;
 
+  // A second channel takes a one-beat bank result in the same cycle, from
+  // another bank and for the other half of the result buffer, so the
+  // merge can outpace the port and a replay backlog moves into the buffer.
+  logic                  second_valid;
+  logic [BANK_BITS-1:0]  second_bank;
+  // The second channel takes no copy data, so its to_seq bit is not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  bank_result_t          second_front;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [INDEX_BITS-1:0] second_index;
+  logic [31:0]           second_data;
+
+  always_comb begin
+    second_valid = 1'b0;
+    second_bank  = '0;
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (station_ready[i] & ~station_front[i].to_seq &
+          ~record_beats(station_front[i].to_seq, station_front[i].kind) &
+          ~(pick_valid & ~pick_short & (pick_bank == BANK_BITS'(i))) &
+          ~(write_valid & (write_index[0] == station_front[i].index[0]))) begin
+        second_valid = 1'b1;
+        second_bank  = BANK_BITS'(i);
+      end
+    end
+  end
+
+  assign second_front = station_front[second_bank];
+  assign second_index = second_front.index;
+  assign second_data  = bank_header(second_front.tag, second_front.no_record, second_front.kind, second_front.color);
+
   always_comb begin
     station_pop = '0;
     if (pick_valid & ~pick_short & last_beat) begin
       station_pop[pick_bank] = 1'b1;
+    end
+    if (second_valid) begin
+      station_pop[second_bank] = 1'b1;
     end
   end
 
@@ -304,13 +337,20 @@ module mme_result
     end
   end
 
+  logic first_update;
+  logic second_update;
+
+  assign first_update  = pick_valid & ~pick_short & ~to_seq & (beat == 3'd0) &
+                         ({2'd0, bank_front.kind} == KIND_UPDATE) & ~bank_front.no_record;
+  assign second_update = second_valid & ({2'd0, second_front.kind} == KIND_UPDATE) & ~second_front.no_record;
+
   // Credits go back to the bank as the station entries leave
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_return_credit <= '0;
       bank_data_credit   <= '0;
       copy_valid         <= 1'b0;
-      count_update       <= 1'b0;
+      count_update       <= 2'd0;
     end else begin
       bank_return_credit <= station_pop;
       bank_data_credit   <= '0;
@@ -318,8 +358,7 @@ module mme_result
         bank_data_credit[pick_bank] <= 1'b1;
       end
       copy_valid   <= pick_valid & ~pick_short & to_seq;
-      count_update <= pick_valid & ~pick_short & ~to_seq & (beat == 3'd0) &
-                      ({2'd0, bank_front.kind} == KIND_UPDATE) & ~bank_front.no_record;
+      count_update <= {first_update & second_update, first_update ^ second_update};
     end
   end
 
@@ -333,20 +372,44 @@ module mme_result
   // ====================================================================
 
   // Every result beat has a place reserved in order of acceptance, so
-  // results leave in that order whatever the bank latencies.
+  // results leave in that order whatever the bank latencies. Places of
+  // even and odd index form two halves, each with one write port, which
+  // the merge channels share out.
   logic [RESULT_DEPTH-1:0]        buffer_valid;
   logic [RESULT_DEPTH-1:0][31:0]  buffer;
   logic                           output_valid;
   logic [31:0]                    output_data;
   logic                           load;
   logic                           from_buffer;
-  logic                           from_merge;
+  logic                           from_first;
+  logic                           from_second;
+  logic                           advance;
+  logic [1:0]                     half_write;
+  logic [1:0][INDEX_BITS-2:0]     half_index;
+  logic [1:0][31:0]               half_data;
 
-  assign res_valid    = output_valid & ~reset_sync & ~rst;
-  assign res_data     = output_data;
-  assign load         = ~output_valid | (res_valid & res_ready);
-  assign from_buffer  = buffer_valid[head];
-  assign from_merge   = write_valid & (write_index == head);
+  assign res_valid   = output_valid & ~reset_sync & ~rst;
+  assign res_data    = output_data;
+  assign load        = ~output_valid | (res_valid & res_ready);
+  assign from_buffer = buffer_valid[head];
+  assign from_first  = write_valid & (write_index == head);
+  assign from_second = second_valid & (second_index == head);
+  assign advance     = load & (from_buffer | from_first | from_second);
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_write[h] = 1'b0;
+      half_index[h] = write_index[INDEX_BITS-1:1];
+      half_data[h]  = write_data;
+      if (write_valid & (write_index[0] == 1'(h))) begin
+        half_write[h] = 1'b1;
+      end else if (second_valid & (second_index[0] == 1'(h))) begin
+        half_write[h] = 1'b1;
+        half_index[h] = second_index[INDEX_BITS-1:1];
+        half_data[h]  = second_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,13 +420,13 @@ module mme_result
     end else begin
       result_taken <= res_valid & res_ready;
       if (load) begin
-        output_valid <= from_buffer | from_merge;
-        head         <= head + INDEX_BITS'(from_buffer | from_merge);
+        output_valid <= from_buffer | from_first | from_second;
       end
+      head <= head + INDEX_BITS'(advance);
       for (int k = 0; k < RESULT_DEPTH; k++) begin
-        if (load & (from_buffer | from_merge) & (head == INDEX_BITS'(k))) begin
+        if (advance & (head == INDEX_BITS'(k))) begin
           buffer_valid[k] <= 1'b0;
-        end else if (write_valid & (write_index == INDEX_BITS'(k))) begin
+        end else if (half_write[k % 2] & (half_index[k % 2] == (INDEX_BITS-1)'(k / 2))) begin
           buffer_valid[k] <= 1'b1;
         end
       end
@@ -376,13 +439,13 @@ module mme_result
 
     mme_icg u_icg (
       .clk         (clk),
-      .enable      (write_valid & (write_index == INDEX_BITS'(k))),
+      .enable      (half_write[k % 2] & (half_index[k % 2] == (INDEX_BITS-1)'(k / 2))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= write_data;
+      entry <= half_data[k % 2];
     end
 
     assign buffer[k] = entry;
@@ -390,7 +453,7 @@ module mme_result
 
   always_ff @(posedge clk) begin
     if (load) begin
-      output_data <= from_buffer ? buffer[head] : write_data;
+      output_data <= from_buffer ? buffer[head] : (from_second ? second_data : write_data);
     end
   end
 

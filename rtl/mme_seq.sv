@@ -566,6 +566,19 @@ module mme_seq
   end
 
   // ====================================================================
+  // Unexpected responses
+  // ====================================================================
+
+  // A response that the state does not wait for is a design error
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!copy_valid || (state == CHECK) || (state == SOURCE));
+      assert (!host_rsp_valid || (state == HOST_LOAD) || (state == HOST_STORE));
+      assert (!seq_entry_valid || (state == LOCATE) || (state == REPLAY));
+    end
+  end
+
+  // ====================================================================
   // Status
   // ====================================================================
 

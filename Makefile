@@ -126,3 +126,35 @@ layout: $(BUILD)/4_place.odb
 
 model:
 	$(MAKE) -C model
+
+# ======================================================================
+# Function and own checks
+# ======================================================================
+
+.PHONY: ci bench signoff xprop xprop-bad scan-check scan-check-bad measure measure-bad
+
+# The test command of the README
+ci:
+	cd $(MME_ROOT) && scripts/ci.sh
+
+bench:
+	cd $(MME_ROOT) && $(SIGNOFF) run signoff/mme.toml --only lock,design,bench --out build/bench
+
+xprop:
+	cd $(MME_ROOT) && scripts/xprop.sh rtl
+
+xprop-bad:
+	cd $(MME_ROOT) && tests/cases/xprop_ungated_ready.sh
+
+scan-check: $(BUILD)/4_place.odb
+	cd $(MME_ROOT) && scripts/scan_shift.sh $(BUILD)/4_place.odb
+
+scan-check-bad: scan-check
+	cd $(MME_ROOT) && tests/cases/scan_shift_reordered.sh
+
+measure: $(BUILD)/4_place.odb
+	cd $(MME_ROOT) && MEASURE_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/measure_vt.tcl
+
+measure-bad:
+	cd $(MME_ROOT) && ! MEASURE_NETLIST=tests/cases/measure_vt_slvt.v $(OPENROAD) scripts/measure_vt.tcl
+	cd $(MME_ROOT) && tests/cases/measure_clock_no_tree.sh

@@ -37,7 +37,10 @@ buffer_ports
 
 # High-fanout nets get buffer trees by gain before placement, so that the
 # placer puts each branch near its loads. Repaired after placement, the
-# same nets became serial chains of 15 to 20 buffers.
+# same nets became serial chains of 15 to 20 buffers. The early sizing
+# keeps each cell's threshold voltage, since it otherwise swapped nearly
+# every SLVT cell of synthesis for a slower one.
+set_opt_config -keep_sizing_vt true
 repair_design -pre_placement -buffer_gain 4.0
 
 global_placement \

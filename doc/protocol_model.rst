@@ -94,6 +94,10 @@ waiting on two paths. The sequencer keeps to this with two rules.
   dispatch return and comes back through the merge, behind every ``HOST``
   result of a request looked up before the freeze.
 
+A result buffer that releases results in the order of places reserved at the
+dispatch station, as the result unit of the RTL does, meets the same need,
+and the two rules are then not required.
+
 1.4 Commit, redirect and drop
 -----------------------------
 
@@ -127,7 +131,7 @@ error, and the RTL should flag it with an assertion.
 ===========  ====================================  ==========================================  ==================================
 State        May send on its lane                  Accepts                                     Leaves when
 ===========  ====================================  ==========================================  ==================================
-``IDLE``     nothing                               commands from the queue                     a command is taken
+``IDLE``     a source clear still listed           commands from the queue                     a command is taken
 ``DRAIN``    nothing                               nothing                                     every request looked up before the
                                                                                                freeze has passed the dispatch station
 ``SOURCE``   copy-read or drain marker, then the   copy data or drain marker, slot-check       every response sent for has come
@@ -200,9 +204,11 @@ Data         The live record always holds exactly the updates applied. A copy, l
 Order        Every request is processed (applied, answered ``HOST`` or refused) exactly once
              and in acceptance order per handle. Results leave the merge in acceptance order
              per handle.
-Deadlock     No state other than rest is without an enabled rule. A smaller configuration
-             checks with rumur liveness that rest (every request answered, every command
-             ended, every queue empty) can be reached from every state.
+Deadlock     No state other than rest is without an enabled rule, and every rule but the
+             idle rule at rest moves work forward, so no path can cycle short of rest. A
+             smaller configuration checks with rumur liveness that rest (every request
+             answered, every command ended, every queue empty) can be reached from every
+             state.
 Messages     The sequencer checks its state against every response, and a response that it
              does not expect stops the run.
 ===========  ================================================================================
@@ -227,28 +233,33 @@ in section 6.
 3.3 Results
 -----------
 
-The runs of ``make -C model migration counterexamples`` gave the figures in
-the following table.
+One run of ``make -C model`` on three threads gave the figures in the
+following table.
 
 ==========================  ==============  =========  ================================
 Run                         States          Time (s)   Result
 ==========================  ==============  =========  ================================
-Full size, safety           27,929,457      204        No error
-Liveness configuration      1,398,416       28         No error
+Full size, safety           27,929,457      187        No error
+Liveness configuration      1,398,416       27         No error
 ==========================  ==============  =========  ================================
 
 4.3 Results
 -----------
 
-The runs of ``make -C model pipeline`` gave the figures in the following
-table.
+The same run of ``make -C model`` gave the figures in the following table.
 
 ==========================  ==============  =========  ================================
 Run                         States          Time (s)   Result
 ==========================  ==============  =========  ================================
-Other bank and host         13,001,091      217        No error
-Within bank 0               5,460,633       92         No error
+Other bank and host         13,001,091      200        No error
+Within bank 0               5,460,633       84         No error
 ==========================  ==============  =========  ================================
+
+Each of the 15 runs with one rule removed found its counterexample, the
+longest after 189 s. Because the verifier runs on three threads, the first
+error reported, and so the trace, can differ from run to run. The target was
+also seen to fail on a run cut by the limit and on a rule-removed run that
+found nothing.
 
 4. Pipeline model
 =================
@@ -328,47 +339,78 @@ migration runs. A queue, log or command queue overflow stops the run.
 5. Counterexamples
 ==================
 
-Every rule below was checked by running the model with that rule removed.
-The case found and the testbench case that must cover it are listed in the
-following table. C1 was found by the first run of the model against the rules
-of the plan. C2 to C4 were found while the model was written and were then
-confirmed by the run without the rule. C5 to C8 confirm rules that the plan
-already had.
+Every rule below was checked by running a model with that rule removed. The
+case found and the testbench case that must cover it are listed in the
+following table, with the model that found it (M for message level, P for
+pipeline). C1, C9 and C10 were found by the first runs of the models
+against the rules of the plan. C2 to C4 were found while the message model
+was written and then confirmed by the run without the rule. C5 to C8 and C11
+to C13 confirm rules that the plan or the design review already had.
 
-====  =======================================================  ====================================  ==========================================================
-No.   Failing case                                             Rule that fixes it                    Testbench case
-====  =======================================================  ====================================  ==========================================================
-C1    A move between banks commits and its copy-write waits    The frozen handle's requests go to    Migrate H between banks while traffic to other handles
-      on the sequencer lane for room in the destination       the log until the copy-write has      keeps the destination queue near its reserve, with
-      queue. An update of H looked up then goes straight to   passed the dispatch station, and      ``UPDATE`` of H every cycle through the commit. Then read
-      the destination through the lookup lane, reaches the    the override is not dropped before    H. Every update applied once, in order, and the read
-      empty slot first and returns ``NO_RECORD``.             (section 1.2, 1.4).                   shows all of them.
-C2    An update of H executes at bank 0 and its result waits  Copy data and the slot-check          Hold ``res_ready`` low, send ``UPDATE`` of H (bank 0),
-      in the skid buffer. H moves to host memory and a later  response return through the bank's    ``MIGRATE`` H to host and to bank 1 in turn, more
-      update returns ``HOST`` from the dispatch return, which return path (section 1.3).            ``UPDATE`` of H, then raise ``res_ready``. Results of H in
-      the merge takes first.                                                                        acceptance order.
-C3    H is in host memory. An ``UPDATE`` gets ``HOST`` from   A drain marker for a host source      Hold ``res_ready`` low, send ``UPDATE`` of host-resident H,
-      the dispatch return and waits there. H moves to bank    (section 1.3).                        ``MIGRATE`` H to bank 1, more ``UPDATE`` of H, then raise
-      1, and a logged update's result from bank 1 leaves                                            ``res_ready``. The ``HOST`` result comes first.
-      first.
-C4    A ``RECORD_READ`` of the frozen handle is refused at    Refused requests of the frozen        During a migration of H with updates logged, send
-      lookup and its ``BUSY`` result leaves before the        handle are routed like its updates    ``RECORD_READ``, ``RECORD_WRITE`` and ``LOC_WRITE`` of H
-      results of updates logged or queued ahead of it.        (section 1.2).                        between ``UPDATE`` requests. Results of H in acceptance
-                                                                                                    order.
-C5    Without the drain, an update looked up before the       Drain (section 1.1, step 3).          ``UPDATE`` of H in each of the three cycles before and after
-      freeze enters the source queue behind the copy-read                                           ``MIGRATE`` H is accepted. Read H at the destination: every
-      and is applied to the abandoned source record.                                                update is there.
-C6    Counting only the log entries, an update looked up      Count requests on their way into     ``UPDATE`` of H every cycle during a migration whose log
-      while an earlier one is on its way into the log goes    and out of the log (section 1.2).     holds one or two entries when the copy commits. Results and
-      straight to the target and overtakes it.                                                      record in order.
-C7    The override is dropped as soon as the location write   Drop rule of section 1.4.             ``UPDATE`` of H every cycle across the location write and
-      is made. A lookup that read the old word before the                                           the drop, also with ``LOC_WRITE`` traffic to the other
-      write uses it and updates the source record, which is                                         handles of H's location word.
-      no longer live.
-C8    Without the source clear, the source slot keeps a       Source clear after every successful   Move H bank to host, then load another handle into H's old
-      valid record at rest, and a later migration into it     move out of a bank (section 1.4).     slot. Move H between banks, then move another handle into
-      returns ``SLOT_BUSY``.                                                                        the old slot. Both end with ``OK``.
-====  =======================================================  ====================================  ==========================================================
+====  =====  ==================================================  ====================================  ====================================================
+No.   Model  Failing case                                        Rule that fixes it                    Testbench case
+====  =====  ==================================================  ====================================  ====================================================
+C1    M, P   A move between banks commits and its copy-write     The frozen handle's requests go to    Migrate H between banks while traffic to other
+             waits on the sequencer lane for room in the         the log until the copy-write has      handles keeps the destination queue near its
+             destination queue. An update of H looked up then    passed the dispatch station, and the  reserve, with ``UPDATE`` of H every cycle through
+             goes straight to the destination through the        override is not dropped before        the commit. Then read H. Every update is applied
+             lookup lane, reaches the empty slot first and       (sections 1.2 and 1.4).               once, in order, and the read shows all of them.
+             returns ``NO_RECORD``.
+C2    M      An update of H executes at bank 0 and its result    Copy data and the slot-check          Hold ``res_ready`` low, send ``UPDATE`` of H (bank
+             waits in the skid buffer. H moves to host memory    response return through the bank's    0), ``MIGRATE`` H to host and to bank 1 in turn,
+             and a later update returns ``HOST`` from the        return path (section 1.3), or a       more ``UPDATE`` of H, then raise ``res_ready``.
+             dispatch return, which the merge takes first.       result buffer releases results in     Results of H leave in acceptance order.
+                                                                 acceptance order.
+C3    M      H is in host memory. An ``UPDATE`` gets ``HOST``    A drain marker for a host source      Hold ``res_ready`` low, send ``UPDATE`` of
+             from the dispatch return and waits there. H moves   (section 1.3), or a result buffer     host-resident H, ``MIGRATE`` H to bank 1, more
+             to bank 1, and a logged update's result from bank   that releases results in acceptance   ``UPDATE`` of H, then raise ``res_ready``. The
+             1 leaves first.                                     order.                                ``HOST`` result comes first.
+C4    M      A ``RECORD_READ`` of the frozen handle is refused   Refused requests of the frozen        During a migration of H with updates logged, send
+             at lookup and its ``BUSY`` result leaves before     handle are routed like its updates    ``RECORD_READ``, ``RECORD_WRITE`` and ``LOC_WRITE``
+             the results of updates logged or queued ahead of    (section 1.2).                        of H between ``UPDATE`` requests. Results of H leave
+             it.                                                                                       in acceptance order.
+C5    M      Without the drain, an update looked up before the   Drain (section 1.1, step 3).          ``UPDATE`` of H in each of the four cycles before
+             freeze enters the source queue behind the                                                 and after ``MIGRATE`` H is accepted. A read of H at
+             copy-read and is applied to the abandoned source                                          the destination shows every update.
+             record.
+C6    M, P   Counting only the log entries, an update looked up  Count requests on their way into and  ``UPDATE`` of H every cycle during a migration whose
+             while an earlier one is on its way into the log     out of the log (section 1.2).         log holds one or two entries when the copy commits.
+             goes straight to the target and overtakes it, or                                          Results and record are in order.
+             the override drops with one on its way in.
+C7    M      The override is dropped as soon as the location     Drop rule of section 1.4.             ``UPDATE`` of H every cycle across the location
+             write is made. A lookup that read the old word                                            write and the drop, also with ``LOC_WRITE`` traffic
+             before the write uses it and updates the source                                           to the other handles of H's location word.
+             record, which is no longer live.
+C8    M      Without the source clear, the source slot keeps a   Source clear after every successful   Move H from a bank to host, then load another handle
+             valid record at rest, and a later migration into    move out of a bank (section 1.4).     into H's old slot. Move H between banks, then move
+             it returns ``SLOT_BUSY``.                                                                 another handle into the old slot. Both end with
+                                                                                                       ``OK``.
+C9    P      Traffic to the destination bank at one request      Ingress counts an operation that the  Migrate H into bank B while another handle of B gets
+             every second cycle keeps its queue at 3 or more     sequencer has waiting for a bank as   one ``UPDATE`` every second cycle from before the
+             entries, so the lane rule (free entries above 5     a taken entry of that queue (section  command until long after it. The migration ends
+             plus those in flight) never holds. The slot check   2.2).                                 while the traffic goes on, and no update is lost.
+             waited more than 32 cycles and waits as long as
+             the traffic lasts.
+C10   P      A move to host memory ends with an AXI error. An    The override is not dropped while     ``UPDATE`` of H in each cycle around the B and R
+             update of H looked up in the cycle of the B         the lookup register holds a request   responses of moves that end with ``OK`` and with
+             response is bound for the log. The override drops   of the handle (section 1.4).          ``AXI_ERROR``. Every update gets exactly one result.
+             in the next cycle, the update is then pushed into
+             the log, and nothing replays it. It never gets a
+             result.
+C11   P      With forwarding for update after update only, a     Every operation writes at read + 3    The testbench cases of design review finding R1.
+             ``RECORD_READ`` read one bank cycle after an        and forwarding compares slots for
+             update of the same slot misses the update.          every kind (design review, finding
+                                                                 R1).
+C12   P      The copy-read enters the sequencer lane at the      The copy-read enters the lane at the  ``MIGRATE`` H followed by ``UPDATE`` of H with no
+             first edge after the freeze. It reaches the source  second edge after the freeze at the   gap, and ``UPDATE`` of H in the cycle before
+             queue in the same cycle as the last update looked   earliest (section 1.1, step 3).       ``MIGRATE``.
+             up before the freeze, is queued first, and copies
+             the record without that update.
+C13   P      A ``LOC_WRITE`` of another handle in H's location   Read-modify-write reads take the      The testbench cases of design review finding R2, and
+             word reads the SRAM before the redirect is written  waiting word (design review, finding  ``LOC_WRITE`` of a handle sharing H's word in each
+             and writes the old word back, so H's entry names    R2).                                  cycle around the end of a migration of H, then
+             the cleared source.                                                                       ``LOC_READ`` of H.
+====  =====  ==================================================  ====================================  ====================================================
 
 6. Decisions and open points
 ============================
@@ -376,6 +418,10 @@ C8    Without the source clear, the source slot keeps a       Source clear after
 Writing the models needed the decisions in the following list. They belong
 in the design specification.
 
+- Every request of the frozen handle goes to the log, refused ones included
+  (C4). The design specification, section 4.1, speaks of updates only, and
+  its section 4.2 should say that a refusal keeps its place in the handle's
+  order.
 - The per-handle order of results (interface specification, section 3) does
   not include the result of ``MIGRATE``. A command's result is sent when it
   ends, after the results of updates accepted after the command. The
@@ -385,18 +431,46 @@ in the design specification.
   handle is already frozen.
 - ``SLOT_BUSY`` sees only the slot's valid bit. Software must not migrate a
   handle into a slot that another location entry still names.
-- A ``LOC_WRITE`` that moves a handle outside a migration, while earlier
-  requests of that handle are still in a bank pipeline, lets immediate results
-  (``HOST``, ``UNMAPPED``) of later requests overtake theirs. Neither model
-  covers remaps outside a migration. The interface specification should
-  either exempt that case from the result order or the RTL must hold such
-  results back.
+- The source clear may be sent with the commit, as the models do, or after
+  the drop, as the design specification, section 4.1, has it, provided that
+  it enters the sequencer lane before the first operation of the next
+  command. It then reaches the queue ahead of that command's slot check.
+- The result unit of the RTL releases results in the order of places reserved
+  at the dispatch station. That meets C2 and C3 without the return-path
+  rules, provided that a logged request reserves its place only at replay.
+  The pipeline model checks that reservation order.
+- The RTL's log-busy term in the dispatch station counts the log, the log
+  push station and a replay on its way out. The drop of the override must
+  also wait for a request of the handle in the lookup register (C10).
+
+The points in the following list remain open.
+
+- Two rules of section 2.2 were not shown to be needed. Without the lane
+  reserve (the sequencer sending whenever the queue has room for its own
+  operations in flight), and separately without ingress counting the
+  sequencer's operations in flight, the pipeline model reached no queue
+  overflow (18.4 M states in 283 s for the second). Three logged requests
+  cannot fill a queue, so the model is too small to show the long replay of
+  design review finding S1. Both rules stay, and the bench case that fills
+  the log and replays it into one busy bank must cover them.
+- The pipeline model suggests that the override could be dropped as soon as
+  the redirect has entered the station, because every lookup compares with
+  the waiting word at edge 2. The run without the wait for the SRAM write
+  found no counterexample within the 300 s limit, which decides nothing, so
+  the rule of section 1.4 stands.
+- Results across a ``LOC_WRITE`` that moves a handle outside a migration are
+  not ordered (interface specification, section 3). Neither model covers such
+  remaps.
 
 7. Running the models
 =====================
 
 ``make -C model`` builds each model with rumur, compiles it with
-``cc -O2 -mcx16``, runs it with three threads and a limit of 300 s, and then
-runs every model with each rule of section 5 removed, which must fail. A run
-that errors, ends without the verifier's ``No error found``, or passes the
-limit fails the target. Logs are kept in ``build/model/``.
+``cc -O2 -mcx16``, and runs it with three threads and a limit of 300 s: the
+message model at full size and in its liveness configuration, and the
+pipeline model in its two parts. It then runs each model once with each rule
+of section 5 removed (8 runs of the message model, 7 of the pipeline model),
+and each of these must find its counterexample. A run that errors, ends
+without the verifier's ``No error found``, or passes the limit fails the
+target, and so does a rule-removed run that finds nothing. Logs are kept in
+``build/model/``. The whole target takes about 25 minutes on three threads.

@@ -13,8 +13,7 @@ CFLAGS  ?= -O2 -mcx16
 MIGRATION_RULES := DRAIN COPY_IN_ORDER HOST_MARKER REFUSE_IN_ORDER \
                    COUNT_IN_FLIGHT STALE_LOOKUP CLEAR_SOURCE DIRECT_AFTER_COPY
 PIPELINE_RULES  := FORWARD_ALL DRAIN DIRECT_AFTER_COPY COUNT_IN_FLIGHT STATION_BYPASS \
-                   LANE_RESERVE INGRESS_COUNTS_LANE LANE_PRIORITY DROP_AFTER_LOOKUP \
-                   DROP_AFTER_WRITE
+                   LANE_PRIORITY DROP_AFTER_LOOKUP
 
 .PHONY: all migration pipeline counterexamples clean
 .DELETE_ON_ERROR:

@@ -36,9 +36,6 @@ const
   RULE_DIRECT_AFTER_COPY: true;
   RULE_COUNT_IN_FLIGHT  : true;
   RULE_STATION_BYPASS   : true;
-  RULE_LANE_RESERVE     : true;
-  RULE_INGRESS_COUNTS_LANE: true;
-  RULE_DROP_AFTER_WRITE : true;
   RULE_LANE_PRIORITY    : true;
   RULE_DROP_AFTER_LOOKUP: true;
 
@@ -154,10 +151,8 @@ var
   source        : place_t;
   dest          : place_t;
   target        : place_t;
-  direct_ok     : boolean;
   copy_pending  : boolean;
   copy_done     : boolean;
-  check_sent    : boolean;
   check_done    : boolean;
   slot_busy     : boolean;
   copy_data     : meter_t;
@@ -254,8 +249,7 @@ function ingress_open() : boolean;
 var taken : 0..2;
 begin
   for b : bank_t do
-    taken := 0;
-    if RULE_INGRESS_COUNTS_LANE then taken := lane_b_to(b); endif;
+    taken := lane_b_to(b);
     if RULE_LANE_PRIORITY then taken := taken + lane_waits_for(b); endif;
     if queue_free(b) < RESERVE + taken then return false; endif;
   endfor;
@@ -357,9 +351,7 @@ begin
   undefine source;
   undefine dest;
   undefine target;
-  direct_ok := false;
   copy_done := false;
-  check_sent := false;
   check_done := false;
   slot_busy := false;
   undefine copy_data;
@@ -371,10 +363,7 @@ end;
 -- a sequencer operation may enter its lane toward bank b
 function lane_ok(b : bank_t) : boolean;
 begin
-  if RULE_LANE_RESERVE then
-    return queue_free(b) > RESERVE + lane_b_to(b);
-  endif;
-  return queue_free(b) > lane_b_to(b);
+  return queue_free(b) > RESERVE + lane_b_to(b);
 end;
 
 function empty_request() : request_t;
@@ -671,7 +660,7 @@ begin
 
   case SQ_REPLAY:
     if !busy & !copy_pending & !(RULE_DROP_AFTER_LOOKUP & lookup.request.valid & lookup.hit)
-       & (redirect = RD_NONE | redirect = RD_WRITTEN | (!RULE_DROP_AFTER_WRITE & redirect = RD_PENDING)) then
+       & (redirect = RD_NONE | redirect = RD_WRITTEN) then
       end_migration();
     endif;
   endswitch;
@@ -983,10 +972,8 @@ begin
   undefine source;
   undefine dest;
   undefine target;
-  direct_ok := false;
   copy_pending := false;
   copy_done := false;
-  check_sent := false;
   check_done := false;
   slot_busy := false;
   undefine copy_data;

@@ -502,16 +502,36 @@ foreach inst [$block getInsts] {
 }
 verdict scan-flops $problems
 
-# Each chain runs from scan_in[i] through SI and QN to scan_out[i]
+# Each chain runs from scan_in[i] through SI and QN to scan_out[i]. The
+# resizer may have put buffers on any of its nets.
+proc buffered_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 set problems {}
 set lengths {}
 set visited [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set nets [buffered_nets [[$block findBTerm "scan_in\[$chain\]"] getNet]]
   set length 0
   while {1} {
     set next {}
-    if {$net ne "NULL"} {
+    foreach net $nets {
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
           lappend next [$iterm getInst]
@@ -528,10 +548,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     dict set visited $inst 1
     incr length
-    set net [[$inst findITerm QN] getNet]
+    set nets [buffered_nets [[$inst findITerm QN] getNet]]
   }
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  if {$net eq "NULL" || [$out getNet] ne $net} {
+  set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {[lsearch -exact $nets $out] < 0} {
     lappend problems "chain $chain does not reach scan_out\[$chain\] after $length flops"
   }
   lappend lengths $length

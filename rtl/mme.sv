@@ -486,9 +486,16 @@ module mme
   // Host mover
   // ====================================================================
 
+  // The host mover gates its AXI handshakes with its reset input, so that
+  // input also takes the synchronizer output, which rises one edge before
+  // the unit's own reset.
+  logic host_reset;
+
+  assign host_reset = unit_reset[UNIT_HOST] | reset_sync;
+
   mme_host u_host (
     .clk         (clk),
-    .rst         (unit_reset[UNIT_HOST]),
+    .rst         (host_reset),
     .scan_en     (scan_en),
     .host_base   (host_base),
     .req_valid   (host_req_valid),

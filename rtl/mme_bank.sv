@@ -456,30 +456,50 @@ module mme_bank
   assign write_data = data_queue[data_head];
   assign data_pop   = s2_valid & ((s2_op.op == OP_WRITE) | (s2_op.op == OP_COPY_WRITE));
 
+  // The records of the other kinds do not wait for the token logic, which
+  // then passes only its own field selects and one final multiplexer.
+  record_t other_record;
+  logic    metered;
+  logic    take_c;
+  logic    keep_p;
+
   always_comb begin
-    record_out = s2_record;
-    status     = STATUS_OK;
-    kind       = KIND_UPDATE[1:0];
-    color      = COLOR_NONE;
+    other_record = s2_record;
+    case (s2_op.op)
+      OP_WRITE:      other_record = {write_data[127:120], s2_op.time_ext, write_data[95:0]};
+      OP_COPY_WRITE: other_record = write_data;
+      OP_CLEAR:      other_record = '0;
+      default:       other_record = s2_record;
+    endcase
+  end
+
+  assign metered = (s2_op.op == OP_UPDATE) & s2_record.valid;
+  assign take_c  = ~below_p & ~below_c;
+  assign keep_p  = below_p;
+
+  always_comb begin
+    record_out = other_record;
+    if (metered) begin
+      record_out.last = s2_op.time_ext;
+      record_out.tc   = take_c ? taken_c : bucket_c;
+      record_out.tp   = keep_p ? bucket_p : taken_p;
+    end
+  end
+
+  always_comb begin
+    status = STATUS_OK;
+    kind   = KIND_UPDATE[1:0];
+    color  = COLOR_NONE;
     case (s2_op.op)
       OP_UPDATE: begin
-        if (s2_record.valid) begin
-          record_out.last = s2_op.time_ext;
-          if (below_p) begin
-            color          = COLOR_RED;
-            record_out.tc  = bucket_c;
-            record_out.tp  = bucket_p;
-          end else if (below_c) begin
-            color          = COLOR_YELLOW;
-            record_out.tc  = bucket_c;
-            record_out.tp  = taken_p;
-          end else begin
-            color          = COLOR_GREEN;
-            record_out.tc  = taken_c;
-            record_out.tp  = taken_p;
-          end
-        end else begin
+        if (~s2_record.valid) begin
           status = STATUS_NO_RECORD;
+        end else if (below_p) begin
+          color = COLOR_RED;
+        end else if (below_c) begin
+          color = COLOR_YELLOW;
+        end else begin
+          color = COLOR_GREEN;
         end
       end
       OP_READ: begin
@@ -489,14 +509,7 @@ module mme_bank
         end
       end
       OP_WRITE: begin
-        kind       = KIND_RECORD_WRITE[1:0];
-        record_out = {write_data[127:120], s2_op.time_ext, write_data[95:0]};
-      end
-      OP_COPY_WRITE: begin
-        record_out = write_data;
-      end
-      OP_CLEAR: begin
-        record_out = '0;
+        kind = KIND_RECORD_WRITE[1:0];
       end
       default: begin
       end

@@ -374,27 +374,23 @@ module mme_result
   // Every result beat has a place reserved in order of acceptance, so
   // results leave in that order whatever the bank latencies. Places of
   // even and odd index form two halves, each with one write port, which
-  // the merge channels share out.
+  // the merge channels share out. The merge is registered before the
+  // write, and the output register takes a beat from the buffer or from
+  // that register.
   logic [RESULT_DEPTH-1:0]        buffer_valid;
   logic [RESULT_DEPTH-1:0][31:0]  buffer;
   logic                           output_valid;
   logic [31:0]                    output_data;
   logic                           load;
   logic                           from_buffer;
-  logic                           from_first;
-  logic                           from_second;
+  logic [1:0]                     from_half;
   logic                           advance;
   logic [1:0]                     half_write;
   logic [1:0][INDEX_BITS-2:0]     half_index;
   logic [1:0][31:0]               half_data;
-
-  assign res_valid   = output_valid & ~reset_sync & ~rst;
-  assign res_data    = output_data;
-  assign load        = ~output_valid | (res_valid & res_ready);
-  assign from_buffer = buffer_valid[head];
-  assign from_first  = write_valid & (write_index == head);
-  assign from_second = second_valid & (second_index == head);
-  assign advance     = load & (from_buffer | from_first | from_second);
+  logic [1:0]                     merged_valid;
+  logic [1:0][INDEX_BITS-2:0]     merged_index;
+  logic [1:0][31:0]               merged_data;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -413,6 +409,33 @@ module mme_result
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      merged_valid <= 2'd0;
+    end else begin
+      merged_valid <= half_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merged_index <= half_index;
+    merged_data  <= half_data;
+  end
+
+  assign res_valid   = output_valid & ~reset_sync & ~rst;
+  assign res_data    = output_data;
+  assign load        = ~output_valid | (res_valid & res_ready);
+  assign from_buffer = buffer_valid[head];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      from_half[h] = merged_valid[h] & ({merged_index[h], 1'(h)} == head);
+    end
+  end
+
+  assign advance = load & (from_buffer | (|from_half));
+
+  // A merged beat that goes straight to the output register is not kept
+  always_ff @(posedge clk) begin
+    if (rst) begin
       buffer_valid <= '0;
       head         <= '0;
       output_valid <= 1'b0;
@@ -420,13 +443,13 @@ module mme_result
     end else begin
       result_taken <= res_valid & res_ready;
       if (load) begin
-        output_valid <= from_buffer | from_first | from_second;
+        output_valid <= from_buffer | (|from_half);
       end
       head <= head + INDEX_BITS'(advance);
       for (int k = 0; k < RESULT_DEPTH; k++) begin
         if (advance & (head == INDEX_BITS'(k))) begin
           buffer_valid[k] <= 1'b0;
-        end else if (half_write[k % 2] & (half_index[k % 2] == (INDEX_BITS-1)'(k / 2))) begin
+        end else if (merged_valid[k % 2] & (merged_index[k % 2] == (INDEX_BITS-1)'(k / 2))) begin
           buffer_valid[k] <= 1'b1;
         end
       end
@@ -439,13 +462,13 @@ module mme_result
 
     mme_icg u_icg (
       .clk         (clk),
-      .enable      (half_write[k % 2] & (half_index[k % 2] == (INDEX_BITS-1)'(k / 2))),
+      .enable      (merged_valid[k % 2] & (merged_index[k % 2] == (INDEX_BITS-1)'(k / 2))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= half_data[k % 2];
+      entry <= merged_data[k % 2];
     end
 
     assign buffer[k] = entry;
@@ -453,7 +476,7 @@ module mme_result
 
   always_ff @(posedge clk) begin
     if (load) begin
-      output_data <= from_buffer ? buffer[head] : (from_second ? second_data : write_data);
+      output_data <= from_buffer ? buffer[head] : (from_half[1] ? merged_data[1] : merged_data[0]);
     end
   end
 

@@ -6,7 +6,7 @@
 module mme
   import mme_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

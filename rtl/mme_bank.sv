@@ -43,13 +43,14 @@ module mme_bank
   logic     in_b;
   logic     sweeping;
   logic     s1_valid;
+  logic     data_valid;
   logic     s2_valid;
   logic [3:0] queue_count;
 
   assign in_a = lane_a_hit;
   assign in_b = lane_b_hit;
 
-  assign active = in_a | in_b | (queue_count != 4'd0) | s1_valid | s2_valid | sweeping;
+  assign active = in_a | in_b | (queue_count != 4'd0) | s1_valid | data_valid | s2_valid | sweeping;
 
   mme_icg u_icg (
     .clk         (clk),
@@ -257,6 +258,10 @@ module mme_bank
   logic         s3_valid;
   logic [7:0]   s3_slot;
   record_t      s3_record;
+  logic         write_valid;
+  logic [7:0]   write_slot;
+  record_t      write_record;
+  logic         write_now;
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
@@ -264,11 +269,13 @@ module mme_bank
   logic [127:0] ram_rdata;
 
   // Reads fall on even edges of the bank's phase and write-backs on odd
-  // ones, three edges after their read.
-  assign ram_ce    = issue | s3_valid | sweeping;
-  assign ram_we    = s3_valid | sweeping;
-  assign ram_addr  = sweeping ? sweep_count[7:0] : (read_edge ? head_op.slot : s3_slot);
-  assign ram_wdata = sweeping ? 128'd0 : s3_record;
+  // ones, five edges after their read. The write-back register holds its
+  // record for two cycles, over the write and the forwarding after it.
+  assign write_now = write_valid & ~read_edge;
+  assign ram_ce    = issue | write_now | sweeping;
+  assign ram_we    = write_now | sweeping;
+  assign ram_addr  = sweeping ? sweep_count[7:0] : (read_edge ? head_op.slot : write_slot);
+  assign ram_wdata = sweeping ? 128'd0 : write_record;
 
   mme_sram_256x128 u_ram (
     .clk   (clk),
@@ -280,41 +287,73 @@ module mme_bank
   );
 
   // ====================================================================
-  // Read stage
+  // Read and data stages
   // ====================================================================
 
   bank_op_t s1_op;
+  bank_op_t data_op;
   // The length is used in the refill stage only, and synthesis drops its
   // refill-register copy.
   /* verilator lint_off UNUSEDSIGNAL */
   bank_op_t s2_op;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic     s1_forward;
+  logic     s1_near;
+  logic     s1_far;
+  logic     data_near;
+  logic     data_far;
+  record_t  data_record;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      data_valid <= 1'b0;
     end else begin
-      s1_valid <= issue;
+      s1_valid   <= issue;
+      data_valid <= s1_valid;
     end
   end
 
-  // The operation now in the refill register writes back after this read,
-  // so its token register is taken instead of the SRAM.
-  logic forward;
+  // Two operations ahead of this read write back after it: the one now in
+  // the data stage and the one now in the token register. Their records
+  // are taken instead of the SRAM's, the nearer first.
+  logic [7:0] head_slot;
 
-  always_comb begin
-    forward = s2_op.slot == queue[queue_head].slot;
-    if (queue_count == 4'd0) begin
-      forward = s2_op.slot == arriving.slot;
-    end
-  end
+  assign head_slot = (queue_count == 4'd0) ? arriving.slot : queue[queue_head].slot;
 
   // The stage registers of the gated pipeline load at every edge, since
-  // each is read only in the cycle after an operation enters it.
+  // each is read only in the cycle after an operation enters it. The SRAM
+  // data is registered before the refill.
   always_ff @(posedge gated_clk) begin
-    s1_op      <= head_op;
-    s1_forward <= s2_valid & forward;
+    s1_op       <= head_op;
+    s1_near     <= data_valid & (data_op.slot == head_slot);
+    s1_far      <= s3_valid & (s3_slot == head_slot);
+    data_op     <= s1_op;
+    data_near   <= s1_near;
+    data_far    <= s1_far;
+    data_record <= record_t'(ram_rdata);
+  end
+
+  // Write-back register, loaded on the even edge after the token register
+  logic write_clk;
+
+  mme_icg u_icg_write (
+    .clk         (clk),
+    .enable      (read_edge & s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else if (read_edge) begin
+      write_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_slot   <= s3_slot;
+    write_record <= s3_record;
   end
 
   // ====================================================================
@@ -327,8 +366,17 @@ module mme_bank
   logic [19:0] shift_c;
   logic [19:0] shift_p;
 
-  assign record_in   = s1_forward ? s3_record : record_t'(ram_rdata);
-  assign elapsed     = s1_op.time_ext - record_in.last;
+  always_comb begin
+    record_in = data_record;
+    if (data_far) begin
+      record_in = write_record;
+    end
+    if (data_near) begin
+      record_in = s3_record;
+    end
+  end
+
+  assign elapsed     = data_op.time_ext - record_in.last;
   assign elapsed_big = elapsed[23:20] != 4'd0;
   assign shift_c     = elapsed[19:0] << record_in.cir[7:4];
   assign shift_p     = elapsed[19:0] << record_in.pir[7:4];
@@ -345,8 +393,8 @@ module mme_bank
   record_t      s2_record;
   logic [19:0]  s2_scaled_c;
   logic [19:0]  s2_scaled_p;
-  logic         s2_full_c;
-  logic         s2_full_p;
+  logic [19:0]  s2_elapsed;
+  logic         s2_elapsed_big;
   logic [20:0]  s2_tc_over;
   logic [20:0]  s2_tp_over;
   logic [20:0]  s2_tc_short;
@@ -358,25 +406,25 @@ module mme_bank
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= data_valid;
     end
   end
 
   // Differences against the burst sizes and the length are taken here,
   // ahead of the refill, to keep the token stage to one carry chain.
   always_ff @(posedge gated_clk) begin
-    s2_op        <= s1_op;
+    s2_op        <= data_op;
     s2_record    <= record_in;
     s2_scaled_c  <= shift_c;
     s2_scaled_p  <= shift_p;
-    s2_full_c    <= (record_in.cir[3:0] != 4'd0) & (elapsed_big | shifted_out(elapsed[19:0], record_in.cir[7:4]));
-    s2_full_p    <= (record_in.pir[3:0] != 4'd0) & (elapsed_big | shifted_out(elapsed[19:0], record_in.pir[7:4]));
+    s2_elapsed     <= elapsed[19:0];
+    s2_elapsed_big <= elapsed_big;
     s2_tc_over   <= {1'b0, record_in.tc} - {1'b0, record_in.cbs};
     s2_tp_over   <= {1'b0, record_in.tp} - {1'b0, record_in.pbs};
-    s2_tc_short  <= {1'b0, record_in.tc} - {5'd0, s1_op.length};
-    s2_tp_short  <= {1'b0, record_in.tp} - {5'd0, s1_op.length};
-    s2_cbs_short <= {1'b0, record_in.cbs} - {5'd0, s1_op.length};
-    s2_pbs_short <= {1'b0, record_in.pbs} - {5'd0, s1_op.length};
+    s2_tc_short  <= {1'b0, record_in.tc} - {5'd0, data_op.length};
+    s2_tp_short  <= {1'b0, record_in.tp} - {5'd0, data_op.length};
+    s2_cbs_short <= {1'b0, record_in.cbs} - {5'd0, data_op.length};
+    s2_pbs_short <= {1'b0, record_in.pbs} - {5'd0, data_op.length};
   end
 
   // ====================================================================
@@ -433,9 +481,16 @@ module mme_bank
   assign short_c = {{5{s2_tc_short[20]}}, s2_tc_short} + refill_c[0] + refill_c[1];
   assign short_p = {{5{s2_tp_short[20]}}, s2_tp_short} + refill_p[0] + refill_p[1];
 
+  // A full refill, found beside the sums since the clamp needs it last
+  logic full_c;
+  logic full_p;
+
+  assign full_c = (s2_record.cir[3:0] != 4'd0) & (s2_elapsed_big | shifted_out(s2_elapsed, s2_record.cir[7:4]));
+  assign full_p = (s2_record.pir[3:0] != 4'd0) & (s2_elapsed_big | shifted_out(s2_elapsed, s2_record.pir[7:4]));
+
   // Clamp to the burst size, compare and subtract the length
-  assign clamp_c  = s2_full_c | ~over_c[25];
-  assign clamp_p  = s2_full_p | ~over_p[25];
+  assign clamp_c  = full_c | ~over_c[25];
+  assign clamp_p  = full_p | ~over_p[25];
   assign bucket_c = clamp_c ? s2_record.cbs : sum_c;
   assign bucket_p = clamp_p ? s2_record.pbs : sum_p;
   assign below_c  = clamp_c ? s2_cbs_short[20] : short_c[25];

@@ -582,9 +582,18 @@ module mme_seq
   // Status
   // ====================================================================
 
-  assign migration_running     = state != IDLE;
-  assign count_migration       = command_done & (outcome == STATUS_OK);
-  assign count_migration_error = command_done &
-                                 ((outcome == STATUS_AXI_ERROR) | (outcome == STATUS_SLOT_BUSY));
+  assign migration_running = state != IDLE;
+
+  // Registered, to keep the lane handshake out of the counter increments
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_migration       <= 1'b0;
+      count_migration_error <= 1'b0;
+    end else begin
+      count_migration       <= command_done & (outcome == STATUS_OK);
+      count_migration_error <= command_done &
+                               ((outcome == STATUS_AXI_ERROR) | (outcome == STATUS_SLOT_BUSY));
+    end
+  end
 
 endmodule

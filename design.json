@@ -36,6 +36,7 @@
   "bench": {
     "top": "mme_tb",
     "files": [
+      "tb/mme_model.sv",
       "tb/mme_tb.sv"
     ],
     "inc": [],
@@ -43,7 +44,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=hazards +seed=2",
+      "+test=migrate +seed=3",
+      "+test=logfull +seed=4",
+      "+test=readback +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset +seed=7",
+      "+test=time +seed=8",
+      "+test=regs +seed=9",
+      "+test=random +seed=10",
+      "+test=protocol +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,2128 @@
+// ======================================================================
+// mme_tb.sv
+// Self-checking top-level testbench of the MME
+// ======================================================================
+
+`timescale 1ns/1ps
+
+// ====================================================================
+// Bench program
+// ====================================================================
+
+package mme_bench_pkg;
+  import mme_model_pkg::*;
+
+  class drv_item;
+    bit          idle;
+    bit          last;
+    logic [63:0] data;
+    mreq         r;
+  endclass
+
+  class mme_bench;
+    // ====================================================================
+    // Bench state
+    // ====================================================================
+
+    string        test;
+    int           seed;
+    longint       cycle;
+    longint       max_cycles;
+    bit           finished;
+
+    mme_model     model;
+    axi_mem       mem;
+    rng           random;
+
+    // Ingress driver
+    drv_item      drv_q[$];
+    drv_item      cur;
+    int           gap_pct;
+    logic [15:0]  next_tag;
+    bit           queued_tags[int];
+    longint       ing_accepts;
+    longint       ing_stall_cycles;
+
+    // Result port
+    int           res_ready_pct;
+    int           res_ready_force;
+    logic [31:0]  pkt[$];
+    int           pkt_need;
+    longint       res_beats;
+    longint       beats_owed;
+    longint       beats_owed_max;
+
+    // Reset tracking
+    longint       fall_cycle;
+    longint       low_from;
+    bit           late_fall;
+    longint       rise_cycle;
+    longint       first_fall_cycle;
+    longint       first_ready_cycle;
+    bit           in_reset;
+    bit           ever_reset;
+    int           resets;
+
+    // Test bookkeeping
+    logic [15:0]  gen_ts;
+    longint       latency_max;
+    int           case_misses;
+    bit           trace_stalls;
+    int           trace_from;
+
+    // Reset pulses made by the module
+    bit           reset_request;
+    real          reset_phase;
+    event         edge_event;
+
+    function new(string test_name, int seed_value, int trace_start, bit trace_stall_lines);
+      test              = test_name;
+      seed              = seed_value;
+      trace_from        = trace_start;
+      trace_stalls      = trace_stall_lines;
+      random            = new(longint'(seed) * 1000003 + longint'(test.len()) * 7919 + longint'(test.getc(0)));
+      model             = new();
+      mem               = new(model, random);
+      model.mem         = mem;
+      cycle             = 0;
+      max_cycles        = 200000;
+      next_tag          = 16'(random.below(65536));
+      res_ready_pct     = 100;
+      res_ready_force   = 1;
+      gap_pct           = 0;
+      fall_cycle        = -100;
+      low_from          = -98;
+      rise_cycle        = -100;
+      first_fall_cycle  = -100;
+      first_ready_cycle = -1;
+    endfunction
+
+    // ====================================================================
+    // Messages
+    // ====================================================================
+
+    function void fail(string msg);
+      model.fail(msg);
+    endfunction
+
+    function void note(string msg);
+      $display("NOTE  cycle %0d: %s", cycle, msg);
+    endfunction
+
+    function void expect_gap(mreq first, mreq second, longint gap, string what);
+      if (second.accept_edge - first.accept_edge != gap) begin
+        fail($sformatf("case '%s' not exercised: accepted %0d cycles apart, intended %0d",
+                       what, second.accept_edge - first.accept_edge, gap));
+        case_misses++;
+      end
+    endfunction
+
+    // Assert rst_n at a random point inside a cycle for exactly the minimum
+    // length of the specification. A fall in the last tenth of a cycle may
+    // miss the next edge, which gives the handshakes one more edge to close.
+    task pulse_reset();
+      if (random.chance(20)) reset_phase = 0.9 + 0.08 * real'(random.below(1000)) / 1000.0;
+      else                   reset_phase = 0.05 + 0.8 * real'(random.below(1000)) / 1000.0;
+      late_fall     = reset_phase >= 0.9;
+      reset_request = 1;
+      while (reset_request) @(edge_event);
+    endtask
+
+    // ====================================================================
+    // Requests
+    // ====================================================================
+
+    function logic [63:0] junk();
+      return random.next64();
+    endfunction
+
+    function logic [31:0] junk32();
+      return 32'(random.next64());
+    endfunction
+
+    function logic [15:0] junk16();
+      return 16'(random.next64());
+    endfunction
+
+    function logic [3:0] junk4();
+      return 4'(random.next64());
+    endfunction
+
+    function mreq new_req(logic [63:0] beat);
+      mreq r;
+      r      = new();
+      r.beat = beat;
+      r.kind = int'(beat[63:60]);
+      r.handle = beat[59:48];
+      return r;
+    endfunction
+
+    function mreq req_update(logic [11:0] h, logic [15:0] len, logic [15:0] ts);
+      return new_req({4'h0, h, len, ts, 16'h0});
+    endfunction
+
+    function mreq req_record_write(logic [11:0] h, logic [127:0] record);
+      mreq r;
+      r = new_req({4'h1, h, junk32(), 16'h0});
+      r.wrecord = record;
+      return r;
+    endfunction
+
+    function mreq req_record_read(logic [11:0] h);
+      return new_req({4'h2, h, junk32(), 16'h0});
+    endfunction
+
+    function mreq req_loc_write(logic [11:0] h, logic [15:0] entry);
+      return new_req({4'h3, h, entry, junk16(), 16'h0});
+    endfunction
+
+    function mreq req_loc_read(logic [11:0] h);
+      return new_req({4'h4, h, junk32(), 16'h0});
+    endfunction
+
+    function mreq req_reg_write(logic [7:0] addr, logic [31:0] data);
+      return new_req({4'h5, junk4(), addr, data, 16'h0});
+    endfunction
+
+    function mreq req_reg_read(logic [7:0] addr);
+      return new_req({4'h6, junk4(), addr, junk32(), 16'h0});
+    endfunction
+
+    function mreq req_migrate(logic [11:0] h, logic [15:0] dest, int resp = 0, int latency = -1);
+      mreq r;
+      r = new_req({4'h7, h, dest, junk16(), 16'h0});
+      r.axi_resp    = resp;
+      r.axi_latency = latency;
+      return r;
+    endfunction
+
+    function mreq req_time(logic [15:0] ts);
+      logic [63:0] j;
+      j = junk();
+      return new_req({4'h8, j[59:32], ts, j[15:0]});
+    endfunction
+
+    function mreq req_reserved(int kind);
+      logic [63:0] j;
+      j = junk();
+      return new_req({4'(kind), j[59:16], 16'h0});
+    endfunction
+
+    function logic [15:0] bank_entry(int bank, int slot);
+      return {2'b01, 2'b00, 4'(bank), 8'(slot)};
+    endfunction
+
+    localparam logic [15:0] HOST_ENTRY     = 16'h8000;
+    localparam logic [15:0] UNMAPPED_ENTRY = 16'h0000;
+
+    function logic [15:0] take_tag();
+      while (model.inflight.exists(int'(next_tag)) || queued_tags.exists(int'(next_tag))) next_tag++;
+      take_tag = next_tag;
+      next_tag++;
+    endfunction
+
+    function void push_beat(logic [63:0] data, mreq r, bit last);
+      drv_item it;
+      it      = new();
+      it.data = data;
+      it.r    = r;
+      it.last = last;
+      drv_q.push_back(it);
+    endfunction
+
+    // Queues a request for the driver and returns it for later checks.
+    function mreq send(mreq r);
+      logic [15:0] tag;
+      if (r.kind != KIND_TIME) begin
+        tag = take_tag();
+        r.beat[15:0] = tag;
+        r.tag = tag;
+        queued_tags[int'(tag)] = 1;
+      end
+      r.enqueue_edge = cycle;
+      if (r.kind == KIND_RECORD_WRITE) begin
+        push_beat(r.beat, r, 0);
+        push_beat(r.wrecord[63:0], r, 0);
+        push_beat(r.wrecord[127:64], r, 1);
+      end else begin
+        push_beat(r.beat, r, 1);
+      end
+      return r;
+    endfunction
+
+    function void gap(int n);
+      drv_item it;
+      for (int i = 0; i < n; i++) begin
+        it      = new();
+        it.idle = 1;
+        drv_q.push_back(it);
+      end
+    endfunction
+
+    // ====================================================================
+    // Waiting
+    // ====================================================================
+
+    task tick(int n);
+      repeat (n) @(edge_event);
+    endtask
+
+    task wait_sent();
+      while (drv_q.size() != 0 || cur != null) @(edge_event);
+    endtask
+
+    task wait_done(mreq r, int limit = 5000);
+      int n;
+      n = 0;
+      while (!r.done && n < limit) begin
+        @(edge_event);
+        n++;
+      end
+      if (!r.done) fail($sformatf("%s: no result after %0d cycles", r.describe(), limit));
+    endtask
+
+    task drain(int limit = 20000);
+      int n;
+      wait_sent();
+      n = 0;
+      while ((!model.quiet() || mem.busy() || model.plans.size() != 0) && n < limit) begin
+        @(edge_event);
+        n++;
+      end
+      if (n >= limit) begin
+        fail($sformatf("drain: results or host transfers still missing after %0d cycles", limit));
+        model.report_missing();
+      end
+      tick(2);
+    endtask
+
+    // The sweep after a reset ends when ing_ready rises.
+    task wait_ready();
+      while (in_reset || first_ready_cycle < 0) @(edge_event);
+      tick(1);
+    endtask
+
+    task wait_freeze(mreq m, int limit = 2000);
+      int n;
+      n = 0;
+      while (m.win == null || m.win.freeze_edge < 0) begin
+        @(edge_event);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("%s: host transfer never started", m.describe()));
+          return;
+        end
+      end
+    endtask
+
+    // ====================================================================
+    // Set-up helpers
+    // ====================================================================
+
+    function logic [7:0] rate_code(int min_exp, int max_exp);
+      return {4'(random.range(min_exp, max_exp)), 4'(random.range(1, 15))};
+    endfunction
+
+    function logic [127:0] make_record(bit valid = 1);
+      logic [127:0] r;
+      int           cbs;
+      int           pbs;
+      cbs = random.range(1500, 40000);
+      pbs = cbs + random.range(0, 40000);
+      r            = random.bits128();
+      r[59:40]     = 20'(cbs);
+      r[79:60]     = 20'(pbs);
+      r[19:0]      = 20'(random.range(0, cbs));
+      r[39:20]     = 20'(random.range(0, pbs));
+      r[87:80]     = rate_code(1, 5);
+      r[95:88]     = rate_code(2, 6);
+      r[127]       = valid;
+      return r;
+    endfunction
+
+    function mreq read_expecting(logic [11:0] h, logic [127:0] record);
+      mreq r;
+      r = req_record_read(h);
+      r.has_override = 1;
+      r.ovr_status   = record[127] ? ST_OK : ST_NO_RECORD;
+      for (int i = 0; i < 4; i++) r.ovr_data[i] = record[32*i +: 32];
+      return r;
+    endfunction
+
+    task map_bank(logic [11:0] h, int bank, int slot, logic [127:0] record);
+      void'(send(req_loc_write(h, bank_entry(bank, slot))));
+      void'(send(req_record_write(h, record)));
+    endtask
+
+    task map_host(logic [11:0] h, logic [127:0] record);
+      mem.write_half(model.host_address(h), h[0], record);
+      void'(send(req_loc_write(h, HOST_ENTRY)));
+    endtask
+
+    function logic [15:0] next_ts(int step_max);
+      gen_ts = gen_ts + 16'(random.range(0, step_max));
+      return gen_ts;
+    endfunction
+
+    task learn_banks();
+      mreq r;
+      r = req_reg_read(8'h00);
+      r.has_override = 1;
+      r.skip_data    = 1;
+      r.ovr_status   = ST_OK;
+      void'(send(r));
+      wait_done(r);
+      if (r.got_data[0][31:8] != 24'h4D4D01) fail($sformatf("ID register reads %08h", r.got_data[0]));
+      model.nbanks = int'(r.got_data[0][7:0]);
+      if (model.nbanks < 6 || model.nbanks > 10) begin
+        fail($sformatf("ID register gives %0d banks", model.nbanks));
+        model.nbanks = 8;
+      end
+    endtask
+
+    task start_run();
+      tick(3);
+      pulse_reset();
+      wait_ready();
+      learn_banks();
+      gen_ts = 0;
+    endtask
+
+    // ====================================================================
+    // Random traffic
+    // ====================================================================
+
+    logic [11:0] pool[$];
+    mreq         open_moves[$];
+    bit          slot_locked[int];
+    int          mig_pending;
+
+    function int slot_key(logic [15:0] entry);
+      return int'(entry[11:0]);
+    endfunction
+
+    function bit slot_used(int bank, int slot);
+      foreach (pool[i]) begin
+        if (model.loc[pool[i]][15:14] == 2'b01 && int'(model.loc[pool[i]][11:8]) == bank &&
+            int'(model.loc[pool[i]][7:0]) == slot) return 1;
+      end
+      return slot_locked.exists(bank * 256 + slot);
+    endfunction
+
+    function logic [15:0] free_slot();
+      int b;
+      int s;
+      for (int tries = 0; tries < 50; tries++) begin
+        b = random.below(model.nbanks);
+        s = random.below(256);
+        if (!slot_used(b, s)) return bank_entry(b, s);
+      end
+      return bank_entry(0, 255);
+    endfunction
+
+    function bit locked(logic [11:0] h);
+      foreach (open_moves[i]) if (open_moves[i].handle == h) return 1;
+      return model.handle_busy(h);
+    endfunction
+
+    function void release_moves();
+      for (int i = open_moves.size() - 1; i >= 0; i--) begin
+        if (open_moves[i].done && !model.handle_busy(open_moves[i].handle)) begin
+          if (open_moves[i].lock_a >= 0) slot_locked.delete(open_moves[i].lock_a);
+          if (open_moves[i].lock_b >= 0) slot_locked.delete(open_moves[i].lock_b);
+          open_moves.delete(i);
+        end
+      end
+    endfunction
+
+    task build_pool(int count, int host_pct, int unmapped_pct);
+      logic [11:0] h;
+      logic [15:0] e;
+      pool.delete();
+      while (pool.size() < count) begin
+        e = HOST_ENTRY;
+        // Neighbours share location words
+        if (pool.size() != 0 && random.chance(30)) h = {pool[pool.size() - 1][11:2], 2'(random.below(4))};
+        else                                       h = 12'(random.below(4096));
+        if (h inside {pool}) continue;
+        pool.push_back(h);
+        if (random.chance(host_pct)) begin
+          map_host(h, make_record(random.chance(95)));
+        end else if (!random.chance(unmapped_pct)) begin
+          e = free_slot();
+          slot_locked[slot_key(e)] = 1;
+          map_bank(h, int'(e[11:8]), int'(e[7:0]), make_record(random.chance(95)));
+        end
+        wait_sent();
+        if (e[15:14] == 2'b01) slot_locked.delete(slot_key(e));
+      end
+      drain();
+    endtask
+
+    // One request of a random mix, generated when the driver is empty so
+    // that the model state is up to date.
+    task random_request(int mig_pct);
+      logic [11:0] h;
+      logic [15:0] e;
+      mreq         m;
+      int          pick;
+      int          resp;
+      logic [7:0]  addr;
+
+      release_moves();
+      h    = pool[random.below(pool.size())];
+      pick = random.below(100);
+      if (locked(h)) pick = 0;
+
+      if (pick < 55) begin
+        void'(send(req_update(h, 16'(random.chance(10) ? random.below(65536) : random.range(40, 1600)), next_ts(3))));
+      end else if (pick < 63) begin
+        void'(send(req_record_read(h)));
+      end else if (pick < 68) begin
+        e = model.loc[h];
+        void'(send(req_record_write(h, make_record(random.chance(85)))));
+      end else if (pick < 73) begin
+        void'(send(req_loc_read(h)));
+      end else if (pick < 77) begin
+        case (random.below(6))
+          0:       e = HOST_ENTRY | 16'(random.below(16384));
+          1:       e = UNMAPPED_ENTRY | 16'(random.below(16384));
+          2:       e = 16'hC000 | 16'(random.below(16384));
+          3:       e = {2'b01, 2'(random.below(4)), 4'(random.range(model.nbanks, 15)), 8'(random.below(256))};
+          default: e = free_slot();
+        endcase
+        void'(send(req_loc_write(h, e)));
+      end else if (pick < 77 + mig_pct) begin
+        if (model.mig_outstanding + mig_pending >= 3) begin
+          void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(3))));
+        end else begin
+          case (random.below(8))
+            0:       e = random.chance(50) ? 16'h0000 : 16'hC123;
+            1:       e = model.loc[h];
+            2, 3:    e = HOST_ENTRY;
+            default: e = free_slot();
+          endcase
+          resp = random.chance(20) ? random.range(2, 3) : 0;
+          m = req_migrate(h, e, resp);
+          if (e[15:14] == 2'b01) begin
+            m.lock_a = slot_key(e);
+            slot_locked[m.lock_a] = 1;
+          end
+          if (model.loc[h][15:14] == 2'b01) begin
+            m.lock_b = slot_key(model.loc[h]);
+            slot_locked[m.lock_b] = 1;
+          end
+          open_moves.push_back(m);
+          void'(send(m));
+        end
+      end else if (pick < 90) begin
+        void'(send(req_reg_read(random.chance(80) ? 8'(random.below(8)) : 8'(random.below(256)))));
+      end else if (pick < 92) begin
+        addr = 8'(random.below(256));
+        if (addr == 8'h01) addr = 8'h02;
+        if (model.mig_outstanding == 0 && open_moves.size() == 0 && random.chance(30)) addr = 8'h01;
+        void'(send(req_reg_write(addr, 32'(random.next64()))));
+      end else if (pick < 96) begin
+        void'(send(req_time(next_ts(40))));
+      end else begin
+        void'(send(req_reserved(random.range(9, 15))));
+      end
+    endtask
+
+    bit stop_traffic;
+
+    task random_traffic(int count, int mig_pct);
+      for (int i = 0; i < count; i++) begin
+        while ((drv_q.size() != 0 || cur != null) && !stop_traffic) @(edge_event);
+        if (in_reset || stop_traffic) return;
+        random_request(mig_pct);
+        @(edge_event);
+      end
+    endtask
+
+    // ====================================================================
+    // Balanced full-rate stream
+    // ====================================================================
+
+    logic [11:0] stream_bank[16][$];
+    logic [11:0] stream_other[$];
+    logic [11:0] stream_movers[$];
+
+    // Updates at one per cycle where no bank takes two of any three
+    // consecutive requests. Migrating handles and handles outside the banks
+    // get the given shares per thousand.
+    task balanced_stream(int count, int mover_share, int other_share, output mreq first, output mreq last);
+      logic [11:0] h;
+      mreq         r;
+      int          recent[3];
+      int          b;
+
+      recent = '{-1, -1, -1};
+      for (int i = 0; i < count; i++) begin
+        while (drv_q.size() >= 2) @(edge_event);
+        if (stream_movers.size() != 0 && random.below(1000) < mover_share) begin
+          h = stream_movers[random.below(stream_movers.size())];
+        end else if (stream_other.size() != 0 && random.below(1000) < other_share) begin
+          h = stream_other[random.below(stream_other.size())];
+        end else begin
+          do b = random.below(model.nbanks); while (b == recent[0] || b == recent[1] || b == recent[2]);
+          recent[2] = recent[1];
+          recent[1] = recent[0];
+          recent[0] = b;
+          h = stream_bank[b][1 + random.below(stream_bank[b].size() - 1)];
+        end
+        r = send(req_update(h, 16'(random.range(64, 1500)), 16'(gen_ts + 16'(i / 8))));
+        if (i == 0) first = r;
+        last = r;
+      end
+      gen_ts = gen_ts + 16'(count / 8);
+    endtask
+
+    // ====================================================================
+    // Test: workload
+    // ====================================================================
+
+    task test_workload();
+      logic [11:0] bank_handles[16][$];
+      logic [11:0] host_handles[$];
+      logic [11:0] movers[$];
+      logic [11:0] h;
+      mreq         first;
+      mreq         last;
+      mreq         r;
+      int          window;
+      longint      updates;
+      longint      span;
+      longint      figure;
+
+      window = 10000;
+      start_run();
+      void'(send(req_reg_write(8'h01, 32'h0000_2A5C)));
+      drain();
+
+      // Eight meters per bank and a few host-resident and unmapped handles
+      pool.delete();
+      for (int i = 0; i < model.nbanks * 8 + 12; i++) begin
+        do h = 12'(random.below(4096)); while (h inside {pool});
+        pool.push_back(h);
+      end
+      for (int i = 0; i < model.nbanks * 8; i++) begin
+        map_bank(pool[i], i % model.nbanks, 16 + i, make_record());
+        bank_handles[i % model.nbanks].push_back(pool[i]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        map_host(pool[model.nbanks * 8 + i], make_record());
+        host_handles.push_back(pool[model.nbanks * 8 + i]);
+      end
+      drain();
+
+      // Four commands queued ahead of the window run inside it: a slow
+      // load, a move within the banks, a slow eviction and another move.
+      movers.push_back(host_handles[0]);
+      movers.push_back(bank_handles[1][0]);
+      movers.push_back(bank_handles[2][0]);
+      movers.push_back(bank_handles[3][0]);
+      void'(send(req_migrate(movers[0], bank_entry(0, 200), 0, 1500)));
+      void'(send(req_migrate(movers[1], bank_entry(4 % model.nbanks, 201))));
+      void'(send(req_migrate(movers[2], HOST_ENTRY, 0, 1500)));
+      void'(send(req_migrate(movers[3], bank_entry(5 % model.nbanks, 202))));
+      wait_sent();
+
+      // Window: one update per cycle, no bank used twice in three cycles
+      foreach (bank_handles[i]) stream_bank[i] = bank_handles[i];
+      stream_other.delete();
+      for (int i = 1; i < 8; i++) stream_other.push_back(host_handles[i]);
+      for (int i = 0; i < 4; i++) stream_other.push_back(pool[model.nbanks * 8 + 8 + i]);
+      stream_movers = movers;
+      balanced_stream(window, 4, 15, first, last);
+      updates = window;
+      drain();
+
+      span   = last.accept_edge - first.accept_edge + 1;
+      figure = (updates * 1000) / span;
+      $display("workload: %0d updates accepted in %0d cycles, %0d ingress stall cycles, %0d migrations closed",
+               updates, span, ing_stall_cycles, model.windows_closed);
+      $display("FIGURE updates_per_kcycle %0d", figure);
+      if (figure < 1000) fail($sformatf("ingress below one update per cycle (%0d per thousand) on balanced traffic", figure));
+      if (model.migrations_ok != 4) fail($sformatf("%0d of 4 migrations ended OK", model.migrations_ok));
+      foreach (movers[i]) begin
+        r = req_record_read(movers[i]);
+        void'(send(r));
+      end
+      drain();
+    endtask
+
+    // ====================================================================
+    // Test: latency
+    // ====================================================================
+
+    task test_latency();
+      logic [11:0] handles[$];
+      mreq         r;
+      longint      lat;
+      longint      total;
+      int          count;
+
+      start_run();
+      for (int b = 0; b < model.nbanks; b++) begin
+        for (int k = 0; k < 4; k++) begin
+          handles.push_back(12'(b * 64 + k * 13 + 1));
+          map_bank(handles[handles.size() - 1], b, k * 37 + b, make_record());
+        end
+      end
+      drain();
+
+      latency_max = 0;
+      total       = 0;
+      count       = 0;
+      for (int round = 0; round < 4; round++) begin
+        foreach (handles[i]) begin
+          gap(random.range(0, 3));
+          r = send(req_update(handles[i], 16'(random.range(64, 1500)), next_ts(4)));
+          wait_done(r, 200);
+          lat = r.result_edge - r.accept_edge;
+          total += lat;
+          count++;
+          if (lat > latency_max) latency_max = lat;
+          if (lat > 12) fail($sformatf("%s: latency %0d cycles", r.describe(), lat));
+          tick(random.range(2, 5));
+        end
+      end
+      $display("latency: %0d uncontended updates, mean %0.2f, largest %0d cycles", count, real'(total) / count, latency_max);
+      $display("FIGURE latency_cycles %0d", latency_max);
+    endtask
+
+    // ====================================================================
+    // Test: hazards on one slot and one location word
+    // ====================================================================
+
+    task test_hazards();
+      logic [11:0] a;
+      logic [11:0] alias_h;
+      logic [11:0] w;
+      logic [15:0] e;
+      mreq         u;
+      mreq         x;
+      mreq         y;
+      mreq         m;
+      int          bank;
+      int          slot;
+
+      start_run();
+      a       = 12'h105;
+      alias_h = 12'h9A2;
+      map_bank(a, 0, 10, make_record());
+      void'(send(req_loc_write(alias_h, bank_entry(0, 10))));
+      drain();
+
+      // Back-to-back updates to one meter
+      for (int n = 0; n < 6; n++) begin
+        u = send(req_update(a, 16'(random.range(10, 900)), next_ts(2)));
+        for (int k = 0; k < 7; k++) begin
+          x = send(req_update(random.chance(30) ? alias_h : a, 16'(random.range(10, 900)), next_ts(n == 0 ? 0 : 1)));
+        end
+        wait_sent();
+        expect_gap(u, x, 7, "eight back-to-back updates");
+        drain();
+      end
+
+      // Record read and record write after an update to the same slot,
+      // through the same handle and through another one
+      for (int via = 0; via < 2; via++) begin
+        for (int g = 0; g < 2; g++) begin
+          u = send(req_update(a, 16'(random.range(10, 900)), next_ts(3)));
+          gap(g);
+          x = send(req_record_read(via ? alias_h : a));
+          wait_sent();
+          expect_gap(u, x, g + 1, "record read after update");
+
+          u = send(req_update(a, 16'(random.range(10, 900)), next_ts(3)));
+          gap(g);
+          x = send(req_record_write(via ? alias_h : a, make_record()));
+          y = send(req_update(a, 16'(random.range(10, 900)), next_ts(3)));
+          gap(g);
+          void'(send(req_record_read(via ? a : alias_h)));
+          wait_sent();
+          expect_gap(u, x, g + 3, "record write after update");
+          expect_gap(x, y, 1, "update after record write");
+
+          x = send(req_record_read(via ? alias_h : a));
+          gap(g);
+          y = send(req_update(a, 16'(random.range(10, 900)), next_ts(3)));
+          u = send(req_update(via ? alias_h : a, 16'(random.range(10, 900)), next_ts(0)));
+          wait_sent();
+          expect_gap(x, y, g + 1, "update after record read");
+          drain();
+        end
+      end
+
+      // Copy steps next to updates: the handle moves between banks while it
+      // takes updates at full and at half rate, with the copy landing at
+      // different distances from them.
+      void'(send(req_loc_write(alias_h, UNMAPPED_ENTRY)));
+      drain();
+      bank = 0;
+      slot = 10;
+      for (int round = 0; round < 12; round++) begin
+        int nb;
+        int ns;
+        nb = (bank + 1 + round % 3) % model.nbanks;
+        ns = 20 + round;
+        for (int k = 0; k < round % 4; k++) void'(send(req_update(a, 16'(random.range(10, 400)), next_ts(1))));
+        m = send(req_migrate(a, bank_entry(nb, ns)));
+        for (int k = 0; k < 40; k++) begin
+          void'(send(req_update(a, 16'(random.range(10, 400)), next_ts(1))));
+          if (round % 2 == 1) gap(1 + k % 2);
+        end
+        wait_sent();
+        drain();
+        bank = nb;
+        slot = ns;
+      end
+
+      // A move to host and back, with updates on every cycle around both
+      void'(send(req_reg_write(8'h01, 32'h0001_0203)));
+      drain();
+      m = send(req_migrate(a, HOST_ENTRY, 0, 30));
+      for (int k = 0; k < 60; k++) void'(send(req_update(a, 16'(random.range(10, 400)), next_ts(1))));
+      drain();
+      m = send(req_migrate(a, bank_entry(3 % model.nbanks, 77), 0, 20));
+      for (int k = 0; k < 60; k++) void'(send(req_update(a, 16'(random.range(10, 400)), next_ts(1))));
+      drain();
+      void'(send(req_record_read(a)));
+      drain();
+
+      // Location writes to one table word on consecutive cycles
+      for (int round = 0; round < 4; round++) begin
+        w = 12'(16 * round + 4 * random.below(64));
+        x = send(req_loc_write(w, bank_entry(1, 100 + round)));
+        y = send(req_loc_write(w + 1, round % 2 ? HOST_ENTRY : bank_entry(2, 100 + round)));
+        void'(send(req_loc_write(w + 2, bank_entry(3 % model.nbanks, 100 + round))));
+        void'(send(req_loc_write(w + 3, bank_entry(4 % model.nbanks, 100 + round))));
+        for (int k = 0; k < 4; k++) void'(send(req_loc_read(w + 12'(k))));
+        wait_sent();
+        expect_gap(x, y, 1, "two location writes to one word");
+        void'(send(req_loc_write(w, bank_entry(5 % model.nbanks, 90))));
+        void'(send(req_loc_read(w)));
+        void'(send(req_loc_write(w + 1, UNMAPPED_ENTRY)));
+        void'(send(req_loc_read(w + 1)));
+        void'(send(req_loc_read(w)));
+        drain();
+      end
+
+      // Updates on each of the three cycles after a location write
+      for (int round = 0; round < 6; round++) begin
+        w = 12'(12'h400 + 4 * round);
+        map_bank(w, 6 % model.nbanks, 2 * round, make_record());
+        map_bank(w + 1, 7 % model.nbanks, 2 * round, make_record());
+        void'(send(req_record_write(w, make_record())));
+        drain();
+        case (round % 3)
+          0: e = bank_entry(7 % model.nbanks, 2 * round);
+          1: e = HOST_ENTRY;
+          default: e = UNMAPPED_ENTRY;
+        endcase
+        if (round >= 3) e = bank_entry(1, 150 + round);
+        if (round >= 3) map_bank(12'h7F0, 1, 150 + round, make_record());
+        wait_sent();
+        x = send(req_loc_write(w, e));
+        u = send(req_update(w, 16'(random.range(10, 900)), next_ts(1)));
+        void'(send(req_update(w, 16'(random.range(10, 900)), next_ts(1))));
+        y = send(req_update(w, 16'(random.range(10, 900)), next_ts(1)));
+        wait_sent();
+        expect_gap(x, u, 1, "update one cycle after a location write");
+        expect_gap(x, y, 3, "update three cycles after a location write");
+        drain();
+        for (int g = 0; g < 3; g++) begin
+          x = send(req_loc_write(w, g % 2 ? bank_entry(6 % model.nbanks, 2 * round) : e));
+          gap(g);
+          u = send(req_update(w, 16'(random.range(10, 900)), next_ts(1)));
+          void'(send(req_record_read(w)));
+          wait_sent();
+          expect_gap(x, u, g + 1, "update after a location write");
+          drain();
+        end
+        // Refused writes leave the entry as it was
+        x = send(req_loc_write(w, 16'hC000 | bank_entry(0, 1)));
+        void'(send(req_update(w, 16'(random.range(10, 900)), next_ts(1))));
+        void'(send(req_loc_write(w, {2'b01, 2'b00, 4'(model.nbanks), 8'h05})));
+        void'(send(req_update(w, 16'(random.range(10, 900)), next_ts(1))));
+        void'(send(req_loc_read(w)));
+        drain();
+      end
+    endtask
+
+    // ====================================================================
+    // Test: migrations
+    // ====================================================================
+
+    task test_migrate();
+      logic [11:0]  h;
+      logic [11:0]  g;
+      logic [11:0]  other;
+      logic [127:0] snapshot;
+      logic [15:0]  src;
+      mreq          m;
+      mreq          r;
+      mreq          busy_cmds[$];
+      int           busy_count;
+
+      start_run();
+      void'(send(req_reg_write(8'h01, 32'h00C0_FFEE)));
+      drain();
+      build_pool(40, 20, 5);
+      mem.latency_min = 1;
+      mem.latency_max = 60;
+      mem.ready_pct   = 60;
+
+      // Moves under live traffic to the same handle
+      for (int round = 0; round < 12; round++) begin
+        do h = pool[random.below(pool.size())]; while (model.loc[h][15:14] == 2'b00);
+        if (model.loc[h][15:14] == 2'b10) m = req_migrate(h, free_slot(), 0, random.range(0, 120));
+        else if (round % 2 == 0)          m = req_migrate(h, HOST_ENTRY, 0, random.range(0, 120));
+        else                              m = req_migrate(h, free_slot());
+        void'(send(m));
+        for (int k = 0; k < 80; k++) begin
+          other = pool[random.below(pool.size())];
+          void'(send(req_update(random.chance(50) ? h : other, 16'(random.range(40, 1600)), next_ts(2))));
+          if (random.chance(30)) gap(random.range(1, 4));
+        end
+        drain();
+      end
+
+      // Into a slot freed by an earlier move, within the banks and to host
+      h     = 12'h0A1;
+      g     = 12'h0A2;
+      other = 12'h0A3;
+      map_bank(h, 0, 5, make_record());
+      map_bank(g, 2, 3, make_record());
+      map_host(other, make_record());
+      drain();
+      void'(send(req_migrate(h, bank_entry(1, 7))));
+      void'(send(req_migrate(g, bank_entry(0, 5))));
+      for (int k = 0; k < 20; k++) void'(send(req_update(k % 2 ? h : g, 16'(random.range(40, 1600)), next_ts(2))));
+      drain();
+      void'(send(req_migrate(g, HOST_ENTRY, 0, 40)));
+      void'(send(req_migrate(other, bank_entry(0, 5), 0, 10)));
+      for (int k = 0; k < 20; k++) void'(send(req_update(k % 2 ? other : g, 16'(random.range(40, 1600)), next_ts(2))));
+      drain();
+      void'(send(req_record_read(other)));
+      void'(send(req_record_read(h)));
+      void'(send(req_record_read(g)));
+      void'(send(req_loc_read(g)));
+      drain();
+
+      // A move to host and the load of the same handle, queued together
+      void'(send(req_migrate(h, HOST_ENTRY, 0, 30)));
+      void'(send(req_migrate(h, bank_entry(3, 9), 0, 5)));
+      drain();
+      void'(send(req_record_read(h)));
+      void'(send(req_loc_read(h)));
+      drain();
+
+      // Two moves of one handle queued together
+      void'(send(req_migrate(h, bank_entry(4 % model.nbanks, 9))));
+      void'(send(req_migrate(h, bank_entry(5 % model.nbanks, 9))));
+      for (int k = 0; k < 20; k++) void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(2))));
+      drain();
+      void'(send(req_loc_read(h)));
+      void'(send(req_record_read(h)));
+      drain();
+
+      // Record and location access during a move to host whose write is held
+      g = 12'hB00;
+      void'(send(req_loc_write(g, model.loc[h])));
+      drain();
+      src      = model.loc[h];
+      snapshot = model.rec[src[11:8]][src[7:0]];
+      mem.hold_aw = 1;
+      mem.hold_w  = 1;
+      m = send(req_migrate(h, HOST_ENTRY));
+      wait_freeze(m);
+      void'(send(req_record_read(h)));
+      void'(send(req_record_write(h, make_record())));
+      void'(send(req_loc_write(h, bank_entry(0, 0))));
+      void'(send(req_loc_read(h)));
+      r = req_record_write(g, make_record());
+      r.has_override = 1;
+      r.ovr_status   = ST_BUSY;
+      void'(send(r));
+      void'(send(read_expecting(g, snapshot)));
+      for (int k = 0; k < 3; k++) void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(2))));
+      void'(send(req_record_read(h)));
+      wait_sent();
+      tick(40);
+      mem.hold_aw = 0;
+      mem.hold_w  = 0;
+      drain();
+      void'(send(req_record_read(g)));
+      void'(send(req_loc_read(h)));
+      drain();
+
+      // The same during a load whose read is held, through the destination
+      void'(send(req_loc_write(g, bank_entry(6 % model.nbanks, 44))));
+      drain();
+      snapshot = model.rec[6 % model.nbanks][44];
+      mem.hold_ar = 1;
+      m = send(req_migrate(h, bank_entry(6 % model.nbanks, 44)));
+      wait_freeze(m);
+      void'(send(req_record_read(h)));
+      void'(send(req_loc_read(h)));
+      void'(send(req_loc_write(h, HOST_ENTRY)));
+      r = req_record_write(g, make_record());
+      r.has_override = 1;
+      r.ovr_status   = ST_BUSY;
+      void'(send(r));
+      void'(send(read_expecting(g, snapshot)));
+      wait_sent();
+      tick(30);
+      mem.hold_ar = 0;
+      drain();
+      void'(send(req_record_read(g)));
+      void'(send(req_loc_write(g, UNMAPPED_ENTRY)));
+      drain();
+
+      // Destination slot holds a valid record
+      other = 12'hC31;
+      map_bank(other, 7 % model.nbanks, 3, make_record());
+      map_host(12'hC32, make_record());
+      drain();
+      void'(send(req_migrate(h, bank_entry(7 % model.nbanks, 3))));
+      for (int k = 0; k < 10; k++) void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(2))));
+      void'(send(req_migrate(12'hC32, bank_entry(7 % model.nbanks, 3))));
+      for (int k = 0; k < 10; k++) void'(send(req_update(12'hC32, 16'(random.range(40, 1600)), next_ts(2))));
+      drain();
+
+      // Host errors: the record stays and the updates apply at the source
+      for (int round = 0; round < 4; round++) begin
+        m = send(req_migrate(h, round < 2 ? HOST_ENTRY : bank_entry(0, 0), 2 + round % 2, random.range(5, 80)));
+        if (round == 1) begin
+          drain();
+          void'(send(req_migrate(h, HOST_ENTRY, 0, 10)));
+          drain();
+          m = send(req_migrate(h, bank_entry(1, 1), 2, 50));
+        end
+        for (int k = 0; k < 30; k++) begin
+          void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(2))));
+          if (random.chance(40)) gap(2);
+        end
+        drain();
+        void'(send(req_record_read(h)));
+        void'(send(req_loc_read(h)));
+        drain();
+      end
+
+      // Refused commands
+      void'(send(req_migrate(h, UNMAPPED_ENTRY)));
+      void'(send(req_migrate(h, 16'hC000)));
+      void'(send(req_migrate(h, {2'b01, 2'b00, 4'(model.nbanks), 8'h01})));
+      void'(send(req_migrate(h, model.loc[h])));
+      void'(send(req_migrate(12'hEEE, bank_entry(0, 200))));
+      void'(send(req_migrate(12'hC32, HOST_ENTRY)));
+      drain();
+
+      // Command queue full
+      if (model.loc[h][15:14] != 2'b01) begin
+        void'(send(req_migrate(h, bank_entry(2, 222), 0, 5)));
+        drain();
+      end
+      mem.hold_aw = 1;
+      m = send(req_migrate(h, HOST_ENTRY));
+      wait_freeze(m);
+      for (int k = 0; k < 7; k++) busy_cmds.push_back(send(req_migrate(12'hF00 + 12'(k), bank_entry(1, 200))));
+      r = send(req_reg_read(8'h02));
+      wait_sent();
+      tick(60);
+      busy_count = 0;
+      foreach (busy_cmds[i]) if (busy_cmds[i].done && busy_cmds[i].got_status == ST_BUSY) busy_count++;
+      if (busy_count == 0) fail("no migration refused with BUSY with the command queue full");
+      for (int i = 0; i < 3; i++) if (busy_cmds[i].done) fail($sformatf("%s: result before the held command ended", busy_cmds[i].describe()));
+      mem.hold_aw = 0;
+      drain();
+      $display("migrate: %0d of 7 commands refused with the queue full", busy_count);
+
+      // Slow and stalling host responses under mixed traffic
+      mem.latency_min = 20;
+      mem.latency_max = 300;
+      mem.ready_pct   = 25;
+      random_traffic(800, 8);
+      drain(40000);
+    endtask
+
+    // ====================================================================
+    // Test: full log and a hot meter
+    // ====================================================================
+
+    task test_logfull();
+      logic [11:0] f;
+      logic [11:0] hot;
+      mreq         m;
+      mreq         first;
+      mreq         last;
+      longint      accepted_before;
+      longint      accepted;
+      longint      start;
+      longint      stalls_before;
+      real         rate;
+
+      start_run();
+      void'(send(req_reg_write(8'h01, 32'h0000_0777)));
+      drain();
+      f   = 12'h3C4;
+      hot = 12'h3C5;
+      map_host(f, make_record());
+      map_bank(hot, 2, 2, make_record());
+      map_bank(12'h111, 3, 3, make_record());
+      drain();
+
+      // Hammer a frozen handle while its load is held
+      mem.hold_r = 1;
+      m = send(req_migrate(f, bank_entry(1, 9)));
+      wait_freeze(m);
+      tick(3);
+      accepted_before = ing_accepts;
+      for (int k = 0; k < 300; k++) void'(send(req_update(f, 16'(random.range(10, 300)), next_ts(1))));
+      tick(600);
+      accepted = ing_accepts - accepted_before;
+      $display("logfull: %0d updates accepted into the log with the load held", accepted);
+      if (accepted < LOG_DEPTH - 16) fail($sformatf("log took only %0d updates before ingress paused", accepted));
+      if (drv_q.size() == 0) fail("ingress did not pause with the log full");
+      mem.hold_r = 0;
+      drain();
+      void'(send(req_record_read(f)));
+      void'(send(req_reg_read(8'h04)));
+      void'(send(req_reg_read(8'h02)));
+      drain();
+
+      // One meter at full rate
+      start = cycle;
+      for (int k = 0; k < 600; k++) begin
+        last = send(req_update(hot, 16'(random.range(10, 300)), next_ts(1)));
+        if (k == 0) first = last;
+      end
+      drain();
+      rate = 600.0 / real'(last.accept_edge - first.accept_edge + 1);
+      $display("logfull: hot meter accepted at %0.3f per cycle", rate);
+      if (rate < 0.45) fail($sformatf("hot meter accepted at %0.3f per cycle", rate));
+      void'(send(req_record_read(hot)));
+      drain();
+
+      // Hot meter beside other traffic, and a hot frozen handle with a slow
+      // load that still fits the log
+      for (int k = 0; k < 300; k++) begin
+        void'(send(req_update(k % 3 == 0 ? 12'h111 : hot, 16'(random.range(10, 300)), next_ts(1))));
+        if (k == 100) void'(send(req_migrate(hot, HOST_ENTRY, 0, 80)));
+      end
+      drain();
+      void'(send(req_record_read(12'h111)));
+      void'(send(req_reg_read(8'h03)));
+      drain();
+
+      // Replay backlog at full rate: about 30 logged updates and one
+      // command result fit the result FIFO, so ingress must not pause.
+      for (int b = 0; b < 16; b++) stream_bank[b].delete();
+      for (int b = 0; b < model.nbanks; b++) begin
+        for (int k = 0; k < 5; k++) begin
+          stream_bank[b].push_back(12'(12'h800 + 16 * b + k));
+          map_bank(12'(12'h800 + 16 * b + k), b, 100 + k, make_record());
+        end
+      end
+      map_host(12'h7FF, make_record());
+      drain();
+      stream_other.delete();
+      stream_movers.delete();
+      stream_movers.push_back(12'h7FF);
+      m = send(req_migrate(12'h7FF, bank_entry(0, 99), 0, 600));
+      wait_sent();
+      stalls_before = ing_stall_cycles;
+      balanced_stream(2000, 50, 0, first, last);
+      wait_sent();
+      $display("logfull: replay backlog case, %0d stall cycles over %0d cycles, logged %0d to %0d",
+               ing_stall_cycles - stalls_before, last.accept_edge - first.accept_edge + 1, model.logged_lo, model.logged_hi);
+      if (last.accept_edge - first.accept_edge + 1 != 2000)
+        fail($sformatf("ingress paused for %0d cycles with a replay backlog that fits the result FIFO",
+                       last.accept_edge - first.accept_edge + 1 - 2000));
+      drain();
+    endtask
+
+    // ====================================================================
+    // Test: record reads with the result port held
+    // ====================================================================
+
+    task test_readback();
+      logic [11:0] h;
+      int          held;
+
+      start_run();
+      build_pool(48, 0, 0);
+      res_ready_force = 1;
+      fork
+        begin
+          for (int k = 0; k < 1500; k++) begin
+            while (drv_q.size() >= 2) @(edge_event);
+            h = pool[random.below(pool.size())];
+            case (random.below(10))
+              0:       void'(send(req_update(h, 16'(random.range(10, 900)), next_ts(2))));
+              1:       void'(send(req_loc_read(h)));
+              2:       void'(send(req_reg_read(8'(random.below(8)))));
+              default: void'(send(req_record_read(h)));
+            endcase
+          end
+        end
+        begin
+          for (int k = 0; k < 12; k++) begin
+            res_ready_force = 0;
+            held = random.range(100, 300);
+            tick(held);
+            res_ready_force = 1;
+            tick(random.range(20, 80));
+          end
+          res_ready_force = -1;
+          res_ready_pct   = 50;
+        end
+      join
+      drain();
+      res_ready_force = 1;
+      $display("readback: %0d result beats, at most %0d owed at once", res_beats, beats_owed_max);
+      if (beats_owed_max > 65) fail($sformatf("%0d result beats owed with a result FIFO of 64", beats_owed_max));
+      if (beats_owed_max < 60) fail($sformatf("result FIFO never filled (%0d beats owed at most)", beats_owed_max));
+    endtask
+
+    // ====================================================================
+    // Test: resets
+    // ====================================================================
+
+    task reset_with_access(string what);
+      mreq r;
+      mreq pre;
+      note($sformatf("reset %s", what));
+      pre = null;
+      fork
+        pulse_reset();
+        begin
+          // Queue the first access once ing_ready must be low, since beats
+          // can still transfer at the first two edges after rst_n falls
+          while (!(in_reset && cycle >= low_from)) @(edge_event);
+          r = send(random.chance(50) ? req_loc_read(pool.size() != 0 ? pool[0] : 12'h001) : req_reg_read(8'h01));
+        end
+      join
+      wait_ready();
+      wait_done(r, 400);
+      if (r.accept_edge != first_ready_cycle + 1)
+        fail($sformatf("first access accepted at edge %0d, ing_ready rose at edge %0d", r.accept_edge, first_ready_cycle));
+      // Everything cleared
+      void'(send(req_reg_read(8'h01)));
+      for (int a = 2; a <= 6; a++) void'(send(req_reg_read(8'(a))));
+      foreach (pool[i]) if (i < 8) void'(send(req_loc_read(pool[i])));
+      void'(send(req_loc_write(12'h001, bank_entry(1, 1))));
+      void'(send(req_record_read(12'h001)));
+      void'(send(req_record_write(12'h001, make_record())));
+      void'(send(req_record_read(12'h001)));
+      void'(send(req_loc_write(12'h001, UNMAPPED_ENTRY)));
+      drain();
+      gen_ts = 0;
+    endtask
+
+    task test_reset();
+      mreq m;
+      int  n;
+
+      tick(2 + random.below(3));
+      pool.delete();
+      pool.push_back(12'h001);
+      reset_with_access("alone, from the power-up state");
+      learn_banks();
+
+      // Alone again, with the block idle
+      tick(random.range(1, 20));
+      reset_with_access("alone, idle");
+
+      for (int round = 0; round < 2; round++) begin
+        // Random start state, then reset in mid-traffic
+        void'(send(req_reg_write(8'h01, 32'(random.next64()))));
+        drain();
+        mem.latency_max = 40;
+        mem.ready_pct   = 70;
+        res_ready_pct   = 70;
+        res_ready_force = -1;
+        build_pool(24, 20, 10);
+        stop_traffic = 0;
+        fork
+          random_traffic(100000, 6);
+        join_none
+        tick(random.range(50, 400));
+        stop_traffic = 1;
+        reset_with_access("in mid-traffic");
+        stop_traffic = 0;
+        res_ready_force = 1;
+        mem.ready_pct   = 100;
+
+        // In mid-transfer on the host port
+        void'(send(req_reg_write(8'h01, 32'h0000_0100)));
+        drain();
+        build_pool(8, 0, 0);
+        case (round)
+          0: begin
+            mem.hold_w = 1;
+            m = send(req_migrate(pool[0], HOST_ENTRY));
+            wait_freeze(m);
+            tick(random.range(1, 10));
+          end
+          default: begin
+            mem.hold_b = 1;
+            n = int'(mem.writes);
+            m = send(req_migrate(pool[0], HOST_ENTRY));
+            while (int'(mem.writes) == n || !mem.b_pending) @(edge_event);
+            tick(random.range(1, 10));
+          end
+        endcase
+        reset_with_access("in mid-AXI write");
+
+        void'(send(req_reg_write(8'h01, 32'h0000_0100)));
+        drain();
+        build_pool(8, 100, 0);
+        mem.hold_r = 1;
+        m = send(req_migrate(pool[1], bank_entry(2, 2)));
+        for (int k = 0; k < 10; k++) void'(send(req_update(pool[1], 16'(random.range(10, 900)), next_ts(1))));
+        wait_freeze(m);
+        tick(random.range(0, 12));
+        reset_with_access("in mid-AXI read");
+
+        // In mid-migration within the banks, and in a record write packet
+        build_pool(8, 0, 0);
+        m = send(req_migrate(pool[2], bank_entry(3, 3)));
+        for (int k = 0; k < 30; k++) void'(send(req_update(pool[2], 16'(random.range(10, 900)), next_ts(1))));
+        while (m.accept_edge < 0) @(edge_event);
+        tick(random.range(1, 25));
+        reset_with_access("in mid-migration");
+
+        build_pool(4, 0, 0);
+        void'(send(req_record_write(pool[0], make_record())));
+        while (drv_q.size() > 1) @(edge_event);
+        reset_with_access("in a record write packet");
+
+        // In a multi-beat result with the result port stalling
+        build_pool(8, 0, 0);
+        res_ready_force = -1;
+        res_ready_pct   = 40;
+        for (int k = 0; k < 10; k++) void'(send(req_record_read(pool[k % 8])));
+        tick(random.range(8, 30));
+        reset_with_access("in a multi-beat result");
+        res_ready_force = 1;
+      end
+
+      // A migration works after all of it
+      void'(send(req_reg_write(8'h01, 32'h0000_0200)));
+      drain();
+      build_pool(8, 25, 0);
+      random_traffic(300, 10);
+      drain();
+    endtask
+
+    // ====================================================================
+    // Test: timestamps, wraps and metering arithmetic
+    // ====================================================================
+
+    task test_time();
+      logic [11:0]  meters[$];
+      logic [127:0] record;
+      logic [11:0]  a;
+      int           steps;
+
+      start_run();
+      for (int i = 0; i < 16; i++) begin
+        meters.push_back(12'(12'h200 + 3 * i));
+        record = make_record();
+        case (i % 8)
+          0: record[95:80] = 16'h0000;
+          1: record[95:80] = 16'hFFFF;
+          2: record[95:80] = {8'hF1, 8'h1F};
+          3: begin
+            record[19:0]  = 20'hFFFFF;
+            record[39:20] = 20'hFFFFF;
+          end
+          4: record[79:40] = {20'hFFFFF, 20'hFFFFF};
+          5: record[79:40] = 0;
+          default: ;
+        endcase
+        map_bank(meters[i], i % model.nbanks, i, record);
+      end
+      drain();
+
+      // Random arithmetic with steps of every size
+      gen_ts = 16'hF000;
+      void'(send(req_time(gen_ts)));
+      for (int k = 0; k < 1500; k++) begin
+        a = meters[random.below(16)];
+        case (random.below(10))
+          0:       steps = random.range(1000, 16384);
+          1:       steps = 0;
+          default: steps = random.range(0, 40);
+        endcase
+        gen_ts = gen_ts + 16'(steps);
+        if (random.chance(8)) void'(send(req_time(gen_ts)));
+        else                  void'(send(req_update(a, 16'(random.chance(5) ? random.below(65536) : random.range(0, 3000)), gen_ts)));
+        if (random.chance(3)) void'(send(req_record_read(a)));
+        if (random.chance(2)) void'(send(req_record_write(a, make_record())));
+        if (drv_q.size() > 8) wait_sent();
+      end
+      drain();
+
+      // One meter idle across one wrap
+      a = meters[7];
+      void'(send(req_update(a, 16'd100, gen_ts)));
+      gen_ts = gen_ts + 16'h3000;
+      void'(send(req_time(gen_ts)));
+      gen_ts = gen_ts + 16'h3FFF;
+      void'(send(req_time(gen_ts)));
+      gen_ts = gen_ts + 16'h3F00;
+      void'(send(req_time(gen_ts)));
+      gen_ts = gen_ts + 16'h3F00;
+      void'(send(req_update(meters[8], 16'd100, gen_ts)));
+      void'(send(req_update(a, 16'd100, gen_ts + 16'd1)));
+      void'(send(req_record_read(a)));
+      drain();
+
+      // Idle across many wraps, saturating the elapsed time
+      gen_ts = gen_ts + 16'd1;
+      void'(send(req_record_write(a, make_record())));
+      for (int k = 0; k < 70; k++) begin
+        gen_ts = gen_ts + 16'h4000;
+        void'(send(req_time(gen_ts)));
+      end
+      void'(send(req_update(a, 16'd200, gen_ts)));
+      void'(send(req_record_read(a)));
+      drain();
+
+      // Idle past the extended time range, which is seen modulo 2^24
+      for (int k = 0; k < 1030; k++) begin
+        gen_ts = gen_ts + 16'h3FF0;
+        void'(send(req_time(gen_ts)));
+        if (drv_q.size() > 16) wait_sent();
+      end
+      void'(send(req_update(a, 16'd200, gen_ts)));
+      void'(send(req_update(meters[9], 16'd200, gen_ts)));
+      void'(send(req_record_read(a)));
+      drain();
+
+      // Record writes take the block time, which repeated timestamps keep
+      void'(send(req_time(gen_ts)));
+      void'(send(req_record_write(meters[10], make_record())));
+      void'(send(req_update(meters[10], 16'd50, gen_ts)));
+      void'(send(req_update(meters[10], 16'd50, gen_ts)));
+      void'(send(req_record_read(meters[10])));
+      drain();
+    endtask
+
+    // ====================================================================
+    // Test: registers and reserved kinds
+    // ====================================================================
+
+    task test_regs();
+      logic [11:0] h;
+      logic [11:0] v;
+      mreq         m;
+      mreq         r;
+
+      start_run();
+
+      // Every address, read and written
+      for (int a = 0; a < 256; a++) begin
+        void'(send(req_reg_read(8'(a))));
+        void'(send(req_reg_write(8'(a), 32'(random.next64()))));
+        if (a == 1) void'(send(req_reg_read(8'h01)));
+        if (drv_q.size() > 8) wait_sent();
+      end
+      drain();
+      void'(send(req_reg_write(8'h01, 32'hFFFF_FFFF)));
+      void'(send(req_reg_read(8'h01)));
+      void'(send(req_reg_write(8'h01, 32'h0000_0000)));
+      void'(send(req_reg_read(8'h01)));
+      void'(send(req_reg_write(8'h01, 32'h8001_2345)));
+      void'(send(req_reg_read(8'h01)));
+      drain();
+
+      // Reserved kinds, with and without other traffic
+      for (int k = 9; k < 16; k++) begin
+        void'(send(req_reserved(k)));
+        void'(send(req_reserved(k)));
+      end
+      drain();
+
+      // Counters after known work
+      h = 12'h055;
+      v = 12'h056;
+      map_bank(h, 1, 1, make_record());
+      map_bank(v, 2, 2, make_record(0));
+      map_host(12'h057, make_record());
+      drain();
+      for (int k = 0; k < 25; k++) void'(send(req_update(k % 5 == 0 ? v : h, 16'(random.range(10, 3000)), next_ts(4))));
+      void'(send(req_update(12'h057, 16'd10, next_ts(1))));
+      void'(send(req_update(12'h058, 16'd10, next_ts(1))));
+      drain();
+      for (int a = 2; a <= 6; a++) void'(send(req_reg_read(8'(a))));
+      drain();
+
+      // Logged updates, counted exactly: sent only once the write is held
+      mem.hold_aw = 1;
+      mem.hold_w  = 1;
+      m = send(req_migrate(h, HOST_ENTRY));
+      wait_freeze(m);
+      for (int k = 0; k < 9; k++) void'(send(req_update(h, 16'(random.range(10, 3000)), next_ts(2))));
+      void'(send(req_migrate(v, bank_entry(3, 3))));
+      wait_sent();
+      tick(50);
+      r = req_reg_read(8'h02);
+      r.has_override = 1;
+      r.skip_data    = 1;
+      r.ovr_status   = ST_OK;
+      void'(send(r));
+      void'(send(req_reg_read(8'h04)));
+      wait_done(r, 100);
+      if (r.got_data[0][8:0] != 9) fail($sformatf("STATUS log occupancy %0d with 9 updates logged", r.got_data[0][8:0]));
+      if (r.got_data[0][12] != 1) fail("STATUS does not show the migration running");
+      if (r.got_data[0][18:16] != 1 && r.got_data[0][18:16] != 2) fail($sformatf("STATUS shows %0d commands queued, expected 1 or 2", r.got_data[0][18:16]));
+      if (r.got_data[0][31:19] != 0 || r.got_data[0][15:13] != 0 || r.got_data[0][11:9] != 0) fail($sformatf("STATUS %08h has reserved bits set", r.got_data[0]));
+      mem.hold_aw = 0;
+      mem.hold_w  = 0;
+      drain();
+
+      // Errors: a full slot and a failed host write
+      map_bank(12'h060, 3, 4, make_record());
+      drain();
+      void'(send(req_migrate(v, bank_entry(3, 4))));
+      void'(send(req_migrate(12'h060, HOST_ENTRY, 3)));
+      void'(send(req_migrate(12'h060, HOST_ENTRY, 2)));
+      void'(send(req_migrate(12'h057, bank_entry(1, 1))));
+      drain();
+      for (int a = 0; a <= 7; a++) void'(send(req_reg_read(8'(a))));
+      drain();
+      if (model.logged_lo != model.logged_hi) note($sformatf("LOGGED known only between %0d and %0d", model.logged_lo, model.logged_hi));
+
+      // Reads while requests are in flight
+      for (int k = 0; k < 200; k++) begin
+        void'(send(req_update(h == 12'h055 ? 12'h060 : h, 16'(random.range(10, 3000)), next_ts(1))));
+        if (k % 10 == 0) void'(send(req_reg_read(8'(2 + (k / 10) % 5))));
+      end
+      drain();
+    endtask
+
+    // ====================================================================
+    // Test: counterexamples of the protocol models
+    // ====================================================================
+
+    // Updates of one handle on every cycle, optionally interleaved with
+    // another handle on alternate cycles.
+    task stream_updates(logic [11:0] h, int count, logic [11:0] other = 12'hFFF);
+      for (int k = 0; k < count; k++) begin
+        void'(send(req_update(h, 16'(random.range(10, 600)), next_ts(1))));
+        if (other != 12'hFFF) void'(send(req_update(other, 16'(random.range(10, 600)), next_ts(0))));
+      end
+    endtask
+
+    task wait_host_end(mreq m);
+      wait_freeze(m);
+      while (m.win != null && m.win.end_edge < 0) @(edge_event);
+    endtask
+
+    task test_protocol();
+      logic [11:0] h;
+      logic [11:0] x;
+      logic [11:0] sib;
+      mreq         m;
+      mreq         m2;
+      mreq         r;
+      mreq         u;
+
+      start_run();
+      void'(send(req_reg_write(8'h01, 32'h0000_5150)));
+      drain();
+      h = 12'h240;
+      x = 12'h241;
+      map_bank(h, 0, 10, make_record());
+      map_bank(x, 1, 11, make_record());
+      for (int b = 0; b < model.nbanks; b++) map_bank(12'(12'h300 + b), b, 60, make_record());
+      drain();
+
+      // C1: the destination queue near its reserve through the commit
+      note("C1");
+      for (int k = 0; k < 20; k++) stream_updates(h, 1, x);
+      m = send(req_migrate(h, bank_entry(1, 50)));
+      stream_updates(h, 120, x);
+      drain();
+      void'(send(req_record_read(h)));
+      drain();
+
+      // C2: results of H in order when the port opens, across a move to
+      // host and a load to another bank
+      note("C2");
+      res_ready_force = 0;
+      stream_updates(h, 3);
+      m = send(req_migrate(h, HOST_ENTRY, 0, 15));
+      stream_updates(h, 6);
+      wait_sent();
+      wait_host_end(m);
+      tick(60);
+      m2 = send(req_migrate(h, bank_entry(2, 51), 0, 15));
+      stream_updates(h, 6);
+      wait_sent();
+      wait_host_end(m2);
+      tick(60);
+      res_ready_force = 1;
+      drain();
+      void'(send(req_record_read(h)));
+      drain();
+
+      // C3: a HOST result first, then the loaded handle
+      note("C3");
+      void'(send(req_migrate(h, HOST_ENTRY, 0, 5)));
+      drain();
+      res_ready_force = 0;
+      stream_updates(h, 3);
+      m = send(req_migrate(h, bank_entry(1, 50), 0, 10));
+      stream_updates(h, 8);
+      wait_sent();
+      wait_host_end(m);
+      tick(60);
+      res_ready_force = 1;
+      drain();
+      void'(send(req_record_read(h)));
+      drain();
+
+      // C4: refused requests between logged updates keep their order
+      note("C4");
+      for (int dir = 0; dir < 2; dir++) begin
+        if (dir == 0) begin
+          mem.hold_aw = 1;
+          mem.hold_w  = 1;
+          m = send(req_migrate(h, HOST_ENTRY));
+        end else begin
+          mem.hold_ar = 1;
+          m = send(req_migrate(h, bank_entry(3, 52)));
+        end
+        wait_freeze(m);
+        stream_updates(h, 1);
+        void'(send(req_record_read(h)));
+        stream_updates(h, 1);
+        void'(send(req_record_write(h, make_record())));
+        stream_updates(h, 1);
+        void'(send(req_loc_write(h, UNMAPPED_ENTRY)));
+        stream_updates(h, 1);
+        void'(send(req_loc_read(h)));
+        stream_updates(h, 1);
+        wait_sent();
+        tick(30);
+        mem.hold_aw = 0;
+        mem.hold_w  = 0;
+        mem.hold_ar = 0;
+        drain();
+      end
+      void'(send(req_record_read(h)));
+      drain();
+
+      // C5 and C12: updates in each of the four cycles before and after the
+      // command, and directly after it
+      note("C5, C12");
+      for (int round = 0; round < 4; round++) begin
+        stream_updates(h, 4);
+        m = send(req_migrate(h, bank_entry(round % 2 ? 3 : 4 % model.nbanks, 53 + round)));
+        stream_updates(h, 4);
+        wait_sent();
+        drain();
+        void'(send(req_record_read(h)));
+        drain();
+      end
+
+      // C6: a log of one or two entries when the copy commits
+      note("C6");
+      for (int round = 0; round < 4; round++) begin
+        m = send(req_migrate(h, bank_entry(round % 2 ? 0 : 5 % model.nbanks, 70 + round)));
+        for (int k = 0; k < 30; k++) begin
+          stream_updates(h, 1);
+          if (round >= 2) gap(1);
+        end
+        drain();
+      end
+
+      // C7 and C13: location writes to handles of the same word across the
+      // end of migrations of H
+      note("C7, C13");
+      sib = {h[11:2], ~h[1], h[0]};
+      for (int round = 0; round < 4; round++) begin
+        case (round)
+          0: m = send(req_migrate(h, bank_entry(6 % model.nbanks, 80)));
+          1: m = send(req_migrate(h, HOST_ENTRY, 0, 10));
+          2: m = send(req_migrate(h, bank_entry(7 % model.nbanks, 81), 0, 10));
+          default: m = send(req_migrate(h, bank_entry(0, 82)));
+        endcase
+        for (int k = 0; k < 40; k++) begin
+          void'(send(req_update(h, 16'(random.range(10, 600)), next_ts(1))));
+          void'(send(req_loc_write(sib, k % 2 ? HOST_ENTRY : UNMAPPED_ENTRY)));
+          if (k % 5 == 0) void'(send(req_loc_write({h[11:2], ~h[1:0]}, k % 2 ? UNMAPPED_ENTRY : HOST_ENTRY)));
+        end
+        drain();
+        void'(send(req_loc_read(h)));
+        void'(send(req_loc_read(sib)));
+        void'(send(req_record_read(h)));
+        drain();
+      end
+
+      // C8: moves into slots freed by earlier moves
+      note("C8");
+      map_host(12'h250, make_record());
+      map_bank(12'h251, 2, 90, make_record());
+      drain();
+      void'(send(req_migrate(h, HOST_ENTRY, 0, 8)));
+      void'(send(req_migrate(12'h250, bank_entry(0, 82), 0, 8)));
+      void'(send(req_migrate(12'h251, bank_entry(5 % model.nbanks, 91))));
+      void'(send(req_migrate(12'h250, bank_entry(2, 90))));
+      drain();
+
+      // C9: migration into a bank whose queue another handle keeps busy
+      note("C9");
+      void'(send(req_migrate(h, bank_entry(4 % model.nbanks, 92), 0, 8)));
+      drain();
+      for (int k = 0; k < 20; k++) begin
+        void'(send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1))));
+        void'(send(req_update(12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
+      end
+      m = send(req_migrate(h, bank_entry(1, 93)));
+      for (int k = 0; k < 200; k++) begin
+        u = send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1)));
+        void'(send(req_update(k % 3 == 0 ? h : 12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
+      end
+      drain();
+      $display("protocol: C9 migration accepted at edge %0d, ended at edge %0d, traffic to its bank until edge %0d",
+               m.accept_edge, m.result_edge, u.accept_edge);
+      if (m.result_edge > u.accept_edge) fail("C9: the migration did not end while the traffic to its destination bank went on");
+
+      // C10: updates on every cycle around B and R responses, with and
+      // without errors
+      note("C10");
+      for (int round = 0; round < 4; round++) begin
+        case (round)
+          0: m = send(req_migrate(h, HOST_ENTRY, 0, random.range(5, 30)));
+          1: m = send(req_migrate(h, bank_entry(3, 94), 2, random.range(5, 30)));
+          2: m = send(req_migrate(h, bank_entry(3, 94), 0, random.range(5, 30)));
+          default: m = send(req_migrate(h, HOST_ENTRY, 3, random.range(5, 30)));
+        endcase
+        stream_updates(h, 90);
+        drain();
+        void'(send(req_record_read(h)));
+        void'(send(req_loc_read(h)));
+        drain();
+      end
+    endtask
+
+    // ====================================================================
+    // Test: random mixed traffic
+    // ====================================================================
+
+    task test_random();
+      start_run();
+      void'(send(req_reg_write(8'h01, 32'(random.next64()))));
+      drain();
+      build_pool(40, 15, 10);
+      res_ready_force = -1;
+      res_ready_pct   = random.range(40, 95);
+      mem.ready_pct   = random.range(30, 100);
+      mem.latency_min = 0;
+      mem.latency_max = random.range(2, 150);
+      gap_pct         = random.range(0, 30);
+      random_traffic(2500, 6);
+      drain(40000);
+      res_ready_force = 1;
+      gap_pct         = 0;
+    endtask
+
+    // ====================================================================
+    // Run
+    // ====================================================================
+
+    task finish_run();
+      finished = 1;
+      $display("run '%s' seed %0d: %0d cycles, %0d requests, %0d result packets, %0d host writes, %0d host reads, %0d resets",
+               test, seed, cycle, ing_accepts, model.results_total, mem.writes, mem.reads, resets);
+      $display("statuses seen: OK %0d HOST %0d UNMAPPED %0d NO_RECORD %0d BUSY %0d AXI_ERROR %0d SLOT_BUSY %0d BAD %0d",
+               model.status_seen[0], model.status_seen[1], model.status_seen[2], model.status_seen[3],
+               model.status_seen[4], model.status_seen[5], model.status_seen[6], model.status_seen[7]);
+      if (model.errors != 0) begin
+        $display("BENCH FAIL: %0d errors", model.errors);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endtask
+
+    task run();
+      case (test)
+        "workload": begin max_cycles = 30000;  test_workload(); end
+        "latency":  begin max_cycles = 5000;   test_latency();  end
+        "hazards":  begin max_cycles = 20000;  test_hazards();  end
+        "migrate":  begin max_cycles = 80000;  test_migrate();  end
+        "logfull":  begin max_cycles = 20000;  test_logfull();  end
+        "readback": begin max_cycles = 30000;  test_readback(); end
+        "reset":    begin max_cycles = 40000;  test_reset();    end
+        "time":     begin max_cycles = 20000;  test_time();     end
+        "regs":     begin max_cycles = 20000;  test_regs();     end
+        "random":   begin max_cycles = 60000;  test_random();   end
+        "protocol": begin max_cycles = 40000;  test_protocol(); end
+        default:    fail($sformatf("unknown test '%s'", test));
+      endcase
+      drain();
+      model.report_missing();
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
+
+module mme_tb;
+  import mme_model_pkg::*;
+  import mme_bench_pkg::*;
+
+  // ====================================================================
+  // Ports
+  // ====================================================================
+
+  logic         clk;
+  logic         rst_n;
+
+  logic         ing_valid;
+  wire          ing_ready;
+  logic [63:0]  ing_data;
+
+  wire          res_valid;
+  logic         res_ready;
+  wire  [31:0]  res_data;
+
+  wire  [3:0]   axi_awid;
+  wire  [47:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire          axi_awlock;
+  wire  [3:0]   axi_awcache;
+  wire  [2:0]   axi_awprot;
+  wire  [3:0]   axi_awqos;
+  wire          axi_awvalid;
+  logic         axi_awready;
+  wire  [255:0] axi_wdata;
+  wire  [31:0]  axi_wstrb;
+  wire          axi_wlast;
+  wire          axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  wire          axi_bready;
+  wire  [3:0]   axi_arid;
+  wire  [47:0]  axi_araddr;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  wire          axi_arlock;
+  wire  [3:0]   axi_arcache;
+  wire  [2:0]   axi_arprot;
+  wire  [3:0]   axi_arqos;
+  wire          axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  wire          axi_rready;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  mme dut (.*);
+
+  // ====================================================================
+  // Bench state
+  // ====================================================================
+
+  real          period_ns;
+  mme_bench     bench;
+
+  // Samples after and before each edge
+  logic [6:0]   hs_after;
+  logic [6:0]   hs_before;
+  bit           prev_res_wait;
+  logic [31:0]  prev_res_data;
+  bit           prev_aw_wait;
+  logic [47:0]  prev_awaddr;
+  bit           prev_w_wait;
+  logic [255:0] prev_wdata;
+  logic [31:0]  prev_wstrb;
+  bit           prev_ar_wait;
+  logic [47:0]  prev_araddr;
+
+
+  // ====================================================================
+  // Clock
+  // ====================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ====================================================================
+  // Reset events
+  // ====================================================================
+
+  always @(negedge rst_n) begin
+    bench.fall_cycle = bench.cycle;
+    bench.low_from   = bench.cycle + (bench.late_fall ? 3 : 2);
+    if (!bench.ever_reset) bench.first_fall_cycle = bench.cycle;
+    bench.ever_reset = 1;
+    bench.in_reset   = 1;
+    bench.resets++;
+    bench.model.reset();
+    bench.mem.reset();
+    apply_axi_inputs();
+    bench.drv_q.delete();
+    bench.cur = null;
+    bench.queued_tags.delete();
+    bench.pkt.delete();
+    bench.beats_owed = 0;
+  end
+
+  always @(posedge rst_n) begin
+    if (bench.ever_reset) begin
+      bench.rise_cycle        = bench.cycle;
+      bench.first_ready_cycle = -1;
+      bench.in_reset          = 0;
+    end
+  end
+
+  // Pulses asked for by the bench program
+  initial begin
+    rst_n = 1'b1;
+    forever begin
+      @(posedge clk);
+      if (bench != null && bench.reset_request) begin
+        #(period_ns * bench.reset_phase);
+        rst_n = 1'b0;
+        #(period_ns * 4.0);
+        rst_n = 1'b1;
+        bench.reset_request = 0;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Per-cycle driving and checking
+  // ====================================================================
+
+  function automatic logic [6:0] handshake_outputs();
+    return {ing_ready, res_valid, axi_awvalid, axi_wvalid, axi_bready, axi_arvalid, axi_rready};
+  endfunction
+
+  function automatic void apply_axi_inputs();
+    axi_awready = bench.mem.awready;
+    axi_wready  = bench.mem.wready;
+    axi_arready = bench.mem.arready;
+    axi_bvalid  = bench.mem.bvalid;
+    axi_bresp   = bench.mem.bresp;
+    axi_bid     = bench.mem.bid;
+    axi_rvalid  = bench.mem.rvalid;
+    axi_rresp   = bench.mem.rresp;
+    axi_rid     = bench.mem.rid;
+    axi_rdata   = bench.mem.rdata;
+    axi_rlast   = bench.mem.rlast;
+  endfunction
+
+  function automatic bit reset_near();
+    return bench.in_reset || (bench.cycle >= bench.fall_cycle && bench.cycle <= bench.low_from);
+  endfunction
+
+  function automatic void check_after_edge();
+    bool_check_reset();
+
+    // Every register has its reset value by the fifth edge after the fall
+    if (!bench.ever_reset || bench.cycle < bench.first_fall_cycle + 5) return;
+
+    // Constant fields
+    if (axi_awid != 0 || axi_awlen != 0 || axi_awsize != 3'd5 || axi_awburst != 2'd1 || axi_awlock != 0 ||
+        axi_awcache != 4'b0010 || axi_awprot != 0 || axi_awqos != 0)
+      bench.fail($sformatf("AW constant fields id %0h len %0h size %0h burst %0h lock %0h cache %0h prot %0h qos %0h",
+                     axi_awid, axi_awlen, axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos));
+    if (axi_arid != 0 || axi_arlen != 0 || axi_arsize != 3'd5 || axi_arburst != 2'd1 || axi_arlock != 0 ||
+        axi_arcache != 4'b0010 || axi_arprot != 0 || axi_arqos != 0)
+      bench.fail($sformatf("AR constant fields id %0h len %0h size %0h burst %0h lock %0h cache %0h prot %0h qos %0h",
+                     axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arlock, axi_arcache, axi_arprot, axi_arqos));
+    if (axi_wlast !== 1'b1) bench.fail("WLAST is not 1");
+
+    // Senders hold their beats
+    if (!reset_near()) begin
+      if (prev_res_wait && (res_valid !== 1'b1 || res_data !== prev_res_data))
+        bench.fail($sformatf("result beat %08h withdrawn or changed before it was taken", prev_res_data));
+      if (prev_aw_wait && (axi_awvalid !== 1'b1 || axi_awaddr !== prev_awaddr))
+        bench.fail("AW withdrawn or changed before AWREADY");
+      if (prev_w_wait && (axi_wvalid !== 1'b1 || axi_wdata !== prev_wdata || axi_wstrb !== prev_wstrb))
+        bench.fail("W withdrawn or changed before WREADY");
+      if (prev_ar_wait && (axi_arvalid !== 1'b1 || axi_araddr !== prev_araddr))
+        bench.fail("AR withdrawn or changed before ARREADY");
+    end
+  endfunction
+
+  // Handshake outputs are low from the second rising edge after rst_n
+  // falls, and ing_ready stays low through the sweep.
+  function automatic void bool_check_reset();
+    longint all_low_until;
+    longint ready_low_until;
+
+    if (!bench.ever_reset) return;
+    all_low_until   = bench.in_reset ? bench.cycle : bench.rise_cycle + 1;
+    ready_low_until = bench.in_reset ? bench.cycle : bench.rise_cycle + 256;
+    if (bench.cycle >= bench.low_from && bench.cycle <= all_low_until && hs_after != 0)
+      bench.fail($sformatf("handshake outputs %07b not low in reset (ing_ready, res_valid, AWVALID, WVALID, BREADY, ARVALID, RREADY)", hs_after));
+    if (bench.cycle >= bench.low_from && bench.cycle <= ready_low_until && hs_after[6])
+      bench.fail("ing_ready high during reset or the sweep");
+    if (!bench.in_reset && bench.cycle > bench.rise_cycle && bench.first_ready_cycle < 0) begin
+      if (hs_after[6]) begin
+        bench.first_ready_cycle = bench.cycle;
+        if (bench.cycle > bench.rise_cycle + 270) bench.fail($sformatf("ing_ready rose %0d cycles after rst_n", bench.cycle - bench.rise_cycle));
+      end else if (bench.cycle == bench.rise_cycle + 271) begin
+        bench.fail("ing_ready still low 270 cycles after rst_n rose");
+      end
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    // Ingress
+    if (bench.cur == null) begin
+      if (bench.drv_q.size() != 0 && bench.drv_q[0].idle) begin
+        void'(bench.drv_q.pop_front());
+      end else if (bench.drv_q.size() != 0 && !(bench.gap_pct != 0 && bench.random.chance(bench.gap_pct))) begin
+        bench.cur = bench.drv_q.pop_front();
+      end
+    end
+    ing_valid = bench.cur != null;
+    ing_data  = bench.cur != null ? bench.cur.data : {bench.random.next64()};
+
+    // Result ready
+    if (bench.res_ready_force >= 0) res_ready = bench.res_ready_force[0];
+    else                      res_ready = bench.random.chance(bench.res_ready_pct);
+
+    // Host memory
+    if (rst_n) bench.mem.drive();
+    else       bench.mem.outputs_low();
+    apply_axi_inputs();
+  endfunction
+
+  function automatic void check_before_edge();
+    bit res_take;
+
+    if (bench.ever_reset && bench.cycle >= bench.first_fall_cycle + 3 && hs_before != hs_after)
+      bench.fail($sformatf("handshake outputs changed between clock edges: %07b after the edge, %07b before the next",
+                     hs_after, hs_before));
+
+    bench.model.at_edge = bench.cycle + 1;
+
+    // Ingress
+    if (ing_valid && !ing_ready) begin
+      bench.ing_stall_cycles++;
+      if (bench.trace_stalls) bench.note($sformatf("ingress stalled, %0d beats owed, host busy %0d", bench.beats_owed, bench.mem.busy()));
+    end
+    if (bench.trace_from >= 0 && bench.cycle >= bench.trace_from && bench.cycle < bench.trace_from + 150)
+      bench.note($sformatf("ing %0d%0d res %0d%0d owed %0d ar %0d%0d r %0d%0d", ing_valid, ing_ready, res_valid, res_ready, bench.beats_owed,
+                     axi_arvalid, axi_arready, axi_rvalid, axi_rready));
+    if (bench.trace_stalls && bench.cycle % 100 == 0) bench.note($sformatf("%0d beats owed, logged %0d to %0d", bench.beats_owed, bench.model.logged_lo, bench.model.logged_hi));
+    if (ing_valid && ing_ready) begin
+      if (bench.cur != null && !bench.in_reset) begin
+        if (bench.cur.last) begin
+          bench.queued_tags.delete(int'(bench.cur.r.beat[15:0]));
+          bench.model.accept(bench.cur.r);
+          bench.ing_accepts++;
+          bench.beats_owed += bench.cur.r.beats;
+          if (bench.beats_owed > bench.beats_owed_max) bench.beats_owed_max = bench.beats_owed;
+        end
+      end
+      bench.cur = null;
+    end
+
+    // Results
+    res_take = res_valid && res_ready;
+    if (res_take && !bench.in_reset && bench.ever_reset) begin
+      bench.res_beats++;
+      bench.beats_owed--;
+      bench.pkt.push_back(res_data);
+      if (bench.pkt.size() == 1) begin
+        if (bench.model.inflight.exists(int'(res_data[31:16]))) bench.pkt_need = bench.model.inflight[int'(res_data[31:16])].beats;
+        else                                              bench.pkt_need = result_beats(int'(res_data[11:8]));
+        if (bench.pkt_need < 1) bench.pkt_need = 1;
+      end
+      if (bench.pkt.size() >= bench.pkt_need) begin
+        if (bench.trace_from >= 0 && bench.cycle >= bench.trace_from && bench.cycle < bench.trace_from + 150 && bench.model.inflight.exists(int'(bench.pkt[0][31:16])))
+          bench.note($sformatf("result %s entry %04h latency %0d", bench.model.inflight[int'(bench.pkt[0][31:16])].describe(),
+                         bench.model.loc[bench.model.inflight[int'(bench.pkt[0][31:16])].handle],
+                         bench.cycle + 1 - bench.model.inflight[int'(bench.pkt[0][31:16])].accept_edge));
+        bench.model.result_packet(bench.pkt);
+        bench.pkt.delete();
+      end
+    end
+    prev_res_wait = res_valid && !res_ready;
+    prev_res_data = res_data;
+
+    // Host port
+    if (rst_n && !bench.in_reset && bench.ever_reset && bench.cycle >= bench.first_fall_cycle + 3)
+      bench.mem.observe(axi_awvalid, axi_awaddr, axi_wvalid, axi_wdata, axi_wstrb, axi_bready,
+                  axi_arvalid, axi_araddr, axi_rready);
+    prev_aw_wait = axi_awvalid && !axi_awready;
+    prev_awaddr  = axi_awaddr;
+    prev_w_wait  = axi_wvalid && !axi_wready;
+    prev_wdata   = axi_wdata;
+    prev_wstrb   = axi_wstrb;
+    prev_ar_wait = axi_arvalid && !axi_arready;
+    prev_araddr  = axi_araddr;
+  endfunction
+
+  initial begin : cycle_loop
+    wait (bench != null);
+    forever begin
+      @(posedge clk);
+      bench.cycle++;
+      -> bench.edge_event;
+      #(period_ns * 0.1);
+      hs_after = handshake_outputs();
+      check_after_edge();
+      #(period_ns * 0.1);
+      drive_inputs();
+      #(period_ns * 0.7);
+      hs_before = handshake_outputs();
+      check_before_edge();
+      if (bench.cycle >= bench.max_cycles && !bench.finished) begin
+        bench.fail($sformatf("watchdog: bench.test '%s' still running after %0d cycles", bench.test, bench.cycle));
+        bench.finish_run();
+      end
+      if (bench.model.errors > 200 && !bench.finished) bench.finish_run();
+    end
+  end
+
+  initial begin : run
+    string test;
+    int    seed;
+    int    trace_from;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    ing_valid = 1'b0;
+    ing_data  = 64'b0;
+    res_ready = 1'b1;
+    scan_en   = 1'b0;
+    scan_in   = 16'b0;
+    bench     = new(test, seed, trace_from, $test$plusargs("trace_stalls"));
+    apply_axi_inputs();
+    bench.run();
+  end
+
+endmodule

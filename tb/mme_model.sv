@@ -1125,7 +1125,7 @@ package mme_model_pkg;
           end
         end
         aw_taken = 1;
-        if (wplan != null && awaddr != wplan.addr)
+        if (wplan != null) if (awaddr != wplan.addr)
           model.fail($sformatf("%s: AWADDR %012h, expected %012h", wplan.win.cmd.describe(), awaddr, wplan.addr));
       end
 
@@ -1148,8 +1148,11 @@ package mme_model_pkg;
       if (aw_taken && w_taken && !b_pending) begin
         b_pending = 1;
         b_shown   = 0;
-        b_wait    = (wplan != null && wplan.latency >= 0) ? wplan.latency : random.range(latency_min, latency_max);
-        if (wplan != null && wplan.resp < 2) write_half(wplan.addr, wplan.odd, wplan.odd ? wdata[255:128] : wdata[127:0]);
+        b_wait    = random.range(latency_min, latency_max);
+        if (wplan != null) begin
+          if (wplan.latency >= 0) b_wait = wplan.latency;
+          if (wplan.resp < 2) write_half(wplan.addr, wplan.odd, wplan.odd ? wdata[255:128] : wdata[127:0]);
+        end
         writes++;
       end
 
@@ -1177,7 +1180,8 @@ package mme_model_pkg;
         ar_taken  = 1;
         r_pending = 1;
         r_shown   = 0;
-        r_wait    = (rplan != null && rplan.latency >= 0) ? rplan.latency : random.range(latency_min, latency_max);
+        r_wait    = random.range(latency_min, latency_max);
+        if (rplan != null) if (rplan.latency >= 0) r_wait = rplan.latency;
         if (rplan != null) model.axi_load_taken(rplan, read_half(rplan.addr, rplan.odd));
         reads++;
       end
@@ -1193,7 +1197,8 @@ package mme_model_pkg;
     endfunction
 
     function bit plans_head_is(bit write);
-      return model.plans.size() != 0 && model.plans[0].write == write;
+      if (model.plans.size() == 0) return 0;
+      return model.plans[0].write == write;
     endfunction
   endclass
 

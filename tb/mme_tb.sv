@@ -302,10 +302,22 @@ package mme_bench_pkg;
       tick(1);
     endtask
 
+    // The simulator may evaluate both operands of && here, so the null tests
+    // stand apart from the field reads.
+    function bit host_transfer_seen(mreq m);
+      if (m.win == null) return 0;
+      return m.win.freeze_edge >= 0;
+    endfunction
+
+    function bit host_transfer_ended(mreq m);
+      if (m.win == null) return 1;
+      return m.win.end_edge >= 0;
+    endfunction
+
     task wait_freeze(mreq m, int limit = 2000);
       int n;
       n = 0;
-      while (m.win == null || m.win.freeze_edge < 0) begin
+      while (!host_transfer_seen(m)) begin
         @(edge_event);
         n++;
         if (n > limit) begin
@@ -1522,7 +1534,7 @@ package mme_bench_pkg;
 
     task wait_host_end(mreq m);
       wait_freeze(m);
-      while (m.win != null && m.win.end_edge < 0) @(edge_event);
+      while (!host_transfer_ended(m)) @(edge_event);
     endtask
 
     task test_protocol();
@@ -1906,7 +1918,8 @@ module mme_tb;
     rst_n = 1'b1;
     forever begin
       @(posedge clk);
-      if (bench != null && bench.reset_request) begin
+      if (bench == null) continue;
+      if (bench.reset_request) begin
         #(period_ns * bench.reset_phase);
         rst_n = 1'b0;
         #(period_ns * 4.0);

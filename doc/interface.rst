@@ -160,8 +160,8 @@ Code    Name            Meaning
 ======  ==============  ================================================================
 
 Results of one handle leave in the order in which their requests were
-accepted, except across a ``LOC_WRITE`` that moves the handle: results of
-requests accepted before and after such a write may leave in either order. Results of different handles, and of requests that name no handle,
+accepted. The result of a ``MIGRATE`` command is sent when the migration
+ends, so it may follow results of later requests to its handle. Results of different handles, and of requests that name no handle,
 may leave in any order. The tag is returned so that the classifier can match
 them. A multi-beat result packet is never interleaved with another.
 
@@ -358,7 +358,9 @@ Results of different handles                                Free, as in section 
 ====================
 
 The block accepts one ingress beat per cycle while ``res_ready`` is high and
-no bank receives more than half of the bank operations. A bank takes one
+no bank receives more than half of the bank operations, counted over any
+eight consecutive requests. A longer run of requests to one bank fills its
+queue, and ingress then pauses until the bank has caught up. A bank takes one
 operation every second cycle, so a single meter is updated at most every
 second cycle and a hot meter holds ingress to that rate.
 

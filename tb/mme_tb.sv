@@ -349,6 +349,17 @@ package mme_bench_pkg;
       r[87:80]     = rate_code(1, 5);
       r[95:88]     = rate_code(2, 6);
       r[127]       = valid;
+
+      // Half the meters refill slowly or not at all, so that a lost or
+      // repeated update stays visible in every later result.
+      if (random.chance(50)) begin
+        r[59:40] = 20'(random.range(200000, 1048575));
+        r[79:60] = 20'(random.range(int'(r[59:40]), 1048575));
+        r[19:0]  = 20'(random.range(100000, int'(r[59:40])));
+        r[39:20] = 20'(random.range(int'(r[19:0]), int'(r[79:60])));
+        r[87:80] = 8'(random.below(2));
+        r[95:88] = 8'(random.below(3));
+      end
       return r;
     endfunction
 
@@ -1024,6 +1035,34 @@ package mme_bench_pkg;
         drain();
       end
 
+      // A command followed by a record write that goes to no bank, then
+      // nothing, so the last lookup left in the dispatch station is that
+      // write
+      for (int round = 0; round < 2; round++) begin
+        void'(send(req_migrate(h, model.loc[h][15:14] == 2'b01 ? bank_entry(round + 1, 140) : bank_entry(round + 1, 141), 0, 5)));
+        void'(send(req_record_write(round == 0 ? 12'hC32 : 12'hEEE, make_record())));
+        drain();
+        void'(send(req_record_read(h)));
+        drain();
+      end
+
+      // Carousel: one loaded handle through every bank and back several
+      // times, with the result port stalling
+      res_ready_force = -1;
+      res_ready_pct   = 60;
+      for (int round = 0; round < 4 * model.nbanks; round++) begin
+        void'(send(req_migrate(h, bank_entry(round % model.nbanks, 150 + round))));
+        for (int k = 0; k < 12; k++) void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(1))));
+        if (round % 5 == 4) begin
+          void'(send(req_migrate(h, HOST_ENTRY, 0, 4)));
+          for (int k = 0; k < 6; k++) void'(send(req_update(h, 16'(random.range(40, 1600)), next_ts(1))));
+        end
+        drain();
+      end
+      res_ready_force = 1;
+      void'(send(req_record_read(h)));
+      drain();
+
       // Refused commands
       void'(send(req_migrate(h, UNMAPPED_ENTRY)));
       void'(send(req_migrate(h, 16'hC000)));
@@ -1342,7 +1381,8 @@ package mme_bench_pkg;
       int           steps;
 
       start_run();
-      for (int i = 0; i < 16; i++) begin
+      // Every kind of rate and burst in every bank
+      for (int i = 0; i < 8 * model.nbanks; i++) begin
         meters.push_back(12'(12'h200 + 3 * i));
         record = make_record();
         case (i % 8)
@@ -1355,9 +1395,11 @@ package mme_bench_pkg;
           end
           4: record[79:40] = {20'hFFFFF, 20'hFFFFF};
           5: record[79:40] = 0;
+          6: record[95:80] = {8'h70, 8'hA0};
           default: ;
         endcase
-        map_bank(meters[i], i % model.nbanks, i, record);
+        map_bank(meters[i], i / 8, i, record);
+        if (drv_q.size() > 8) wait_sent();
       end
       drain();
 
@@ -1365,7 +1407,7 @@ package mme_bench_pkg;
       gen_ts = 16'hF000;
       void'(send(req_time(gen_ts)));
       for (int k = 0; k < 1500; k++) begin
-        a = meters[random.below(16)];
+        a = meters[random.below(meters.size())];
         case (random.below(10))
           0:       steps = random.range(1000, 16384);
           1:       steps = 0;
@@ -1433,10 +1475,37 @@ package mme_bench_pkg;
     task test_regs();
       logic [11:0] h;
       logic [11:0] v;
+      int          slot;
       mreq         m;
       mreq         r;
 
       start_run();
+
+      // Walking ones on every SRAM address: a slot of each single address
+      // bit in every bank, and handles of each single handle bit
+      for (int b = 0; b < model.nbanks; b++) begin
+        for (int k = 0; k <= 8; k++) begin
+          slot = k == 8 ? 0 : 1 << k;
+          map_bank(12'(b * 9 + k), b, slot, make_record());
+          if (drv_q.size() > 8) wait_sent();
+        end
+      end
+      for (int k = 0; k < 12; k++) begin
+        void'(send(req_loc_write(12'(1 << k) | 12'h800, bank_entry(k % model.nbanks, 200 + k))));
+        void'(send(req_loc_write(12'(1 << k), k % 2 ? HOST_ENTRY : bank_entry(k % model.nbanks, 220 + k))));
+      end
+      drain();
+      for (int b = 0; b < model.nbanks; b++) begin
+        for (int k = 0; k <= 8; k++) void'(send(req_record_read(12'(b * 9 + k))));
+        wait_sent();
+      end
+      for (int k = 0; k < 12; k++) begin
+        void'(send(req_loc_read(12'(1 << k))));
+        void'(send(req_loc_read(12'(1 << k) | 12'h800)));
+      end
+      void'(send(req_loc_read(12'h000)));
+      void'(send(req_loc_read(12'hFFF)));
+      drain();
 
       // Every address, read and written
       for (int a = 0; a < 256; a++) begin

@@ -14,23 +14,23 @@ memory, and moves a handle between banks, or to and from host memory, while
 traffic to that handle continues. The chip carries four instances, one per
 pipeline.
 
-The block is one flat ASAP7 level (top module ``mme``) with 16 SRAM macros,
+The block is one flat ASAP7 level (top module ``mme``) with its SRAM macros,
 clocked at 1.0 GHz. What is seen at its ports, registers and results is given
 in the MME interface specification, which this document does not repeat. Its
 main figures are listed in the following table.
 
-======================================  ==========================================  ======================
+======================================  ==========================================  ==================================
 Item                                    Value                                       Source
-======================================  ==========================================  ======================
+======================================  ==========================================  ==================================
 Core clock                              1.0 GHz at SS, 0.63 V, 100 C                Requirement
-Meter banks (``NUM_BANKS``)             8 (legal 6 to 10)                           Section 2
-Throughput                              1 request per cycle                         Section 11
-Request to result, uncontended          9 or 10 cycles, bound 12                    Section 3
-Standard cells                          155,214 at 8 banks                          Section 2 (synthesis)
-Macros                                  16 (17,719 um2)                             Platform LEF
-Core outline                            381.8 x 190.9 um at 53%                     Section 9.1
-Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate)
-======================================  ==========================================  ======================
+Meter banks (``NUM_BANKS``)             6 (legal 6 to 10)                           Section 2
+Throughput                              1 request per cycle                         Bench ``workload`` run
+Request to result, uncontended          11 or 12 cycles, bound 12                   Bench ``latency`` run
+Standard cells                          about 79,200 at 6 banks                     Estimate, quick unplaced synthesis
+Macros                                  14 at 6 banks (14,910 um2)                  Platform LEF
+Core outline                            From the netlist at 53%                     Section 9.1
+Static IR drop inside the block         about 0.5% worst, 1% share of 3%            Section 10 (estimate at 8 banks)
+======================================  ==========================================  ==================================
 
 1. Operation
 ============
@@ -40,31 +40,38 @@ location table. An ``UPDATE`` to a bank-resident handle is sent to that bank,
 which refills both buckets for the elapsed time, colors the packet, writes the
 record back and returns the result toward the result stream. A request to a
 handle in host memory or an unmapped handle, and every configuration request
-that does not need a bank, is answered at once by the lookup stage. The result
-stream carries one packet per request.
+that does not need a bank, is answered by the lookup stage through the
+short-result queue. Every result beat has a place reserved in the result
+buffer in the order of acceptance, so the results of one handle leave in that
+order whichever path they take.
 
 The migration sequencer moves one handle at a time. It freezes the handle,
-copies its record to the destination, replays the updates logged during the
-freeze, redirects the handle and unfreezes it. The freeze and the redirect are
-made by an override register that the lookup compares, so a migration takes no
-ingress cycle (section 4).
+reads its location, checks the destination slot, copies the record, commits
+the new location, replays the requests logged during the freeze and drops the
+freeze. The freeze and the redirect are made by an override register that the
+lookup compares, so a migration takes no ingress cycle (section 4).
 
 2. Units
 ========
 
 Each unit is one module in its own file. The units are listed in the
 following table with the plan's first estimates at 8 banks and the counts of
-the run record "First synthesis at eight banks" (synthesis with the
-hierarchy kept, 154,599 cells in all).
+the run record "First synthesis at eight banks" (synthesis with the hierarchy
+kept, 154,599 cells in all). The RTL has changed since, so the counts show
+where the area lay, not what it is now.
 
 ==================  ===============================================================  ============  ============
 Module              Function                                                         Estimate      Synthesis
 ==================  ===============================================================  ============  ============
-``mme_ingress``     Ingress port register, packet decode, result credits, stop       1,500         2,166
-``mme_loc``         Location table on four 256x64 SRAMs, lookup, RMW, sweep          1,500         7,352
-``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane         2,000         2,513
-``mme_bank``        Queue, record SRAM, refill, token update, forwarding             3,000 each    13,529 each
-``mme_result``      Return stations, oldest-first merge, result FIFO, port register  2,500         26,880
+``mme_ingress``     Ingress port register, decode, result credits, ingress stop      1,500         2,166
+``mme_loc``         Location table on four 256x64 SRAMs, lookup, RMW, sequencer      1,500         7,352
+                    port, sweep
+``mme_dispatch``    Dispatch station with a lookup lane and a sequencer lane,        2,000         2,513
+                    result places
+``mme_bank``        Queue, record SRAM, data register, refill, token update,         3,000 each    13,529 each
+                    forwarding
+``mme_result``      Return stations, registered two-channel merge, result buffer,    2,500         26,880
+                    short-result queue, port register
 ``mme_seq``         Command queue, override register, copy, replay, source clear     3,000         2,737
 ``mme_log``         Pending-update log of 256 entries on two register files          800           1,488
 ``mme_host``        AXI4 manager with staging SRAMs and port registers               3,500         2,202
@@ -72,12 +79,15 @@ Module              Function                                                    
 ``mme_rst``         Reset synchronizer and registered reset distribution             100
 ==================  ===============================================================  ============  ============
 
-The first synthesis gives 155,214 cells at 8 banks (22,086 flops, 19,256 um2)
-and 124,445 at 6 banks, about 15,400 cells for each bank. The banks and the
-result merge hold 87% of them, mostly in flop queues and buffers, so every
-legal bank count lies far above the plan's estimate of about 50,000 cells, and
-6 banks comes nearest. Hold repair at the SRAM inputs adds 4,000 to 10,000
-buffers after the clock tree (section 9.3). Macros, clock gates and
+The first synthesis gave 155,214 cells at 8 banks and 124,445 at 6, so
+``NUM_BANKS`` is set to 6, the legal count nearest the plan's estimate of
+about 50,000 cells. Since then the storage entries of the banks, the result
+unit and the location table load through their own clock gates instead of an
+enable on every flop, because the kit's flops have no enable pin. A quick,
+unplaced synthesis of the current RTL at 6 banks gives an estimate of about
+79,200 cells, with about 20,300 flops and about 200 clock gates. No flow run
+has been made at 6 banks yet. Hold repair at the SRAM inputs adds up to five
+buffers per input after the clock tree (section 9.3). Macros, clock gates and
 synchronizer flops sit behind the wrappers ``mme_sram_256x128``,
 ``mme_sram_256x64``, ``mme_sram_64x256``, ``mme_sram_128x64``, ``mme_icg``
 and ``mme_sync``.
@@ -94,74 +104,101 @@ request at the ingress port. The stages are listed in the following table.
 =========  ===================================================================================
 Edge       Stage
 =========  ===================================================================================
-0          Ingress register beside the ingress pins, decode
+0          Ingress register beside the ingress pins, decode, result credits taken
 1          Location SRAM samples the word address
 2          Lookup register: state, bank and slot, after the compare with the sequencer's
            override and with location words waiting to be written
-3          Dispatch station between the lookup and the bank row
+3          Dispatch station between the lookup and the bank row, result place reserved
 4 (5)      Bank SRAM read, one edge later when the bank's read phase is odd
-5          Refill register: elapsed time times rate for both buckets
-6          Token register: clamp to burst, compare and subtract the length, color
-7          Return station at the south edge of the bank row
-8          Result output register, fed by the merge, with the result FIFO bypassed when empty
-9          Result taken at the port when ``res_ready`` is high
+5 (6)      Data register: SRAM output and forwarding selects
+6 (7)      Refill register: elapsed time times rate for both buckets
+7 (8)      Token register: clamp to burst, compare and subtract the length, color
+8 (9)      Return station at the south edge of the bank row
+9 (10)     Merge register, ahead of the result buffer write
+10 (11)    Result output register, from the buffer or straight from the merge register
+11 (12)    Result taken at the port when ``res_ready`` is high
 =========  ===================================================================================
 
-The latency from the accepting edge to the edge that takes the result is 9
-cycles, or 10 when the read waits for its phase, against the bound of 12 in the
-MME interface specification, section 9. The two spare cycles are kept for one
-of two fallbacks, not both: a register after the SRAM output if the refill stage
-misses timing (section 3.2), or one more station on a long run (section 9.4).
+The latency from the accepting edge to the edge that takes the result is 11
+cycles, or 12 when the read waits for its phase. The bench's ``latency`` run
+measured 96 uncontended updates with a mean of 11.44 and a largest count of
+12 cycles, at the bound of 12 in the MME interface specification, section 9.
+No cycle is left for a further register station on the request path
+(section 9.4).
 
 3.2 Bank pipeline
 -----------------
 
 Each bank SRAM is single-port. A bank reads on even edges of its own phase and
-writes the record back three edges after the read, so it takes one operation
-every second cycle. Every bank operation (update, copy-read, copy-write, record
-read, record write and slot clear) passes the refill, token and return stages
-and writes at its read edge plus 3. Forwarding compares slot numbers whatever
-the kind, and record reads and copies take their data from the token register,
-never from the SRAM output. One level of forwarding then covers every case,
-because the second operation after a write reads the written record.
+writes the record back on an odd edge five edges after the read, so it takes
+one operation every second cycle. Every bank operation (update, record read,
+record write, copy-read, copy-write and slot clear) passes the data, refill,
+token and return stages and writes at its read edge plus 5. The SRAM output is
+registered before the refill because the run record "First synthesis at
+eight banks" shows the refill 151 ps short at SS when it follows the SRAM's
+clock-to-output directly.
+
+Two operations issued before a read write back after it: the one in the data
+stage and the one in the token register. Forwarding compares slot numbers for
+every kind of operation and takes the nearer record first. Record reads and
+copies take their data from the token register, never from the SRAM output.
 
 The token loop closes in two cycles. The refill product depends on the
 timestamps and the record's rate codes, not on the tokens, so it stays out of
 the loop. For a back-to-back update of one meter, the previous update's time
 replaces the record's ``last`` field and the previous token register replaces
 the SRAM tokens. Only the add, clamp, compare and subtract are loop-carried.
-
 A rate code is a 4-bit mantissa and a 4-bit exponent, so the refill is a
-multiply by at most 15 and a shift, with saturation at 2^20 - 1. It follows the
-SRAM clock-to-output of 218 ps, derated to 240 ps because the macros have only a
-typical view, and has about 670 ps at SS. If placed timing shows that it does
-not fit within the SLVT cap, the SRAM data is registered first, the write-back
-moves to the read edge plus 5, and forwarding gains a second level. The run
-record "First synthesis at eight banks" shows the stage 151 ps short at SS
-before any wire, so this fallback is the planned fix. It moves every later
-stage of section 3.1 by one edge, and the latency becomes 10 or 11 cycles.
+multiply by at most 15 and a shift, with saturation at 2^20 - 1.
+
+A ``RECORD_READ`` of a record whose valid bit is clear returns ``NO_RECORD``
+with zero data. A ``RECORD_WRITE`` issues on its last beat and takes the
+block's time of its header beat as ``last``.
 
 3.3 Flow control
 ----------------
 
-A bank queue holds 8 entries. Five requests can still reach a queue after
-``ing_ready`` falls: those in the ingress, location, lookup and dispatch stages,
-and the one accepted while the stop travels. Ingress therefore stops while any
-queue has fewer than 5 free entries, and the log counts as full on the same
-rule, so neither overflows.
+Five requests can still reach a bank queue, the log or the short-result queue
+after a stop flag is registered: those in the ingress, location, lookup and
+dispatch stages, and the one accepted while the flag travels. Ingress
+therefore stops on any of the conditions in the following table.
 
-Sequencer operations (copies, replays, slot clears) enter the queues through
-their own lane. The sequencer sends to a bank only when that queue's free
-entries exceed the ingress reserve of 5 plus its own operations in flight to
-it, so a replay never raises a queue to the level that stops ingress. When both
-lanes reach one queue in the same cycle, the sequencer's operation is queued
-first.
+===================================  ==========  ========================================
+Store                                Depth       Ingress stops at
+===================================  ==========  ========================================
+Bank queue, each bank                8           4 or more entries
+Record-write data queue, each bank   4           3 or more entries
+Short-result queue                   8           4 or more entries
+Pending location words               6           2 or more words
+Pending-update log                   256         252 or more entries
+Location word starved                            one cycle after a word has waited 64
+                                                 cycles for a free SRAM cycle
+Result credits                       64 beats    fewer than 5 left after the request
+===================================  ==========  ========================================
 
-Ingress takes one result credit for each result beat that a request will
-produce (1 for most kinds, 2 for ``LOC_READ`` and ``REG_READ``, 5 for
-``RECORD_READ``). The credits stand for the 64 beats of the result FIFO, so a
-full FIFO stops ingress and never a bank pipeline. A logged request returns its
-credit and takes one again at replay, ahead of ingress.
+Each bank has 4 return-station entries and one record register in the result
+unit, and issues an operation only when its result and record have a place
+there. A bank therefore has at most one record read or copy in flight.
+
+Ingress takes the result credits of a request at the port, by its kind (1 for
+most kinds, 2 for ``LOC_READ`` and ``REG_READ``, 5 for ``RECORD_READ``). The
+credits stand for the 64 beats of the result buffer, so a full buffer stops
+ingress and never a bank pipeline. A logged request returns its credits and
+takes them again at replay, when at least 5 more remain free for ingress.
+
+Sequencer operations (slot checks, copies, slot clears and replays) enter the
+bank queues through their own lane, one at a time. The sequencer sends to a
+bank only when that queue holds at most one entry and no record-write data,
+and then waits one cycle, so that the queue's flags have seen the operation
+before the next one. Replays therefore go out at most one every two cycles.
+When the lookup lane sends to the same bank in that cycle, the sequencer's
+operation waits a cycle.
+
+The result merge takes one beat per cycle from the return stations and the
+short-result queue, and a second channel takes a one-beat bank result from
+another bank in the same cycle. The two channels write the even and odd
+places of the result buffer, so the merge can outpace the port and a replay
+backlog moves into the buffer.
 
 4. Migration
 ============
@@ -171,56 +208,63 @@ credit and takes one again at replay, ahead of ingress.
 
 The sequencer takes commands from a queue of four and runs one at a time. The
 handle under migration is held in the override register, which the lookup
-compares at edge 2, so the freeze and the redirect take no ingress cycle and
-no location SRAM cycle. A migration passes the following steps, each after
-the previous one has ended.
+compares at edge 2, so the freeze and the redirect take no ingress cycle. The
+sequencer reads and writes the location table through its own port. A
+migration passes the following steps, each after the previous one has ended.
 
-1. Start. The handle's entry is read through the bypass of the
-   read-modify-write station. Commands that fail the checks of the MME
-   interface specification, section 6, end at once without a freeze.
-2. Freeze. The override is set, and from the next lookup on the handle's
-   requests go to the log.
-3. Drain. The sequencer waits until every request looked up before the
-   freeze has passed the dispatch station.
-4. Source and slot check. A copy-read goes to the source bank (a drain marker
-   for a host source) and a slot check to the destination bank. Both answers
-   return through the bank's return path and the result merge.
-5. Host transfer. A move to host memory writes one 32-byte beat with
-   half-beat strobes and waits for B. A load reads the beat, takes the
-   addressed half and waits for R.
-6. Commit. The copy-write and the source clear are sent, and the location
-   write is posted to the read-modify-write station. On ``SLOT_BUSY`` or
-   ``AXI_ERROR`` the source stays the live place instead.
-7. Replay. Logged requests go to the live place, oldest first.
-8. Drop. The override is dropped and the command's result is sent.
+1. Freeze. A command whose destination is bad ends at once with ``BAD``.
+   Otherwise the override is set, and from the next lookup on, every request
+   naming the handle goes to the log.
+2. Read location. The handle's entry is read through the bypass of the words
+   waiting to be written. An unmapped handle, or a source equal to the
+   destination, ends the migration with ``UNMAPPED`` or ``BAD`` after the
+   replay of step 6.
+3. Check destination slot. For a bank destination a slot check goes to the
+   destination bank. A valid slot ends the migration with ``SLOT_BUSY``.
+4. Copy. A bank source is read by a copy-read. A move to host memory writes
+   one 32-byte beat with half-beat strobes and waits for B, and a load reads
+   the beat and waits for R. A bank destination then gets the copy-write, and
+   a bank source its slot clear. An AXI error ends the migration with
+   ``AXI_ERROR`` and no clear.
+5. Commit. The location write is posted to the read-modify-write station,
+   and the override turns to a redirect toward the destination.
+6. Replay. Logged requests go to the destination after a commit, or back to
+   the source after an error, oldest first.
+7. Drop. The override is dropped and the command's result is sent.
 
 The source slot is cleared after every successful move out of a bank, to
 another bank or to host memory. The location write is made in the first
 cycle in which the lookups leave that location SRAM free, or in a cycle taken
-from ingress after 64 cycles without one.
+from ingress after 64 cycles without one (section 3.3).
 
 4.2 Protocol rules
 ------------------
 
-The routing of the frozen handle's requests, the order of results, the
-commit and drop conditions, the sequencer's states and the lane rules are
-those of the MME migration protocol and its Murphi models, sections 1.2 to
-2.2, which the message-level model checked for ownership, data, order and
-deadlock. The RTL must keep every one of them. The model added the following
-rules.
+The routing of the frozen handle's requests, the order of results, the commit
+and drop conditions and the sequencer's states are those of the MME migration
+protocol and its Murphi models, sections 1.2 to 2.1, and the RTL must keep
+the rules whose removal gave the counterexamples C1 to C13 of its section 5.
+The RTL meets some of them in its own way, as listed below.
 
-- The frozen handle's requests go to the log until the copy-write has passed
-  the dispatch station, and the override is not dropped before that.
-- The copy data and the slot-check answer leave the bank through its return
-  path, so every earlier result of the handle has passed the merge when the
-  sequencer holds the copy. A host source sends a drain marker through the
-  dispatch return for the same reason.
-- A refused request of the frozen handle (``RECORD_READ``, ``RECORD_WRITE``
-  or ``LOC_WRITE``) takes the route of its updates and gets its ``BUSY``
-  result where it ends, so that result stays in order.
-
-The sequencer also keeps the lane rule of section 3.3, and replayed requests
-take their result credits ahead of ingress.
+- Until the commit, every request naming the frozen handle goes to the log,
+  refused kinds included, and a refusal gets its ``BUSY`` result at replay.
+  After the commit, requests of the handle go to the log only while the log
+  is busy (an entry held, a push in the dispatch station, or a replay on its
+  way out). This keeps C1, C4 and C6.
+- The override is dropped only when the redirect has been seen for two
+  cycles, nothing of the handle is in the log or on its way in or out, and
+  the location word holds the new entry (C7, C10).
+- Result order rests on the places reserved in the result buffer at the
+  dispatch station, which that document, section 1.3, allows in place of the
+  return-path rules. A logged request reserves its place only at replay. No
+  drain marker is sent for a host source (C2, C3).
+- The location read between the freeze and the first lane operation serves
+  as the drain of requests looked up before the freeze (C5, C12).
+- The lane rule of section 3.3 replaces the reserve and the queueing order of
+  that document, section 2.2. Ingress does not count the sequencer's
+  operations, and the sequencer yields to the lookup lane instead of being
+  queued first. The bench's ``protocol`` run fails case C9 on this rule
+  (MME design review, row C9).
 
 4.3 Refusals and decisions
 --------------------------
@@ -228,26 +272,21 @@ take their result credits ahead of ingress.
 A ``LOC_WRITE`` to the handle under migration, a ``RECORD_WRITE`` or
 ``RECORD_READ`` of that handle, and a ``RECORD_WRITE`` to any handle mapped to
 its source or destination slot return ``BUSY`` (MME interface specification,
-sections 4 and 5.3). Writing the models fixed the following points.
+sections 4 and 5.3). A ``LOC_WRITE`` with a bad entry returns ``BAD`` before
+the ``BUSY`` check. Writing the models fixed the following points.
 
-- A command's result is sent when the migration ends, after the results of
-  updates of the handle accepted after the command. The per-handle order of
-  results does not include it.
-- The slot check is made after the drain, on the destination queue, and a
-  migration that finds the slot valid ends with an error return, because the
-  handle is already frozen.
+- A command's result is sent when the migration ends, and the per-handle
+  order of results does not include it (MME interface specification,
+  section 3).
+- A migration that finds the destination slot valid ends with ``SLOT_BUSY``
+  after the freeze, with its logged requests replayed at the source.
 - ``SLOT_BUSY`` sees only the slot's valid bit. Software must not migrate a
   handle into a slot that another location entry still names.
-
-A ``LOC_WRITE`` that moves a handle outside a migration, while earlier
-requests of that handle are still in a bank pipeline, lets the immediate
-results of later requests (``HOST``, ``UNMAPPED``) overtake theirs. Neither
-model covers it, and it stays open (section 12.6).
 
 5. Memories
 ===========
 
-At 8 banks the block holds 16 macros of the platform, listed in the following
+At 6 banks the block holds 14 macros of the platform, listed in the following
 table. All have typical-only Liberty views at 0.7 V and 25 C, so their timing
 carries a 10% derate each way, and every figure that rests on them is an
 estimate.
@@ -255,7 +294,7 @@ estimate.
 ===============================  ========================  ===============  =======  ==========================
 Instances                        Macro                     Size (um)        Count    Use
 ===============================  ========================  ===============  =======  ==========================
-``u_bank[i].u_ram.u_macro``      ``fakeram_256x128``       16.72 x 84.00    8        Meter records
+``u_bank[i].u_ram.u_macro``      ``fakeram_256x128``       16.72 x 84.00    6        Meter records
 ``u_loc.u_ram[j].u_macro``       ``fakeram_256x64``        16.72 x 42.00    4        Location table
 ``u_log.u_ram[k].u_macro``       ``fakeregfile_128x64``    8.36 x 33.60     2        Pending-update log
 ``u_host.u_wstage.u_macro``      ``fakeram7_64x256``       33.25 x 46.80    1        AXI write staging
@@ -271,9 +310,9 @@ models of all four. The single-port macros must not read and write in one
 cycle. The register file's read data is valid in the cycle after its read
 enable.
 
-The macros have 2,216 input pins outside their clocks: 138 on each record
-SRAM, 74 on each location SRAM, 144 on each register file and 264 on each
-staging SRAM.
+The macros have 1,940 input pins outside their clocks at 6 banks: 138 on
+each record SRAM, 74 on each location SRAM, 144 on each register file and 264
+on each staging SRAM.
 
 6. Clocking
 ===========
@@ -293,11 +332,14 @@ derates of 5% early and late on cells and nets. The macros carry 10% because
 their views are typical only. Port delays count from the mean clock arrival at
 the registers, as the MME integration notes describe.
 
-The clock tree reaches 22,086 flops at 8 banks (first synthesis), 18 macro
-clock pins and 15 clock gates. Each bank pipeline, the host staging path and
-the log have their own ``mme_icg`` gates, mapped to the kit's
-``ICGx1_ASAP7_75t_R`` with ``scan_en`` on the test enable. Gated clocks
-drive only data registers, which have no reset, because the valid flags and
+The clock tree reaches about 20,300 flops and about 200 clock gates at 6
+banks (estimate from a quick, unplaced synthesis), and 14 macro clock pins.
+Each bank pipeline, the host staging path and the log have their own
+``mme_icg`` gates, and so does every storage entry of the queues, return
+stations, result buffer and location table, which loads through its gate
+instead of an enable on each flop. The gates map to the kit's
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on the test enable. Gated clocks drive
+only data registers, which have no reset, because the valid flags and
 pointers that qualify them are on the free-running clock and are reset. The
 log's gate is also opened by its reset.
 
@@ -319,7 +361,8 @@ whose output gives ``reset_sync`` (active high). Both the fall and the rise of
 ``rst_n`` are therefore synchronized. One register per unit (``unit_reset``)
 then resets each unit synchronously. Every handshake output of the ports
 (``ing_ready``, ``res_valid`` and each AXI valid and ready output) is gated by
-``reset_sync`` or the reset of the unit behind it, so the outputs change only
+``reset_sync`` or the reset of the unit behind it. The AXI manager is reset by
+its unit reset or ``reset_sync``, so the outputs change only
 at clock edges and no port accepts a transfer while its logic is in reset. The
 bridge's AXI port is reset from the same ``rst_n`` (MME integration notes).
 
@@ -360,9 +403,10 @@ rises (MME interface specification, section 10).
 =======
 
 Every flop except the two synchronizer flops is a scan flop on one of 16
-chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement so that
-each chain stays local. The chains are balanced within one flop, about 1,380
-flops each at 8 banks. Shift runs at 10 ns with ``scan_en`` high, which also
+chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by location after
+global placement so that each chain stays local. The chains are balanced
+within one flop, about 1,270 flops each at 6 banks (from the flop estimate of
+section 6). Shift runs at 10 ns with ``scan_en`` high, which also
 opens every clock gate through its test enable. The kit's scan flops
 have no reset pin, which is why the ports are gated by ``reset_sync`` rather
 than cleared by their registers (section 7).
@@ -377,30 +421,20 @@ The core area is the cell area plus the macro area at 53% starting
 utilization, in a rectangle twice as wide as tall with the long side south.
 The floorplan script counts each flop at the size of its scan twin
 (``SDFHx1_ASAP7_75t_R``, 0.3645 um2 for 0.2916 um2), which replaces it before
-placement. The cell areas are those of the run record "First synthesis at
-eight banks". The derivation is listed in the following table.
+placement. The height is rounded up to the 0.27 um row, the width to the
+0.054 um site, and the die adds a margin of 1.08 um on each side. Because the
+script derives the outline from the netlist and ``NUM_BANKS``, the outline
+moves with every new netlist. The outlines of the runs so far are listed in
+the following table. No run at 6 banks exists yet.
 
-==================================  ================================  ================================
-Item                                8 banks                           6 banks
-==================================  ================================  ================================
-Record SRAMs (16.72 x 84.00)        11,236.0 um2                      8,426.9 um2
-Location SRAMs (4 x 16.72 x 42.00)  2,808.9 um2                       2,808.9 um2
-Log (2 x 8.36 x 33.60)              561.8 um2                         561.8 um2
-Staging (2 x 33.25 x 46.80)         3,112.2 um2                       3,112.2 um2
-Macros                              17,718.8 um2                      14,909.8 um2
-Cells, synthesis                    19,256 um2                        15,450 um2
-Cells, flops as scan twins          20,866 um2                        16,772 um2
-Core area at 53%                    72,802 um2                        59,776 um2
-Core, 2:1                           381.8 x 190.9 um (707 rows)       346.2 x 173.1 um (641 rows)
-Die                                 384.0 x 193.0 um                  348.4 x 175.2 um
-==================================  ================================  ================================
+=========  =====  ==================  ==================  =========================
+Run        Banks  Cells               Macros              Core
+=========  =====  ==================  ==================  =========================
+place-04   8      15,318 um2          17,719 um2          353.21 x 176.58 um
+=========  =====  ==================  ==================  =========================
 
-The height is rounded up to the 0.27 um row, the width to the 0.054 um site,
-and the die adds a margin of 1.08 um on each side. The plan's estimate of
-9,000 um2 of cells gave 318.1 x 159.0 um, which the synthesis replaces.
-Because the script derives the outline from the netlist and ``NUM_BANKS``,
-the figures of sections 9 and 10 below are given for 8 banks, the value that
-the RTL holds now, and move with the bank count and every new netlist.
+At 6 banks the macros take 14,910 um2 (8,427 um2 of record SRAMs, 2,809 um2
+of location SRAMs, 562 um2 of log and 3,112 um2 of staging SRAMs).
 
 9.2 Regions
 -----------
@@ -412,52 +446,55 @@ to the bank row in the north. They are listed in the following table.
 Region              Place                       Contents
 ==================  ==========================  ========================================================
 Bank row            North, full width           Record SRAMs in pairs, the west one MY and the east one
-                                                R0, pins facing a channel that holds both bank pipelines
+                                                R0, pins facing a channel that holds both bank
+                                                pipelines. Neighbouring pairs abut back to back.
 Host mover          South-west                  Write staging SRAM (MY) over the W pins, read staging
                                                 SRAM (R0) over the R pins, the mover between them, AXI
                                                 port registers along the edge
 Lookup and result   South, centre               Ingress and result port registers, the location SRAMs
-                                                in two facing pairs from about 178 to 273 um, dispatch
-                                                station and result merge in their channels
-Control             South-east                  Sequencer, registers, the log register files as a facing
-                                                pair at the east edge, and a 10 um wide area at 20%
-                                                density west of the log, kept for the overflow guard
+                                                in two facing pairs with 14 um channels, starting 4 um
+                                                west of ``ing_valid``, dispatch station and result
+                                                merge in their channels
+Control             South-east                  Sequencer, registers, the log register files as a
+                                                facing pair with a 10 um channel at the east edge, and
+                                                the overflow-guard reserve west of the log
 ==================  ==========================  ========================================================
 
-At 8 banks the pairs sit at a pitch of 95.5 um, which leaves a channel of
-62.0 um between the two SRAMs of a pair, and 55.5 um after the halos and the
-hold-buffer strips. Two bank pipelines of the first synthesis take about
-3,360 um2, or 6,330 um2 at 53%, which needs a channel of 75 um beside the
-84 um SRAMs. At 8 banks the bank logic therefore spills about a quarter of its area
-south of the bank row. At 6 banks the pitch is 115.4 um and the channel of
-75.5 um holds it. The south row sits 10.8 um above the core edge, in a band
-of 105 um under the bank row at 8 banks.
+The pairs of the bank row sit at a pitch of the core width divided by the
+number of pairs. The south row of macros sits 10.8 um above the core edge,
+which leaves room for the port registers below it. The overflow-guard
+reserve is 10 um wide and as tall as the log (33.6 um), 2 um west of the
+log's halo, held at 20% density.
 
 9.3 Halos and hold-buffer room
 ------------------------------
 
-Every macro has a halo of 2 um on each side, kept free of cells. On the pin
-side it gives the 0.31 um spaced M4 pins their access, and on every side it
-leaves room for the macro's own grid and the core grid's cut at its edge.
+Every macro has a halo of 2 um on each side, made by cutting the rows. On the
+pin side it gives the 0.31 um spaced M4 pins their access, and on every side
+it leaves room for the macro's own grid and the core grid's cut at its edge.
 
 Each SRAM input needs about 55 ps of hold at FF (50 ps derated by 10%) plus
 10 ps of uncertainty, against about 35 ps of flop clock-to-output at FF, after
 the clock tree. Repair adds two to five buffers per input. The room is sized
 for the upper figure: a strip beside each pin-side halo is held at 50% density,
-wide enough for five ``BUFx2_ASAP7_75t_R`` (0.0729 um2) per input. The strips
-are listed in the following table.
+wide enough for five ``BUFx2_ASAP7_75t_R`` (0.0729 um2) per input, rounded up
+to the site. The strips are listed in the following table.
 
-=======================  =======  ============  ==================  ==============
-Macro                    Inputs   Pin edge      Buffer area         Strip width
-=======================  =======  ============  ==================  ==============
-``fakeram_256x128``      138      84.0 um       50.3 um2            1.24 um
-``fakeram_256x64``       74       42.0 um       27.0 um2            1.30 um
-``fakeregfile_128x64``   144      33.6 um       52.5 um2            3.13 um
-``fakeram7_64x256``      264      46.8 um       96.2 um2            4.16 um
-=======================  =======  ============  ==================  ==============
+=======================  =======  ============  ==============
+Macro                    Inputs   Pin edge      Strip width
+=======================  =======  ============  ==============
+``fakeram_256x128``      138      84.0 um       1.242 um
+``fakeram_256x64``       74       42.0 um       1.296 um
+``fakeregfile_128x64``   144      33.6 um       3.132 um
+``fakeram7_64x256``      264      46.8 um       4.158 um
+=======================  =======  ============  ==============
 
-At five buffers per input the 2,216 inputs take about 808 um2, within the 47%
-of the core that the starting utilization leaves free.
+The strips and the guard reserve are partial blockages that steer global
+placement only. They are removed before placement repair because the
+legalizer rejects the taps inside them, so repair buffers can then fill them.
+In place-04 the strip beside ``u_bank[3]`` reached 56%. A keep-out that the
+legalizer accepts is still needed for the strips before the clock tree stage,
+and for the guard reserve after placement.
 
 9.4 Long runs and register stations
 -----------------------------------
@@ -495,7 +532,7 @@ Run                               Length      Registers                         
 ================================  ==========  ==================================================  ==============
 Dispatch broadcast                ~250 um     Dispatch station (edge 3) to the bank SRAM address  160 + 55
 Queue level to ingress stop       ~250 um     Bank queue count to the ingress stop register       160
-Result return                     ~250 um     Return station (edge 7), merge, output register     160 + merge
+Result return                     ~250 um     Return station (edge 8), merge, merge register      160 + merge
 Record, banks to sequencer        ~300 um     Return station to a sequencer register              190
 Record, sequencer to host mover   ~200 um     Sequencer register to the host request register     130
 AXI W, 256 bits                   ~70 um      Write staging SRAM output to the W port register    240 + 45
@@ -505,11 +542,18 @@ Read staging to sequencer         ~170 um     Read staging SRAM output to a sequ
 
 The broadcast reaches each bank on its own select line. With the bank's
 queue empty it passes only multiplexers into the SRAM address, which must be
-set up 55 ps (derated) before edge 4. The broadcast and the return are the only stations on the request path,
-so the latency of section 3.1 holds. The record paths carry migration traffic
-only and add no request latency. The W and R paths need no station because
-each staging SRAM sits over its pin group. These are estimates from the
-platform's figures until the placed timing of the flow replaces them.
+set up 55 ps (derated) before edge 4. The broadcast and the return are the
+only stations on the request path, and the latency of section 3.1 leaves no
+cycle for another. The record paths carry migration traffic only and add no
+request latency. The W and R paths need no station because each staging SRAM
+sits over its pin group. These are estimates from the platform's figures.
+
+Run place-04 (8 banks, before the SRAM data register) replaces one of them.
+Its worst path runs from a return station to the merge register, 1,359 ps
+of which about 500 ps are repeaters on the wire from the bank row. The run
+record proposes a register station on the return side, but at 12 cycles the
+latency bound has no room for it. The return run must therefore close within
+one cycle, which is open (MME design review, row F2).
 
 9.5 Pins
 --------
@@ -518,33 +562,33 @@ Every interface pin is on the south edge, alternating between M5 and M7, in
 the neighbours' order from west to east: AXI AW, W, B, AR, R, then ingress,
 then result, each bus LSB first. The ingress and result pins form one group
 of 100, centred on the edge. The 722 AXI pins, counted from the ports of the
-MME interface specification, section 1, start 5 um from the west corner. The
+MME interface specification, section 1, run from 4.992 to 143.424 um. The
 pin pitch is 0.192 um, the least common multiple of the M5 track pitch
 (0.048 um) and the M7 track pitch (0.064 um), so that every pin lies on a
 track of its layer. Each layer then has one pin every 0.384 um, with seven
 free M5 tracks or five free M7 tracks between two of its pins. The groups and
-their spans for the outline of section 9.1 are listed in the following table.
+their positions, counted from the west end of the edge, are listed in the
+following table.
 
 ==========  =======  ============  ===========================
 Group       Pins     Span (um)     Position from west (um)
 ==========  =======  ============  ===========================
-AXI AW      79       15.0          5.0 to 20.0
-AXI W       291      55.7          20.2 to 75.9
-AXI B       8        1.3           76.0 to 77.4
-AXI AR      79       15.0          77.6 to 92.6
-AXI R       265      50.7          92.7 to 143.4
-Ingress     66       12.5          182.4 to 194.9
-Result      34       6.3           195.1 to 201.4
+AXI AW      79       14.98         4.992 to 19.968
+AXI W       291      55.68         20.160 to 75.840
+AXI B       8        1.34          76.032 to 77.376
+AXI AR      79       14.98         77.568 to 92.544
+AXI R       265      50.69         92.736 to 143.424
+Ingress     66       12.48         centred with the result group
+Result      34       6.34          on the middle of the edge
 ==========  =======  ============  ===========================
 
-The write staging SRAM is centred over the ``axi_wdata`` pins (about 45 um)
-and the read staging SRAM over the ``axi_rdata`` pins (about 118 um). The
-ingress pins land beside the west pair of location SRAMs, which starts 4 um
-west of ``ing_valid``.
+The write staging SRAM is centred over the ``axi_wdata`` pins and the read
+staging SRAM over the ``axi_rdata`` pins. The ingress pins land beside the
+west pair of location SRAMs, which starts 4 um west of ``ing_valid``.
 
 Clock, reset and scan pins are on the west edge, alternating between M4 and
-M6 at a pitch of 0.96 um (five times 0.192 um), centred midway up the band south of the bank row,
-where the edge is free of macros. From south to north they are
+M6 at a pitch of 0.96 um (five times 0.192 um), centred midway up the band
+south of the bank row, where the edge is free of macros. From south to north they are
 ``scan_in[15:0]``, ``scan_en``, ``rst_n``, ``clk`` and ``scan_out[15:0]``.
 
 10. Power grid
@@ -572,8 +616,10 @@ M9       vertical     0.96 um     10.8 um     Mesh and supply pins of VDD and VS
 The SRAMs bring their supplies as M4 bars across their width, one net every
 1.536 um. The straps over them reach every bar at least three times per net,
 even over the 8.36 um register file, and meet the core's M6 straps. The M7
-straps take about 5% of the M7 tracks. The vias from M6 to M9 use spread
-cut arrays (78 nm on V6, 114 nm on V8) to keep the kit's via spacing.
+straps take about 5% of the M7 tracks. They join the M6 and M8 straps, which
+run the same way. The vias from M6 to M7 and from M8 to M9 use cut arrays at
+a pitch of 0.078 um and 0.114 um, because the default arrays break the kit's
+via spacing on V6 and V8.
 
 10.2 Static IR drop
 -------------------
@@ -581,11 +627,11 @@ cut arrays (78 nm on V6, 114 nm on V8) to keep the kit's via spacing.
 The drop is estimated at the power of the typical corner (0.7 V), at which
 3% is 21 mV per rail. The SRAM power is the stated 4 mW per 256x128, 2.5 mW per
 256x64, 3 mW per 64x256 and 2 mW per 128x64, 52 mW in all. The logic power is
-estimated at 45 mW: 22,086 flops at about 1.3 uW each with their share of the
+estimated at 45 mW at 8 banks, from the first synthesis: 22,086 flops at about 1.3 uW each with their share of the
 clock tree (from the TT Liberty's internal and pin power of
 ``SDFHx1_ASAP7_75t_R``), and about 16 mW for 133,000 other cells at 15%
-activity. The total is 97 mW, or 139 mA per rail. The power check of the workload run
-replaces the logic figure.
+activity. The total is 97 mW, or 139 mA per rail. At 6 banks the SRAM power
+falls by 8 mW. No power or IR check of a placed or routed layout has been run.
 
 Each strap segment is taken as a line fed at both ends that draws its current
 evenly, so its drop is i r L^2 / 8. Resistances are the platform's
@@ -623,17 +669,18 @@ and 35 mV (5%) if it were fed only at its ends.
 ==================================
 
 The block accepts one request per cycle while ``res_ready`` is high and no
-bank takes more than half of the bank operations. Eight banks offer four
-operations per cycle, four times the ingress rate. The workload run of the
-testbench measures the rate over at least 10,000 cycles of traffic with
+bank receives more than half of the bank operations over any eight
+consecutive requests (MME interface specification, section 9). Six banks
+offer three operations per cycle, three times the ingress rate. The bench's
+``workload`` run measures the rate over 10,000 cycles of traffic with
 migrations of loaded handles inside the window (figure
-``bench_updates_per_kcycle``, goal at least 1,000). The latency run measures
-the largest request-to-result count without contention (figure
-``bench_latency_cycles``, goal at most 12).
+``bench_updates_per_kcycle``, goal at least 1,000). On the RTL of this
+document it accepted 10,000 updates in 10,000 cycles with 2 migrations
+closed. The ``latency`` run measures the largest request-to-result count
+without contention (goal at most 12) and gave 12 cycles.
 
-The budget of the request path is given by section 3.1. Each added register
-station or the refill fallback costs one cycle, and at most two can be added
-before the bound of 12 is reached.
+The request path of section 3.1 is at the bound, so every added register
+station on it needs a cycle taken from another stage first.
 
 12. Special cases
 =================
@@ -643,28 +690,30 @@ before the bound of 12 is reached.
 
 A single meter is updated at most every second cycle, because its bank takes
 one operation every second cycle. A stream of updates to one meter fills its
-queue and holds ingress to that rate. No request is lost (section 3.3).
+queue to the stop level and holds ingress to that rate. No request is lost
+(section 3.3). The ``logfull`` run accepted such a stream at 0.503 requests
+per cycle.
 
 12.2 Full log
 -------------
 
-When the log counts as full, an update of the frozen handle stalls ingress
-until replay frees entries. The overflow guard of the late change replaces
-this stall above three-quarters occupancy, so the log's occupancy count is a
-signal of the base design.
+When the log holds 252 entries, ingress stops until replay frees entries. The
+overflow guard of the late change replaces this stall above three-quarters
+occupancy, so the log's occupancy count is a signal of the base design.
 
 12.3 Replayed results at full rate
 ----------------------------------
 
-While the result port is fully loaded, each logged update delays one result
-beat at replay, because replay takes result credits ahead of ingress. Full-rate
-ingress therefore holds while the backlog of logged updates fits the 64-beat
-result FIFO, and beyond that ingress pauses (MME interface specification,
-section 9). For example, a quarter of the traffic to a handle frozen for 600
-cycles logs 150 updates, more than the FIFO holds. A result store large enough
-for such a case (256 beats, about 8,000 flops) is not worth its area, so this
-stays a stated limit, and the workload run keeps a migrating handle's share of
-the traffic within it.
+While the result port is fully loaded, each logged request delays one result
+beat at replay, because replay takes result credits ahead of ingress. The
+second merge channel moves the backlog into the result buffer, so full-rate
+ingress holds while the backlog fits the 64-beat buffer, and beyond that
+ingress pauses (MME interface specification, section 9). The replay-backlog
+case of the ``logfull`` run kept ingress at full rate for 2,000 cycles with no
+stall. A quarter of the traffic to a handle frozen for 600 cycles logs 150
+updates, more than the buffer holds. A result store large enough for such a
+case (256 beats, about 8,000 flops) is not worth its area, so this stays a
+stated limit.
 
 12.4 Timestamp wrap
 -------------------
@@ -679,14 +728,14 @@ idle time modulo 2^24 (MME interface specification, section 5.2).
 
 An AXI error response or an occupied destination slot ends the migration as
 in section 4.1. The record stays at its source, the entry is unchanged, and
-every logged update is applied there once.
+every logged request is replayed there once.
 
 12.6 Remap outside a migration
 ------------------------------
 
-A ``LOC_WRITE`` that moves a handle from a bank to host memory, or unmaps it,
-while earlier requests of the handle are still in the bank pipeline, lets the
-immediate result of a later request leave before theirs. This breaks the
-per-handle order of results of the MME interface specification, section 3.
-It is an open point: either that section exempts remaps outside a migration,
-or the lookup holds such immediate results behind the handle's bank results.
+A ``LOC_WRITE`` can move a handle from a bank to host memory, or unmap it,
+while earlier requests of the handle are still in the bank pipeline. The
+immediate results of later requests then take the short-result queue, but
+their places in the result buffer follow those of the earlier requests, so
+the per-handle order of the MME interface specification, section 3, holds.
+No bench run is aimed at this case.

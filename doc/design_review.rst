@@ -11,7 +11,8 @@ The plan of the MME was reviewed before design work by working concrete cases
 through it: ordinary operation, limits, errors and mode changes, and its area,
 pin, timing and power budgets. A second review of the revised plan worked the
 migration, flow control and reset again. The message-level Murphi model of
-the migration protocol then found faults of its own. Each finding is entered
+the migration protocol, and the pipeline model after it, then found faults
+of their own, and the placement runs found more. Each finding is entered
 once, with the fix now in the MME design specification or the reason why
 there is none.
 
@@ -19,12 +20,15 @@ there is none.
 ===========
 
 The findings are listed in the following table. Rows R1 to R13 come from the
-first review, rows S1 to S5 from the second, and rows M1 to M5 from the
-Murphi model (MME migration protocol and its Murphi models, sections 5 and
-6). A test is named by the run of
-the testbench that exercises it (``+test=NAME``). Whether a run passes is
-recorded in the run table, not here. Cases that need a routed layout are due
-with the first full pass of the flow.
+first review and rows S1 to S5 from the second. Rows C1 to C13 are the
+counterexamples of the Murphi models (MME migration protocol and its Murphi
+models, section 5), rows N1 to N3 the points those models left open (same
+document, section 6), and rows F1 and F2 come from the placement runs. A test
+is named by the run of the testbench that exercises it (``+test=NAME``). The
+bench's ``protocol`` run holds one case for each counterexample. All twelve
+bench runs of the project were run with Verilator on commit 06d9691, and every one
+passed except ``protocol``, which fails case C9. Cases that need a routed
+layout are due with the first full pass of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +44,10 @@ with the first full pass of the flow.
        update to the same slot reads the record before the update's
        write-back, and a replay after a copy-write reads the old record.
      - high
-     - Every bank operation passes the refill, token and return stages and
-       writes at its read edge plus 3. Forwarding compares slots for every
-       kind, and reads take the token register.
+     - Every bank operation passes the data, refill, token and return stages
+       and writes at its read edge plus 5. Forwarding from the two operations
+       ahead compares slots for every kind, and reads take the token
+       register.
      - ``hazards`` (each kind one and two cycles after an update)
    * - R2
      - Location writes to two handles of one table word on consecutive cycles
@@ -68,7 +73,8 @@ with the first full pass of the flow.
        reaches ingress. A frozen handle overruns the log alike.
      - high
      - Ingress stops while any queue or the log has fewer free entries than
-       the 5 requests that can still reach it.
+       the 5 requests that can still reach it: a bank queue at 4 of 8, the
+       log at 252 of 256.
      - ``logfull`` (a full log, one meter at full rate)
    * - R5
      - Port registers clear only edges after ``rst_n`` falls, so
@@ -86,11 +92,11 @@ with the first full pass of the flow.
        cap.
      - high
      - Rate codes of a 4-bit mantissa and exponent make the refill a short
-       multiply and shift. A registered SRAM output with write-back at plus 5
-       is the fallback, inside the latency bound.
-     - Run record "First synthesis at eight banks": the stage misses by
-       151 ps before any wire, so the fallback is the planned fix. Placed
-       timing with the SLVT share is planned for the placement run.
+       multiply and shift. The SRAM output is registered and the write-back
+       moved to plus 5, which brings the latency to the bound (see F2).
+     - Run record "First synthesis at eight banks": the stage missed by
+       151 ps before the register. No placement of the registered bank
+       exists yet.
    * - R7
      - Record reads while ``res_ready`` is low produce five beats each
        against one credit each, and the result FIFO overflows.
@@ -114,22 +120,23 @@ with the first full pass of the flow.
        are counted apart, and the floorplan takes any bank count from 6 to
        10.
      - Run record "First synthesis at eight banks": 155,214 cells at 8
-       banks and 124,445 at 6, far above the estimate, so the sizing rule
-       picks 6
+       banks and 124,445 at 6, far above the estimate, so ``NUM_BANKS`` is
+       6. A quick, unplaced synthesis of the current RTL gives an estimate
+       of about 79,200 cells at 6 banks.
    * - R10
      - The latency count missed the edge at which the result is taken and
        the result FIFO's edge, so it was one or two cycles short.
      - medium
-     - Latency counts from handshake to handshake, and the output register
-       takes the merge with the FIFO bypassed when empty: 9 or 10 cycles.
-     - ``latency`` (largest count over uncontended requests)
+     - Latency counts from handshake to handshake. With the SRAM data and
+       merge registers it is 11 or 12 cycles.
+     - ``latency``: largest count 12 cycles, mean 11.44
    * - R11
      - With the AXI pins packed over the staging SRAMs, the ingress and
        result pins landed about 65 um west of the centre that the long-run
        lengths assumed.
      - medium
-     - Pins at a 0.192 um pitch, AXI from 5 to 143 um, ingress and result at
-       about 150 to 170 um, location SRAMs east of them.
+     - Pins at a 0.192 um pitch, AXI from 4.992 to 143.424 um, ingress and
+       result centred, location SRAMs starting 4 um west of ``ing_valid``.
      - Pin script and the floorplan check in CI. The pin landing in the
        layout picture is due with the first full pass.
    * - R12
@@ -150,20 +157,21 @@ with the first full pass of the flow.
        only: with five requests in flight and three queued, five replays in
        the same cycles need 10 entries of 8.
      - high
-     - The sequencer sends to a bank only when that queue's free entries
-       exceed the ingress reserve plus its own operations in flight to it.
+     - The sequencer sends to a bank only when that queue holds at most one
+       entry, one operation every second cycle, so its operation always fits
+       beside the ingress reserve.
      - ``logfull`` (a full log replayed into one bank with ingress waiting)
-       and ``migrate`` (moves under live traffic)
+       and ``migrate`` (moves under live traffic). See N1.
    * - S2
      - At full ingress rate the result port has no spare cycle for replayed
        results. A quarter of the traffic to a handle frozen for 600 cycles
        logs 150 updates whose results must wait.
      - medium
-     - No fix. Replay takes credits ahead of ingress, so full-rate ingress
-       holds while the backlog fits the 64-beat FIFO and pauses beyond it,
-       a stated limit. A 256-beat store (about 8,000 flops) is not worth its
-       area.
-     - ``workload`` (a migrating handle's share kept within the limit)
+     - A second merge channel moves the backlog into the 64-beat result
+       buffer. Beyond 64 beats ingress pauses, a stated limit. A 256-beat
+       store (about 8,000 flops) is not worth its area.
+     - ``logfull``, replay-backlog case: 2,000 cycles at full rate with no
+       stall
    * - S3
      - A record write to a handle under migration was lost without an
        error.
@@ -188,46 +196,133 @@ with the first full pass of the flow.
        minimum reset length of 4 cycles includes the added cycles.
      - ``reset`` (pulses of exactly 4 cycles at a random phase, outputs
        checked at every edge)
-   * - M1
+   * - C1
      - A move between banks commits while its copy-write waits for room in
-       the destination queue. An update looked up then goes straight to the
-       destination, reaches the empty slot first and returns ``NO_RECORD``.
+       the destination queue. An update looked up then reaches the empty
+       slot first and returns ``NO_RECORD``.
      - high
-     - The handle's requests go to the log until the copy-write has passed
-       the dispatch station, and the override is not dropped before that.
-     - Planned for ``migrate`` (a move between banks with the destination
-       queue held near its reserve and updates through the commit)
-   * - M2
-     - An update's result waits in a bank's skid buffer while the handle
-       moves to host, and a later ``HOST`` result from the dispatch return
-       leaves first.
+     - Requests of the frozen handle go to the log until the copy-write has
+       been sent and the redirect set.
+     - ``protocol`` (case C1)
+   * - C2
+     - An update's result waits in a bank's return path while the handle
+       moves to host, and a later ``HOST`` result leaves first.
      - high
-     - The copy data and the slot-check answer return through the bank's
-       return path, behind every earlier result of the handle.
-     - Planned for ``migrate`` (``res_ready`` held through a move to host
-       and back)
-   * - M3
-     - A ``HOST`` result of a host-resident handle waits in the dispatch
-       return while the handle is loaded, and a replayed result from the
-       bank leaves first.
+     - Result places are reserved at the dispatch station and released in
+       acceptance order. A logged request reserves its place at replay.
+     - ``protocol`` (case C2)
+   * - C3
+     - A ``HOST`` result of a host-resident handle waits while the handle is
+       loaded, and a replayed result from the bank leaves first.
      - high
-     - A drain marker for a host source passes the dispatch return before
-       the copy is taken.
-     - Planned for ``migrate`` (``res_ready`` held through a load)
-   * - M4
-     - A ``RECORD_READ`` of the frozen handle refused at lookup returns
-       ``BUSY`` ahead of the results of updates logged before it.
+     - As C2. No drain marker is needed.
+     - ``protocol`` (case C3)
+   * - C4
+     - A refused request of the frozen handle returns ``BUSY`` ahead of the
+       results of updates logged before it.
      - medium
-     - Refused requests of the frozen handle take the route of its updates
-       and get ``BUSY`` where they end.
-     - Planned for ``migrate`` (refused requests between logged updates,
-       results checked in order)
-   * - M5
-     - A ``LOC_WRITE`` that moves a handle out of a bank outside a
-       migration lets the immediate result of a later request overtake the
-       results still in the bank pipeline.
+     - Until the commit every request naming the handle is logged, and a
+       refusal is answered at replay.
+     - ``protocol`` (case C4)
+   * - C5
+     - Without a drain, an update looked up before the freeze is applied to
+       the abandoned source record.
+     - high
+     - The location read lies between the freeze and the first lane
+       operation.
+     - ``protocol`` (case "C5, C12")
+   * - C6
+     - An update on its way into the log is overtaken by a later one, or the
+       override drops with it on its way in.
+     - high
+     - The log counts as busy with a push in the dispatch station or a
+       replay on its way out.
+     - ``protocol`` (case C6)
+   * - C7
+     - The override drops as soon as the location write is made, and a lookup
+       that read the old word updates the source.
+     - high
+     - The override drops only after the redirect has been seen, the log is
+       quiet and the location word holds the new entry.
+     - ``protocol`` (case "C7, C13")
+   * - C8
+     - A source slot left valid makes a later migration into it return
+       ``SLOT_BUSY``.
      - medium
-     - Open. Either the per-handle result order exempts remaps outside a
-       migration, or the lookup holds such results back. Neither Murphi
-       model covers remaps outside a migration.
-     - None yet
+     - Source clear after every successful move out of a bank (S4).
+     - ``protocol`` (case C8) and ``migrate``
+   * - C9
+     - Traffic to the destination bank at one request every second cycle
+       keeps its queue from the level at which the sequencer may send, and
+       the migration waits as long as the traffic lasts.
+     - high
+     - Open. The models' fix, ingress counting a waiting sequencer operation
+       as a taken entry, is not in the RTL, whose lane sends only into a
+       queue of at most one entry and yields to the lookup lane.
+     - ``protocol`` (case C9) fails: the migration accepted at edge 3,326
+       ended at edge 3,874, after the traffic to its bank stopped at edge
+       3,725
+   * - C10
+     - The override drops while the lookup register holds an update of the
+       handle bound for the log, and nothing replays it.
+     - high
+     - The drop waits until nothing of the handle is in the log or on its
+       way in.
+     - ``protocol`` (case C10)
+   * - C11
+     - A ``RECORD_READ`` one bank cycle after an update of the same slot
+       misses it when only update-after-update is forwarded.
+     - high
+     - As R1.
+     - ``hazards``
+   * - C12
+     - The copy-read reaches the source queue with the last update looked up
+       before the freeze and copies the record without it.
+     - high
+     - As C5.
+     - ``protocol`` (case "C5, C12")
+   * - C13
+     - A ``LOC_WRITE`` of another handle in the same word writes the old word
+       back over the redirect.
+     - high
+     - As R2.
+     - ``hazards`` and ``protocol`` (case "C7, C13")
+   * - N1
+     - The models could not show the lane reserve, or ingress counting the
+       sequencer's operations, to be needed, because three logged requests
+       cannot fill a queue.
+     - low
+     - The lane rule of the RTL stands in for both (S1).
+     - ``logfull`` full-log case: 257 updates accepted with the load held, then replayed
+       into one bank. The waiting ingress requests are of the same handle
+       and go to the log, so no ingress traffic competes for that bank.
+   * - N2
+     - The pipeline model found no counterexample, within its time limit,
+       for dropping the override before the location SRAM write.
+     - low
+     - Undecided, so the drop waits for the write (C7).
+     - None
+   * - N3
+     - A ``LOC_WRITE`` that moves a handle outside a migration let the
+       immediate result of a later request overtake results still in a bank
+       pipeline.
+     - medium
+     - Result places are reserved in acceptance order for every result
+       beat, immediate ones included (C2).
+     - None aimed at it. Neither model covers remaps.
+   * - F1
+     - The hold strips and the guard reserve are partial blockages removed
+       before placement repair, because the legalizer rejects taps inside
+       them, so repair buffers can fill them.
+     - medium
+     - Open. A keep-out that the legalizer accepts is needed before the
+       clock tree stage.
+     - place-04: the strip beside ``u_bank[3]`` is 56% filled against 50%
+   * - F2
+     - The worst path of place-04 runs from a return station to the merge
+       register, with about 500 ps of repeaters in 1,359 ps.
+     - high
+     - Open. The run record proposes a return-side station, but the latency
+       is at the bound of 12, so the path must close in one cycle.
+     - place-04 (8 banks, before the SRAM data register). No run at 6
+       banks exists.

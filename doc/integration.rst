@@ -18,9 +18,10 @@ neighbours.
 1. Deliverables
 ===============
 
-The views handed to the chip are listed in the following table. Each is built
-by the project's Makefile from the closed database, and again for the late
-ECO.
+The views handed to the chip are listed in the following table. Each is to
+be built by the project's Makefile from the closed database, and again for
+the late ECO. None exists yet, because the flow runs so far end at placement
+and no clock tree, routing or sign-off run has been made.
 
 =================  ===============================================================
 View               Contents
@@ -33,8 +34,9 @@ SPEF               Extracted parasitics of the block
 SDC                The block's ``func`` and ``shift`` constraints
 =================  ===============================================================
 
-The block contains 16 macros of the ASAP7 platform (``fakeram_256x128``,
-``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeram7_64x256``). The chip
+At 6 banks the block contains 14 macros of the ASAP7 platform (six
+``fakeram_256x128``, four ``fakeram_256x64``, two ``fakeregfile_128x64`` and
+two ``fakeram7_64x256``). The chip
 must read the same LEF and GDS of these macros as the block did. Their Liberty
 views are typical only (0.7 V, 25 C), so the block's timing through them
 carries a 10% derate each way, and the timing model's figures on those paths
@@ -67,9 +69,10 @@ West         ``scan_in[15:0]``, ``scan_out[15:0]``        32
 ===========  ===========================================  =======
 
 The pitch and the position of every group are derived in the MME design
-specification, section 9.5. The AXI pins span about 138 um from 5 um off the
-west end of the south edge at a pitch of 0.192 um, and the ingress and result
-pins 19 um at the centre of the edge. The bridge and the pipeline must place
+specification, section 9.5. The AXI pins run from 4.992 to 143.424 um from
+the west end of the south edge at a pitch of 0.192 um, and the ingress and
+result pins span 19 um at the centre of the edge. The clock, reset and scan
+pins stand 0.96 um apart. The bridge and the pipeline must place
 their own pins facing these spans so that no bus crosses another in the
 channel.
 
@@ -115,7 +118,8 @@ for setup and 10 ps for hold, and its derates are 5% on cells and nets.
 both its fall and its rise. It must be held low for at least 4 cycles of
 ``clk`` (MME design specification, section 7.2). From the second edge after
 the fall, or the third when the fall lands in the synchronizer's setup and
-hold window, every handshake output of the block is low. The block leaves
+hold window, every handshake output of the block is low. The AXI outputs are
+gated by the synchronized reset as well as by the AXI manager's own reset. The block leaves
 reset, runs its sweep and raises ``ing_ready`` at most 270 cycles after
 ``rst_n`` rises.
 
@@ -147,11 +151,10 @@ The static IR drop is limited to 3% per rail for the chip as a whole, and the
 drops of the levels add. The block takes 1% of it (7 mV at 0.7 V) from its M9
 pins down, and the chip's grid above those pins gets the other 2%. Feeding
 each strap every 50 um costs about 0.3% along the strap. The block's
-estimated power is 97 mW, of which 52 mW is the stated SRAM power and 45 mW
-the estimated logic of the first synthesis at 8 banks, which draws 139 mA on
-each rail.
-These are estimates until the power check of the block's workload run gives
-the figure.
+estimated power is 97 mW at 8 banks, of which 52 mW is the stated SRAM
+power and 45 mW the estimated logic of the first synthesis, which draws
+139 mA on each rail. At 6 banks the SRAM power falls to 44 mW. These are
+estimates, and no power check of a placed or routed layout has been run.
 
 6. Neighbours
 =============
@@ -162,8 +165,8 @@ The block assumes the following of the chip around it.
   2^14 units, and its timestamps never decrease except at a wrap (MME
   interface specification, section 5.1).
 - The pipeline takes results at full rate for the block's stated throughput.
-  While ``res_ready`` is low, ingress pauses once the 64-beat result FIFO is
-  committed.
+  While ``res_ready`` is low, ingress pauses once the 64-beat result buffer
+  is committed.
 - The bridge accepts single-beat INCR bursts of 32 bytes with ID 0, byte
   strobes on half a beat, and at most one outstanding transaction, and
   returns OKAY or EXOKAY for a completed access.

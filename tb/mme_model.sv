@@ -233,8 +233,27 @@ package mme_model_pkg;
       tag      = 0;
       beat     = 0;
       wrecord  = 0;
-      lock_a      = -1;
-      lock_b      = -1;
+      lock_a          = -1;
+      lock_b          = -1;
+      epoch           = 0;
+      time_after      = 0;
+      beats           = 1;
+      lazy            = 0;
+      exp_status      = 0;
+      exp_color       = 3;
+      may_busy        = 0;
+      maybe_logged    = 0;
+      win             = null;
+      reg_addr        = 0;
+      lo_count        = 0;
+      acc_outstanding = 0;
+      acc_mig_total   = 0;
+      has_override    = 0;
+      skip_data       = 0;
+      ovr_status      = 0;
+      got_status      = -1;
+      got_color       = -1;
+      done            = 0;
       axi_resp    = 0;
       axi_latency = -1;
       note        = "";
@@ -272,6 +291,21 @@ package mme_model_pkg;
     int           pending;
     bit           have_w;
     logic [127:0] wrecord;
+
+    function new();
+      cmd         = null;
+      to_host     = 0;
+      error       = 0;
+      handle      = 0;
+      src_entry   = 0;
+      dest_entry  = 0;
+      chain       = 0;
+      switched    = 0;
+      result_seen = 0;
+      pending     = 0;
+      have_w      = 0;
+      wrecord     = 0;
+    endfunction
   endclass
 
   class axi_plan;
@@ -281,6 +315,15 @@ package mme_model_pkg;
     int          resp;
     int          latency;
     mwin         win;
+
+    function new();
+      write   = 0;
+      addr    = 0;
+      odd     = 0;
+      resp    = 0;
+      latency = -1;
+      win     = null;
+    endfunction
   endclass
 
   // ====================================================================
@@ -325,11 +368,16 @@ package mme_model_pkg;
     int           windows_closed;
 
     function new();
-      nbanks       = 8;
-      at_edge         = 0;
-      errors       = 0;
-      max_messages = 40;
-      verbose      = 0;
+      nbanks           = 8;
+      at_edge          = 0;
+      errors           = 0;
+      max_messages     = 40;
+      verbose          = 0;
+      updates_accepted = 0;
+      results_total    = 0;
+      busy_refusals    = 0;
+      windows_closed   = 0;
+      for (int i = 0; i < 8; i++) status_seen[i] = 0;
       reset();
     endfunction
 
@@ -978,7 +1026,13 @@ package mme_model_pkg;
       ready_pct   = 100;
       latency_min = 1;
       latency_max = 4;
-      random_ids  = 1;
+      random_ids      = 1;
+      writes          = 0;
+      reads           = 0;
+      error_responses = 0;
+      stall_cycles    = 0;
+      wdata           = 0;
+      wstrb           = 0;
       reset();
     endfunction
 
@@ -990,8 +1044,10 @@ package mme_model_pkg;
       rplan     = null;
       b_pending = 0;
       b_shown   = 0;
+      b_wait    = 0;
       r_pending = 0;
       r_shown   = 0;
+      r_wait    = 0;
       hold_aw   = 0;
       hold_w    = 0;
       hold_ar   = 0;

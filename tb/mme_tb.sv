@@ -17,6 +17,13 @@ package mme_bench_pkg;
     bit          last;
     logic [63:0] data;
     mreq         r;
+
+    function new();
+      idle = 0;
+      last = 0;
+      data = 0;
+      r    = null;
+    endfunction
   endclass
 
   class mme_bench;
@@ -95,6 +102,25 @@ package mme_bench_pkg;
       rise_cycle        = -100;
       first_fall_cycle  = -100;
       first_ready_cycle = -1;
+      finished          = 0;
+      cur               = null;
+      ing_accepts       = 0;
+      ing_stall_cycles  = 0;
+      pkt_need          = 1;
+      res_beats         = 0;
+      beats_owed        = 0;
+      beats_owed_max    = 0;
+      late_fall         = 0;
+      in_reset          = 0;
+      ever_reset        = 0;
+      resets            = 0;
+      gen_ts            = 0;
+      latency_max       = 0;
+      case_misses       = 0;
+      reset_request     = 0;
+      reset_phase       = 0.5;
+      stop_traffic      = 0;
+      mig_pending       = 0;
     endfunction
 
     // ====================================================================
@@ -1759,23 +1785,27 @@ package mme_bench_pkg;
       void'(send(req_migrate(12'h250, bank_entry(2, 90))));
       drain();
 
-      // C9: migration into a bank whose queue another handle keeps busy
+      // C9: migration into a bank whose queue another handle keeps busy,
+      // at several alignments of the command to that traffic
       note("C9");
-      void'(send(req_migrate(h, bank_entry(4 % model.nbanks, 92), 0, 8)));
-      drain();
-      for (int k = 0; k < 20; k++) begin
-        void'(send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1))));
-        void'(send(req_update(12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
+      for (int round = 0; round < 6; round++) begin
+        void'(send(req_migrate(h, bank_entry(4 % model.nbanks, 92 + round % 2), 0, 8)));
+        drain();
+        for (int k = 0; k < 20 + round; k++) begin
+          void'(send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1))));
+          void'(send(req_update(12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
+        end
+        if (round % 2 == 1) void'(send(req_update(12'(12'h300 + 3), 16'(random.range(10, 600)), next_ts(0))));
+        m = send(req_migrate(h, bank_entry(1, 93 + round % 2)));
+        for (int k = 0; k < 200; k++) begin
+          u = send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1)));
+          void'(send(req_update(k % 3 == 0 ? h : 12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
+        end
+        drain();
+        $display("protocol: C9 round %0d, migration accepted at edge %0d, ended at edge %0d, traffic to its bank until edge %0d",
+                 round, m.accept_edge, m.result_edge, u.accept_edge);
+        if (m.result_edge > u.accept_edge) fail($sformatf("C9 round %0d: the migration did not end while the traffic to its destination bank went on", round));
       end
-      m = send(req_migrate(h, bank_entry(1, 93)));
-      for (int k = 0; k < 200; k++) begin
-        u = send(req_update(12'(12'h300 + 1), 16'(random.range(10, 600)), next_ts(1)));
-        void'(send(req_update(k % 3 == 0 ? h : 12'(12'h300 + 2 + k % 4), 16'(random.range(10, 600)), next_ts(0))));
-      end
-      drain();
-      $display("protocol: C9 migration accepted at edge %0d, ended at edge %0d, traffic to its bank until edge %0d",
-               m.accept_edge, m.result_edge, u.accept_edge);
-      if (m.result_edge > u.accept_edge) fail("C9: the migration did not end while the traffic to its destination bank went on");
 
       // C10: updates on every cycle around B and R responses, with and
       // without errors

@@ -173,6 +173,7 @@ module mme
   logic [NUM_BANKS-1:0]  bank_data_credit;
   logic [NUM_BANKS-1:0]  bank_stop;
   logic [NUM_BANKS-1:0]  bank_seq_ok;
+  logic [NUM_BANKS-1:0]  bank_seq_wait;
 
   // Short results, log and commands
   logic                  short_valid;
@@ -371,6 +372,7 @@ module mme
       .result        (bank_result[i]),
       .result_record (bank_record[i]),
       .stop          (bank_stop[i]),
+      .seq_wait      (bank_seq_wait[i]),
       .seq_ok        (bank_seq_ok[i])
     );
   end
@@ -440,6 +442,7 @@ module mme
     .seq_op_result         (seq_op_result),
     .seq_op_ready          (seq_op_ready),
     .bank_seq_ok           (bank_seq_ok),
+    .bank_seq_wait         (bank_seq_wait),
     .short_seq_ok          (short_seq_ok),
     .copy_valid            (copy_valid),
     .copy_record           (copy_record),

@@ -29,6 +29,7 @@ module mme_bank
   output logic [127:0] result_record,
 
   // Queue flags
+  input  logic         seq_wait,
   output logic         stop,
   output logic         seq_ok
 );
@@ -607,17 +608,38 @@ module mme_bank
   // ====================================================================
 
   // Ingress stops while fewer entries are free than the requests that can
-  // still arrive, and at most two of those are record writes. The
-  // sequencer sends only into a nearly empty queue, at most one operation
-  // every second cycle, so its own operation always fits too.
+  // still arrive, and at most two of those are record writes. An operation
+  // that the sequencer holds for this bank counts as one more taken entry
+  // in both queues, so ingress leaves it room.
+  //
+  // The sequencer sends only while more entries are free than the ingress
+  // reserve. It prefers a nearly empty queue, so that replays do not lift
+  // the queue to the stop level under normal traffic. Traffic at the bank's
+  // own rate can hold the queue just below that level, so after 8 cycles of
+  // waiting, or once ingress has stopped for it, it takes any entry that
+  // the reserve allows.
+  logic [3:0] seq_age;
+  logic       seq_urgent;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      stop   <= 1'b1;
-      seq_ok <= 1'b0;
+      stop       <= 1'b1;
+      seq_ok     <= 1'b0;
+      seq_age    <= 4'd0;
+      seq_urgent <= 1'b0;
     end else begin
-      stop   <= sweeping | (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT)) |
-                (data_count_next > 3'(DATA_DEPTH - 2));
-      seq_ok <= ~sweeping & (queue_count_next <= 4'd1) & (data_count_next == 3'd0);
+      stop       <= sweeping |
+                    (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT)) |
+                    (data_count_next > 3'(DATA_DEPTH - 2)) |
+                    (seq_wait & (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT - 1))) |
+                    (seq_wait & (data_count_next > 3'(DATA_DEPTH - 3)));
+      seq_ok     <= ~sweeping &
+                    ((queue_count_next <= 4'(QUEUE_DEPTH - IN_FLIGHT - 2)) |
+                     (seq_urgent & (queue_count_next <= 4'(QUEUE_DEPTH - IN_FLIGHT - 1)))) &
+                    (data_count_next <= 3'(DATA_DEPTH - 3));
+      seq_age    <= seq_wait ? seq_age + 4'(~seq_age[3]) : 4'd0;
+      seq_urgent <= seq_wait &
+                    (seq_urgent | seq_age[3] | (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT - 1)));
     end
   end
 

@@ -46,6 +46,7 @@ module mme_seq
   output short_result_t        seq_op_result,
   input  logic                 seq_op_ready,
   input  logic [NUM_BANKS-1:0] bank_seq_ok,
+  output logic [NUM_BANKS-1:0] bank_seq_wait,
   input  logic                 short_seq_ok,
 
   // Copy data
@@ -157,9 +158,10 @@ module mme_seq
   // Sequencer lane
   // ====================================================================
 
-  // One operation is presented at a time. A bank operation waits for room
-  // in its queue and then for a cycle's gap, so the queue flag has seen it
-  // before the next one is sent.
+  // One operation is presented at a time. A bank operation is announced
+  // to its bank a cycle before it may be sent, so the bank's ingress stop
+  // has counted it. After a send the lane keeps a cycle's gap, so the queue
+  // flag has seen it before the next one is sent.
   logic        lane_busy;
   logic        lane_bank;
   logic        lane_wait;
@@ -168,11 +170,23 @@ module mme_seq
   logic        lane_free;
   logic        lane_done;
 
-  assign lane_free = lane_bank ? bank_seq_ok[lane_target[BANK_BITS-1:0]] & ~lane_wait : short_seq_ok;
+  assign lane_free = lane_bank ?
+                     bank_seq_ok[lane_target[BANK_BITS-1:0]] & bank_seq_wait[lane_target[BANK_BITS-1:0]] & ~lane_wait :
+                     short_seq_ok;
   assign seq_op_valid   = lane_busy & lane_free;
   assign seq_op_to_bank = lane_bank;
   assign seq_op_bank    = lane_target;
   assign lane_sent      = seq_op_valid & seq_op_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_seq_wait <= '0;
+    end else begin
+      for (int i = 0; i < NUM_BANKS; i++) begin
+        bank_seq_wait[i] <= lane_busy & lane_bank & (lane_target == 4'(i));
+      end
+    end
+  end
 
   // ====================================================================
   // Replay

@@ -86,6 +86,8 @@ module mme_loc
   logic                     write_any;
   logic [2:0]               write_entry;
   logic [PENDING-1:0]       pending_written;
+  logic [1:0]               candidate_sram;
+  logic [9:0]               written_word;
 
   // Lookups take their SRAM first and the sequencer port reads an SRAM
   // that the lookup leaves free. One pending word a cycle is written to an
@@ -104,14 +106,16 @@ module mme_loc
       side_select[seq_loc_handle[3:2]] = 1'b1;
     end
     for (int k = PENDING - 1; k >= 0; k--) begin
-      if (pending_valid[k] & ~read_select[pending_word[k][1:0]] & ~side_select[pending_word[k][1:0]]) begin
+      candidate_sram = 2'(pending_word[k]);
+      if (pending_valid[k] & ~read_select[candidate_sram] & ~side_select[candidate_sram]) begin
         write_any   = ~sweeping;
         write_entry = 3'(k);
       end
     end
+    written_word = pending_word[write_entry];
     if (write_any) begin
-      write_select[pending_word[write_entry][1:0]] = 1'b1;
-      pending_written[write_entry]                 = 1'b1;
+      write_select[written_word[1:0]] = 1'b1;
+      pending_written[write_entry]    = 1'b1;
     end
   end
 
@@ -131,7 +135,7 @@ module mme_loc
     for (int j = 0; j < 4; j++) begin
       ram_ce[j]    = read_select[j] | side_select[j] | write_select[j] | sweeping;
       ram_we[j]    = write_select[j] | sweeping;
-      ram_addr[j]  = pending_word[write_entry][9:2];
+      ram_addr[j]  = written_word[9:2];
       ram_wdata[j] = pending_data[write_entry];
       if (side_select[j]) begin
         ram_addr[j] = seq_loc_handle[11:4];

@@ -240,7 +240,7 @@ module mme_seq
     case (state)
       IDLE: begin
         if (command_count != 3'd0) begin
-          state_next = destination_bad ? FINISH : LOCATE;
+          state_next = state_t'(destination_bad ? FINISH : LOCATE);
         end
       end
       LOCATE: begin
@@ -248,35 +248,35 @@ module mme_seq
           if ((seq_entry.state == STATE_UNMAPPED) | source_bad_entry(seq_entry.state, {seq_entry.bank, seq_entry.slot})) begin
             state_next = REPLAY;
           end else begin
-            state_next = (destination.state == STATE_BANK) ? CHECK : SOURCE;
+            state_next = state_t'((destination.state == STATE_BANK) ? CHECK : SOURCE);
           end
         end
       end
       CHECK: begin
         if (copy_valid) begin
-          state_next = copy_record[127] ? REPLAY : SOURCE;
+          state_next = state_t'(copy_record[127] ? REPLAY : SOURCE);
         end
       end
       SOURCE: begin
         if (from_host) begin
           state_next = HOST_LOAD;
         end else if (copy_valid) begin
-          state_next = to_host ? HOST_STORE : COPY;
+          state_next = state_t'(to_host ? HOST_STORE : COPY);
         end
       end
       HOST_LOAD: begin
         if (host_rsp_valid) begin
-          state_next = host_rsp_error ? REPLAY : COPY;
+          state_next = state_t'(host_rsp_error ? REPLAY : COPY);
         end
       end
       HOST_STORE: begin
         if (host_rsp_valid) begin
-          state_next = host_rsp_error ? REPLAY : CLEAR;
+          state_next = state_t'(host_rsp_error ? REPLAY : CLEAR);
         end
       end
       COPY: begin
         if (lane_sent) begin
-          state_next = from_host ? COMMIT : CLEAR;
+          state_next = state_t'(from_host ? COMMIT : CLEAR);
         end
       end
       CLEAR: begin

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Table of flow runs of the MME
+.. ----------------------------------------------------------------------
+
+==============
+MME run table
+==============
+
+Each row below is one run that decided something. Its record, of the same
+name, gives the tool's own lines, the cause and the fix. Setup figures are at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks, and hold figures at the
+fast corner with ideal clocks, until a clock tree exists. No run has reached
+global routing, so overflow and DRC counts are not yet available.
+
+=============  ===========  =====  =============  ==========  ========  ========  =====  ===========================
+Run            Stage        Banks  WNS (ps)       TNS (ns)    Hold      Overflow  DRC    Area
+=============  ===========  =====  =============  ==========  ========  ========  =====  ===========================
+synth-first    synthesis    8      -151.2         -18.9       -14.5     n/a       n/a    155,214 cells, 19,256 um2
+place-01       placement    8      -382.6         -2,128.5    -13.0     n/a       n/a    158,598 cells, 55.1% util.
+place-02       placement    8      -569.9         -3,083.9    -11.6     n/a       n/a    178,408 cells, 58.3% util.
+place-03       placement    8      -273.8         -1,728.7    -11.7     n/a       n/a    178,756 cells, 58.5% util.
+place-04       placement    8      -417.1         -217.9      -12.1     n/a       n/a    117,632 cells, 57.5% util.
+place-05       placement    6      -118.8         -54.5       -11.7     n/a       n/a    103,108 cells, 57.8% util.
+=============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

@@ -22,4 +22,5 @@ place-02       placement    8      -569.9         -3,083.9    -11.6     n/a     
 place-03       placement    8      -273.8         -1,728.7    -11.7     n/a       n/a    178,756 cells, 58.5% util.
 place-04       placement    8      -417.1         -217.9      -12.1     n/a       n/a    117,632 cells, 57.5% util.
 place-05       placement    6      -118.8         -54.5       -11.7     n/a       n/a    103,108 cells, 57.8% util.
+place-06       placement    6      -321.5         -190.0      -11.5     n/a       n/a    102,823 cells, 57.7% util.
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

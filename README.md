@@ -14,9 +14,9 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Placed layout, run place-04](doc/layout.png)
+![Placed layout, run place-06](doc/layout.png)
 
-The picture shows the placed database of run place-04, at eight banks (placement density
+The picture shows the placed database of run place-06 (placement density
 over the macros and pins, drawn by `scripts/layout_image.tcl`): the record
 SRAMs in mirrored pairs along the north edge, the staging SRAMs south-west,
 the location SRAMs south-centre and the log south-east, with every interface
@@ -32,13 +32,13 @@ below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -118.8 ps after placement, ideal clocks (target at this stage: -50 ps) | place-05 |
-| Hold at FF | no violation | -11.7 ps with ideal clocks, before hold repair | place-05 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -321.5 ps after placement, ideal clocks (target at this stage: -50 ps); the previous RTL reached -118.8 ps | place-06 (place-05) |
+| Hold at FF | no violation | -11.5 ps with ideal clocks, before hold repair | place-06 |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench `+test=workload`, commit 296f61e |
 | Latency, request to result | at most 12 cycles | 12 | bench `+test=latency`, commit 296f61e |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 85,212 synthesized at 6 banks, 103,108 after placement repair | place-05 |
-| SLVT share | at most 25% of cells | 9.1% | place-05 |
-| Starting utilization | 53% | 53.0% | place-05 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 85,251 synthesized at 6 banks, 102,823 after placement repair | place-06 |
+| SLVT share | at most 25% of cells | 7.1% | place-06 |
+| Starting utilization | 53% | 53.0% | place-06 |
 | Static IR drop | at most 3% per rail | not measured (no routed grid) | none |
 | Port budgets | ingress and result 400 ps, AXI 550 ps | constraints pass `signoff run --early` | CI |
 | Sign-off | SIGNOFF PASS | no whole run yet | none |

@@ -26,8 +26,9 @@ models, section 5), rows N1 to N3 the points those models left open (same
 document, section 6), and rows F1 and F2 come from the placement runs. A test
 is named by the run of the testbench that exercises it (``+test=NAME``). The
 bench's ``protocol`` run holds one case for each counterexample. All twelve
-bench runs of the project were run with Verilator on commit 06d9691, and every one
-passed except ``protocol``, which fails case C9. Cases that need a routed
+bench runs of the project passed through ``signoff run --only
+design,bench`` on commit 296f61e, ``protocol`` included, after the fix of
+case C9 in commit 90ac827. Cases that need a routed
 layout are due with the first full pass of the flow.
 
 .. list-table::
@@ -157,9 +158,11 @@ layout are due with the first full pass of the flow.
        only: with five requests in flight and three queued, five replays in
        the same cycles need 10 entries of 8.
      - high
-     - The sequencer sends to a bank only when that queue holds at most one
-       entry, one operation every second cycle, so its operation always fits
-       beside the ingress reserve.
+     - The sequencer sends to a bank only while that queue holds at most
+       one entry, or two after eight cycles of waiting, one operation every
+       second cycle, and ingress counts the operation it holds as a taken
+       entry, so the queue holds at most 2 + 5 + 1 = 8 entries. This bound
+       is reasoned from the RTL and not proved.
      - ``logfull`` (a full log replayed into one bank with ingress waiting)
        and ``migrate`` (moves under live traffic). See N1.
    * - S2
@@ -256,12 +259,13 @@ layout are due with the first full pass of the flow.
        keeps its queue from the level at which the sequencer may send, and
        the migration waits as long as the traffic lasts.
      - high
-     - Open. The models' fix, ingress counting a waiting sequencer operation
-       as a taken entry, is not in the RTL, whose lane sends only into a
-       queue of at most one entry and yields to the lookup lane.
-     - ``protocol`` (case C9) fails: the migration accepted at edge 3,326
-       ended at edge 3,874, after the traffic to its bank stopped at edge
-       3,725
+     - Ingress counts an operation that the sequencer holds for a bank as
+       a taken entry of that queue, and the sequencer sends while the queue
+       holds at most one entry, or at most two after eight cycles of
+       waiting or once ingress has stopped for it (commit 90ac827).
+     - ``protocol`` (case C9, six alignments to the traffic): each migration
+       now ends 113 to 166 edges after it is accepted while the traffic goes
+       on
    * - C10
      - The override drops while the lookup register holds an update of the
        handle bound for the log, and nothing replays it.

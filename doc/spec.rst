@@ -189,10 +189,12 @@ takes them again at replay, when at least 5 more remain free for ingress.
 Sequencer operations (slot checks, copies, slot clears and replays) enter the
 bank queues through their own lane, one at a time. The sequencer sends to a
 bank only when that queue holds at most one entry and no record-write data,
-and then waits one cycle, so that the queue's flags have seen the operation
-before the next one. Replays therefore go out at most one every two cycles.
-When the lookup lane sends to the same bank in that cycle, the sequencer's
-operation waits a cycle.
+or at most two entries after eight cycles of waiting or once ingress has
+stopped for it. The operation it holds counts as a taken entry in that
+queue's ingress stop, which then acts at three entries, and it waits one
+cycle before it is sent, so that the stop has seen it. Replays therefore go
+out at most one every two cycles. When the lookup lane sends to the same
+bank in that cycle, the sequencer's operation waits a cycle.
 
 The result merge takes one beat per cycle from the return stations and the
 short-result queue, and a second channel takes a one-beat bank result from
@@ -260,11 +262,10 @@ The RTL meets some of them in its own way, as listed below.
   drain marker is sent for a host source (C2, C3).
 - The location read between the freeze and the first lane operation serves
   as the drain of requests looked up before the freeze (C5, C12).
-- The lane rule of section 3.3 replaces the reserve and the queueing order of
-  that document, section 2.2. Ingress does not count the sequencer's
-  operations, and the sequencer yields to the lookup lane instead of being
-  queued first. The bench's ``protocol`` run fails case C9 on this rule
-  (MME design review, row C9).
+- The lane rule of section 3.3 replaces the queueing order of that document,
+  section 2.2. Ingress counts an operation that the sequencer holds for a
+  bank as a taken entry of that queue, and the sequencer yields to the
+  lookup lane instead of being queued first (C9, fixed in commit 90ac827).
 
 4.3 Refusals and decisions
 --------------------------

@@ -46,8 +46,22 @@ below, each with the run that gave it.
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
 124,445 cells at 6 banks and 155,214 at 8, run synth-first; the RTL has
-since been made smaller). Open items are listed in `signoff/pending` and in
-the review table of `doc/design_review.rst`.
+since been made smaller). Open items are listed in the pending list under
+`signoff/` and in the findings table of the MME design review.
+
+The main open items are these:
+
+- Setup after placement misses the stage's -50 ps by 271 ps. The worst paths
+  end on the location SRAMs' write data, which has no register after the
+  read-modify-write merge (run place-06).
+- Six mutant survivors have no better test yet. The location table is
+  simulated as written in the mutant runs, because its gated pending-word
+  registers race their same-edge data in a zero-delay simulation of the
+  RTL as Yosys reads it. Gate simulation has not been run.
+- The hold-buffer strips beside the SRAM pins and the area reserved for the
+  overflow guard are kept free only until legalization.
+- The clock tree, routing, GDS, hand-off views and a whole sign-off run are
+  still to come.
 
 ## Tools
 

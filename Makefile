@@ -5,7 +5,7 @@
 
 include flow/synth.mk
 
-BUILD    := $(MME_ROOT)/build/mme
+BUILD    := $(BUILD_DIR)
 LOGS     := $(BUILD)/logs
 OPENROAD := openroad -no_init -exit
 SIGNOFF  := signoff

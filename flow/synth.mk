@@ -7,7 +7,9 @@
 MME_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 
-SYNTH_DIR     := $(MME_ROOT)/build/mme/synth
+# A run of its own can name another build folder (make BUILD_DIR=...).
+BUILD_DIR     ?= $(MME_ROOT)/build/mme
+SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mme.v
 SYNTH_WORK    := $(SYNTH_DIR)/orfs
 SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/mme/base

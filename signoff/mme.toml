@@ -6,10 +6,14 @@
 include = "signoff/mme.limits.toml"
 design  = "design.json"
 
+# A run of the flow in another build folder is judged with -D build=FOLDER
+[vars]
+build = "build/mme"
+
 [files]
-synth = "build/mme/synth/mme.v"
-odb   = "build/mme/6_final.odb"
-gds   = "build/mme/6_final.gds"
+synth = "$build/synth/mme.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

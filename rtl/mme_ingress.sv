@@ -43,18 +43,55 @@ module mme_ingress
   // ====================================================================
 
   logic        ready_q;
-  logic        beat_valid;
-  logic [63:0] beat;
   logic        accept;
+  logic [1:0]  port_data_beats;
+  logic        port_header;
+  logic [3:0]  port_kind;
 
-  assign ing_ready = ready_q & ~reset_sync & ~rst;
-  assign accept    = ing_valid & ing_ready;
+  assign ing_ready   = ready_q & ~reset_sync & ~rst;
+  assign accept      = ing_valid & ing_ready;
+  assign port_header = port_data_beats == 2'd0;
+  assign port_kind   = ing_data[63:60];
+
+  // Beats of a record write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_data_beats <= 2'd0;
+    end else if (accept) begin
+      if (port_header & (port_kind == KIND_RECORD_WRITE)) begin
+        port_data_beats <= 2'd2;
+      end else if (~port_header) begin
+        port_data_beats <= port_data_beats - 2'd1;
+      end
+    end
+  end
+
+  // The beat's role is decoded at the port and registered beside it, so
+  // that the lookup and the extended time start from flops.
+  logic        beat_valid;
+  logic        beat_header;
+  logic        beat_issue;
+  logic        beat_record;
+  logic        beat_low;
+  logic        beat_time;
+  logic [63:0] beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_valid <= 1'b0;
+      beat_valid  <= 1'b0;
+      beat_header <= 1'b0;
+      beat_issue  <= 1'b0;
+      beat_record <= 1'b0;
+      beat_low    <= 1'b0;
+      beat_time   <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid  <= accept;
+      beat_header <= accept & port_header;
+      beat_issue  <= accept & ((port_header & (port_kind != KIND_TIME) & (port_kind != KIND_RECORD_WRITE)) |
+                               (port_data_beats == 2'd1));
+      beat_record <= accept & (port_data_beats == 2'd1);
+      beat_low    <= accept & (port_data_beats == 2'd2);
+      beat_time   <= accept & port_header & ((port_kind == KIND_UPDATE) | (port_kind == KIND_TIME));
     end
   end
 
@@ -67,33 +104,14 @@ module mme_ingress
   // Packet decode
   // ====================================================================
 
-  logic [1:0]  data_beats;
-  logic        header;
-  logic [3:0]  kind;
   logic [63:0] header_beat;
   logic [63:0] record_low;
 
-  assign header = beat_valid & (data_beats == 2'd0);
-  assign kind   = beat[63:60];
-
-  // Beats of a record write
   always_ff @(posedge clk) begin
-    if (rst) begin
-      data_beats <= 2'd0;
-    end else if (beat_valid) begin
-      if (header & (kind == KIND_RECORD_WRITE)) begin
-        data_beats <= 2'd2;
-      end else if (data_beats != 2'd0) begin
-        data_beats <= data_beats - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (header) begin
+    if (beat_header) begin
       header_beat <= beat;
     end
-    if (beat_valid & (data_beats == 2'd2)) begin
+    if (beat_low) begin
       record_low <= beat;
     end
   end
@@ -104,25 +122,34 @@ module mme_ingress
 
   logic [23:0] time_now;
   logic [23:0] time_next;
-  logic        time_beat;
+  logic [7:0]  time_high_next;
+  logic [7:0]  time_high_plus;
+  logic [7:0]  time_high_after;
+  logic        time_wrap;
 
-  assign time_beat = header & ((kind == KIND_UPDATE) | (kind == KIND_TIME));
+  // The upper byte is kept with its increment beside it, so that a wrap
+  // only selects between two registers.
+  assign time_wrap = beat_time & (beat[31:16] < time_now[15:0]);
 
   always_comb begin
-    time_next = time_now;
-    if (time_beat) begin
+    time_next       = time_now;
+    time_high_after = time_high_plus;
+    if (beat_time) begin
       time_next[15:0] = beat[31:16];
-      if (beat[31:16] < time_now[15:0]) begin
-        time_next[23:16] = time_now[23:16] + 8'd1;
-      end
+    end
+    if (time_wrap) begin
+      time_next[23:16] = time_high_plus;
+      time_high_after  = time_high_plus + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      time_now <= 24'd0;
+      time_now       <= 24'd0;
+      time_high_plus <= 8'd1;
     end else begin
-      time_now <= time_next;
+      time_now       <= time_next;
+      time_high_plus <= time_high_after;
     end
   end
 
@@ -130,23 +157,19 @@ module mme_ingress
   // Request issue
   // ====================================================================
 
-  logic        issue;
-  logic        issue_record;
   logic [63:0] issue_beat;
 
   // A record write issues on its last beat with the header kept aside
-  assign issue_record = beat_valid & (data_beats == 2'd1);
-  assign issue        = (header & (kind != KIND_TIME) & (kind != KIND_RECORD_WRITE)) | issue_record;
-  assign issue_beat   = issue_record ? header_beat : beat;
+  assign issue_beat = beat_record ? header_beat : beat;
 
-  assign lookup_valid = issue;
+  assign lookup_valid = beat_issue;
   assign lookup_word  = issue_beat[59:50];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
     end else begin
-      request_valid <= issue;
+      request_valid <= beat_issue;
     end
   end
 
@@ -167,9 +190,6 @@ module mme_ingress
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_base;
   logic [CREDIT_BITS-1:0] credits_next;
-  logic [1:0]             port_data_beats;
-  logic                   port_header;
-  logic [3:0]             port_kind;
   logic [3:0][CREDIT_BITS-1:0] credits_if;
   logic [3:0]             room_if;
   logic [1:0]             port_choice;
@@ -179,21 +199,6 @@ module mme_ingress
   // so the only room held back is for the beat of the next edge. The four
   // possible counts are formed from registers and the late port kind only
   // selects one.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      port_data_beats <= 2'd0;
-    end else if (accept) begin
-      if (port_header & (port_kind == KIND_RECORD_WRITE)) begin
-        port_data_beats <= 2'd2;
-      end else if (~port_header) begin
-        port_data_beats <= port_data_beats - 2'd1;
-      end
-    end
-  end
-
-  assign port_header = port_data_beats == 2'd0;
-  assign port_kind   = ing_data[63:60];
-
   assign seq_credit_grant = (seq_credit_request != 3'd0) &
                             (credits >= CREDIT_BITS'(seq_credit_request) + (ready_q ? CREDIT_BITS'(5) : CREDIT_BITS'(0)));
 

@@ -73,53 +73,98 @@ module mme_loc
   end
 
   // ====================================================================
-  // SRAM cycles
+  // Words waiting to be written
   // ====================================================================
 
   logic [PENDING-1:0]       pending_valid;
   logic [PENDING-1:0][9:0]  pending_word;
   logic [PENDING-1:0][63:0] pending_data;
+  logic [PENDING-1:0]       pending_written;
+  logic [PENDING-1:0]       load_lane;
+  logic [PENDING-1:0]       load_side;
 
+  logic                     routed_word_write;
+  logic [9:0]               routed_word;
+  logic [63:0]              routed_word_data;
+  logic                     side_valid;
+  logic                     side_write;
+  logic [11:0]              side_handle;
+  entry_t                   side_new;
+  logic                     side_routed_valid;
+  logic                     side_routed_write;
+  logic [9:0]               side_routed_word;
+  logic [63:0]              side_routed_data;
+
+  // ====================================================================
+  // SRAM cycles
+  // ====================================================================
+
+  logic [PENDING-1:0]       write_choice;
+  logic [PENDING-1:0]       choice_next;
+  logic [PENDING-1:0]       choice_others;
+  logic [9:0]               written_word;
+  logic [63:0]              written_data;
+  logic                     write_ready;
   logic [3:0]               read_select;
   logic [3:0]               side_select;
   logic [3:0]               write_select;
   logic                     write_any;
-  logic [2:0]               write_entry;
-  logic [PENDING-1:0]       pending_written;
-  logic [1:0]               candidate_sram;
-  logic [9:0]               written_word;
+
+  // The word to write is chosen a cycle ahead from registers only, so the
+  // lookup decode reaches the SRAM enables but not the write data. The
+  // choice moves on while another word waits, so that a word held back
+  // by reads of its SRAM does not hold back the others.
+  always_comb begin
+    choice_others = (pending_valid | load_lane | load_side) & ~write_choice;
+    choice_next   = write_choice;
+    for (int k = PENDING - 1; k >= 0; k--) begin
+      if (choice_others[k]) begin
+        choice_next    = '0;
+        choice_next[k] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_choice <= '0;
+    end else begin
+      write_choice <= choice_next;
+    end
+  end
+
+  always_comb begin
+    written_word = '0;
+    written_data = '0;
+    for (int k = 0; k < PENDING; k++) begin
+      written_word = written_word | ({10{write_choice[k]}} & pending_word[k]);
+      written_data = written_data | ({64{write_choice[k]}} & pending_data[k]);
+    end
+  end
+
+  assign write_ready = |(write_choice & pending_valid);
 
   // Lookups take their SRAM first and the sequencer port reads an SRAM
-  // that the lookup leaves free. One pending word a cycle is written to an
-  // SRAM that neither uses, the lowest-numbered that can go.
+  // that the lookup leaves free. The chosen word is written when neither
+  // uses its SRAM.
   always_comb begin
-    read_select     = 4'd0;
-    side_select     = 4'd0;
-    write_select    = 4'd0;
-    write_any       = 1'b0;
-    write_entry     = 3'd0;
-    pending_written = '0;
+    read_select  = 4'd0;
+    side_select  = 4'd0;
+    write_select = 4'd0;
     if (lookup_valid) begin
       read_select[lookup_word[1:0]] = 1'b1;
     end
     if (seq_loc_valid & ~sweeping & ~read_select[seq_loc_handle[3:2]]) begin
       side_select[seq_loc_handle[3:2]] = 1'b1;
     end
-    for (int k = PENDING - 1; k >= 0; k--) begin
-      candidate_sram = 2'(pending_word[k]);
-      if (pending_valid[k] & ~read_select[candidate_sram] & ~side_select[candidate_sram]) begin
-        write_any   = ~sweeping;
-        write_entry = 3'(k);
-      end
-    end
-    written_word = pending_word[write_entry];
+    write_any = write_ready & ~sweeping & ~read_select[written_word[1:0]] & ~side_select[written_word[1:0]];
     if (write_any) begin
       write_select[written_word[1:0]] = 1'b1;
-      pending_written[write_entry]    = 1'b1;
     end
   end
 
-  assign seq_loc_ready = |side_select;
+  assign pending_written = write_any ? write_choice : '0;
+  assign seq_loc_ready   = |side_select;
 
   // ====================================================================
   // Location SRAMs
@@ -136,7 +181,7 @@ module mme_loc
       ram_ce[j]    = read_select[j] | side_select[j] | write_select[j] | sweeping;
       ram_we[j]    = write_select[j] | sweeping;
       ram_addr[j]  = written_word[9:2];
-      ram_wdata[j] = pending_data[write_entry];
+      ram_wdata[j] = written_data;
       if (side_select[j]) begin
         ram_addr[j] = seq_loc_handle[11:4];
       end
@@ -163,33 +208,51 @@ module mme_loc
   // Newest copy of a word
   // ====================================================================
 
-  logic        routed_word_write;
-  logic [9:0]  routed_word;
-  logic [63:0] routed_word_data;
-  logic        side_valid;
-  logic        side_write;
-  logic [11:0] side_handle;
-  entry_t      side_new;
-  logic        side_routed_valid;
-  logic        side_routed_write;
-  logic [9:0]  side_routed_word;
-  logic [63:0] side_routed_data;
-
-  // The word written by the lookup or sequencer register ahead is newer
-  // than a pending word, which is newer than the SRAM. A lookup and a
-  // sequencer read never take one word in the same cycle, since they would
-  // need the same SRAM.
-  function automatic logic [63:0] newest(input logic [9:0] address, input logic [63:0] stored);
-    newest = stored;
+  // Copies that can be newer than the SRAM in the next cycle: each pending
+  // word as it will stand, then the lookup and sequencer registers.
+  function automatic logic [PENDING+1:0] copies_of(input logic [9:0] address);
     for (int k = 0; k < PENDING; k++) begin
-      if (pending_valid[k] & (pending_word[k] == address)) begin
-        newest = pending_data[k];
+      if (load_lane[k]) begin
+        copies_of[k] = routed_word == address;
+      end else if (load_side[k]) begin
+        copies_of[k] = side_routed_word == address;
+      end else begin
+        copies_of[k] = pending_word[k] == address;
       end
     end
-    if (routed_valid & routed_word_write & (routed_word == address)) begin
+    copies_of[PENDING]   = request.handle[11:2] == address;
+    copies_of[PENDING+1] = side_handle[11:2] == address;
+  endfunction
+
+  // A reader's word is known a cycle before its SRAM data returns, so it
+  // is compared then and only the match bits are registered.
+  logic [PENDING+1:0] lookup_copies;
+  logic [PENDING+1:0] side_copies;
+
+  always_ff @(posedge clk) begin
+    lookup_copies <= copies_of(lookup_word);
+    side_copies   <= copies_of(seq_loc_handle[11:2]);
+  end
+
+  // The word written by the lookup or sequencer register ahead is newer
+  // than a pending word, which is newer than the SRAM. Valid pending
+  // entries hold distinct words, so at most one of them matches.
+  function automatic logic [63:0] newest(input logic [PENDING+1:0] copies, input logic [63:0] stored);
+    logic        pending_hit;
+    logic [63:0] pending_copy;
+    pending_hit  = 1'b0;
+    pending_copy = 64'd0;
+    for (int k = 0; k < PENDING; k++) begin
+      if (pending_valid[k] & copies[k]) begin
+        pending_hit  = 1'b1;
+        pending_copy = pending_copy | pending_data[k];
+      end
+    end
+    newest = pending_hit ? pending_copy : stored;
+    if (routed_valid & routed_word_write & copies[PENDING]) begin
       newest = routed_word_data;
     end
-    if (side_routed_valid & side_routed_write & (side_routed_word == address)) begin
+    if (side_routed_valid & side_routed_write & copies[PENDING+1]) begin
       newest = side_routed_data;
     end
   endfunction
@@ -206,7 +269,7 @@ module mme_loc
   logic        write_bad;
   logic        write_accept;
 
-  assign word  = newest(request.handle[11:2], read_data[request.handle[3:2]]);
+  assign word  = newest(lookup_copies, read_data[request.handle[3:2]]);
   assign entry = word[16 * request.handle[1:0] +: 16];
 
   // Entry as stored
@@ -276,7 +339,7 @@ module mme_loc
     side_new    <= seq_loc_entry;
   end
 
-  assign side_word = newest(side_handle[11:2], read_data[side_handle[3:2]]);
+  assign side_word = newest(side_copies, read_data[side_handle[3:2]]);
 
   always_comb begin
     side_new_word = side_word;
@@ -337,17 +400,14 @@ module mme_loc
     end
   end
 
+  assign load_lane = insert_lane ? lane_select : '0;
+  assign load_side = insert_side ? side_select_pending : '0;
+
   // A word updated in the cycle of its SRAM write stays pending with the
   // new data, since the SRAM took the old one.
   logic [PENDING-1:0] pending_valid_next;
 
-  always_comb begin
-    for (int k = 0; k < PENDING; k++) begin
-      pending_valid_next[k] = (pending_valid[k] & ~pending_written[k]) |
-                              (insert_lane & lane_select[k]) |
-                              (insert_side & side_select_pending[k]);
-    end
-  end
+  assign pending_valid_next = (pending_valid & ~pending_written) | load_lane | load_side;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,22 +419,19 @@ module mme_loc
 
   for (genvar k = 0; k < PENDING; k++) begin : g_pending
     logic        entry_clk;
-    logic        from_lane;
     logic [9:0]  word_entry;
     logic [63:0] data_entry;
 
-    assign from_lane = insert_lane & lane_select[k];
-
     mme_icg u_icg (
       .clk         (clk),
-      .enable      (from_lane | (insert_side & side_select_pending[k])),
+      .enable      (load_lane[k] | load_side[k]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      word_entry <= from_lane ? routed_word : side_routed_word;
-      data_entry <= from_lane ? routed_word_data : side_routed_data;
+      word_entry <= load_lane[k] ? routed_word : side_routed_word;
+      data_entry <= load_lane[k] ? routed_word_data : side_routed_data;
     end
 
     assign pending_word[k] = word_entry;

@@ -51,29 +51,61 @@ module mme_cfg
   localparam logic [7:0]  VERSION = 8'h01;
 
   // ====================================================================
-  // Registers and counters
+  // Counters
   // ====================================================================
 
-  logic [31:0] updates;
-  logic [31:0] logged;
-  logic [31:0] migrations;
-  logic [31:0] migration_errors;
+  // Each byte's carry comes from flags, registered beside the count, that
+  // tell which lower bytes are all ones, so no carry ripples past a byte.
+  // The increment is at most two.
+  typedef struct packed {
+    logic [31:0] value;
+    logic [2:0]  ones;
+    logic        almost;
+  } counter_t;
+
+  function automatic counter_t counter_next(input counter_t counter, input logic [1:0] increment);
+    logic [3:1] carry;
+    carry[1] = (counter.ones[0] & (increment != 2'd0)) | (counter.almost & increment[1]);
+    carry[2] = carry[1] & counter.ones[1];
+    carry[3] = carry[2] & counter.ones[2];
+    counter_next.value[7:0] = counter.value[7:0] + 8'(increment);
+    for (int k = 1; k < 4; k++) begin
+      counter_next.value[8*k +: 8] = counter.value[8*k +: 8] + 8'(carry[k]);
+    end
+    for (int k = 0; k < 3; k++) begin
+      counter_next.ones[k] = counter_next.value[8*k +: 8] == 8'hFF;
+    end
+    counter_next.almost = counter_next.value[7:0] == 8'hFE;
+  endfunction
+
+  counter_t updates;
+  counter_t logged;
+  counter_t migrations;
+  counter_t migration_errors;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      host_base        <= 32'd0;
-      updates          <= 32'd0;
-      logged           <= 32'd0;
-      migrations       <= 32'd0;
-      migration_errors <= 32'd0;
+      updates          <= '0;
+      logged           <= '0;
+      migrations       <= '0;
+      migration_errors <= '0;
     end else begin
-      if (write_valid & (write_address == REG_HOST_BASE)) begin
-        host_base <= write_data;
-      end
-      updates          <= updates + {30'd0, count_update};
-      logged           <= logged + 32'(count_logged);
-      migrations       <= migrations + 32'(count_migration);
-      migration_errors <= migration_errors + 32'(count_migration_error);
+      updates          <= counter_next(updates, count_update);
+      logged           <= counter_next(logged, {1'b0, count_logged});
+      migrations       <= counter_next(migrations, {1'b0, count_migration});
+      migration_errors <= counter_next(migration_errors, {1'b0, count_migration_error});
+    end
+  end
+
+  // ====================================================================
+  // Settings
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_base <= 32'd0;
+    end else if (write_valid & (write_address == REG_HOST_BASE)) begin
+      host_base <= write_data;
     end
   end
 
@@ -89,10 +121,10 @@ module mme_cfg
       REG_ID:               read_data = {ID_CODE, VERSION, 8'(NUM_BANKS)};
       REG_HOST_BASE:        read_data = host_base;
       REG_STATUS:           read_data = {13'd0, command_count, 3'd0, migration_running, 3'd0, log_occupancy};
-      REG_UPDATES:          read_data = updates;
-      REG_LOGGED:           read_data = logged;
-      REG_MIGRATIONS:       read_data = migrations;
-      REG_MIGRATION_ERRORS: read_data = migration_errors;
+      REG_UPDATES:          read_data = updates.value;
+      REG_LOGGED:           read_data = logged.value;
+      REG_MIGRATIONS:       read_data = migrations.value;
+      REG_MIGRATION_ERRORS: read_data = migration_errors.value;
       default: begin
         read_data = 32'd0;
         read_bad  = 1'b1;

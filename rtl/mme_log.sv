@@ -94,50 +94,59 @@ module mme_log (
   // Output buffer
   // --------------------------------------------------------------------
 
-  logic [63:0] buffer [3];
-  logic        incoming_valid;
-  logic [63:0] incoming_data;
-  logic [1:0]  incoming_slot;
-  logic        buffer_enable;
-  logic        buffer_clk;
+  logic [2:0][63:0] buffer;
+  logic             incoming_valid;
+  logic [63:0]      incoming_data;
+  logic [1:0]       fill_slot;
+  logic [1:0]       take_slot;
 
   assign incoming_valid = read_pending || (push_valid && bypass);
   assign incoming_data  = read_pending ? store_data : push_data;
-  assign incoming_slot  = buffer_count - {1'b0, pop};
-  assign buffer_enable  = rst || pop || incoming_valid;
 
-  mme_icg u_icg (
-    .clk         (clk),
-    .enable      (buffer_enable),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
-
-  // Word 0 is reset and only filled words shift, so that pop_data is never
-  // unknown in a four-state simulation.
-  always_ff @(posedge buffer_clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (incoming_valid && incoming_slot == slot[1:0]) begin
-        buffer[slot] <= incoming_data;
-      end else if (pop && slot + 1 < int'(buffer_count)) begin
-        buffer[slot] <= buffer[slot+1];
-      end
-    end
-    if (rst) begin
-      buffer[0] <= '0;
-    end
-  end
+  // The buffer is a ring of three words, so a pop moves only the take
+  // pointer and the late pop_ready stays off the word enables.
+  function automatic logic [1:0] ring_next(input logic [1:0] slot);
+    ring_next = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_count <= 2'd0;
+      fill_slot    <= 2'd0;
+      take_slot    <= 2'd0;
     end else begin
       buffer_count <= buffer_count - {1'b0, pop} + {1'b0, incoming_valid};
+      if (incoming_valid) begin
+        fill_slot <= ring_next(fill_slot);
+      end
+      if (pop) begin
+        take_slot <= ring_next(take_slot);
+      end
     end
   end
 
+  // Every word is reset, so that pop_data is never unknown in a four-state
+  // simulation.
+  for (genvar slot = 0; slot < 3; slot++) begin : g_buffer
+    logic        word_clk;
+    logic [63:0] word;
+
+    mme_icg u_icg (
+      .clk         (clk),
+      .enable      (rst || (incoming_valid && fill_slot == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= rst ? 64'd0 : incoming_data;
+    end
+
+    assign buffer[slot] = word;
+  end
+
   assign pop_valid = buffer_count != 2'd0;
-  assign pop_data  = buffer[0];
+  assign pop_data  = buffer[take_slot];
 
   // --------------------------------------------------------------------
   // Occupancy

@@ -95,7 +95,6 @@ module mme_bank
   logic [2:0]                 queue_head;
   logic [2:0]                 queue_tail;
   bank_op_t                   head_op;
-  logic                       head_valid;
   logic                       issue;
   logic [3:0]                 queue_count_next;
 
@@ -109,14 +108,7 @@ module mme_bank
   assign arrive   = in_a | in_b;
   assign arriving = in_b ? lane_b_op : lane_a_op;
 
-  always_comb begin
-    head_op    = queue[queue_head];
-    head_valid = queue_count != 4'd0;
-    if (~head_valid) begin
-      head_op    = arriving;
-      head_valid = arrive;
-    end
-  end
+  assign head_op = (queue_count == 4'd0) ? arriving : queue[queue_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,7 +122,17 @@ module mme_bank
     end
   end
 
-  assign queue_count_next = queue_count + 4'(arrive) - 4'(issue);
+  // The broadcast arrives late from the dispatch station, so the count is
+  // formed for both outcomes from local state and the arrival selects one.
+  logic       queue_empty;
+  logic       issue_queued;
+  logic       issue_arriving;
+  logic [3:0] queue_base;
+
+  assign queue_empty      = queue_count == 4'd0;
+  assign queue_base       = queue_count - 4'(issue_queued);
+  assign queue_count_next = ~arrive ? queue_base :
+                            queue_empty ? {3'd0, ~issue_arriving} : queue_base + 4'd1;
 
   // Each entry has its own clock gate, which takes the place of a load
   // enable on every flop of the entry.
@@ -178,7 +180,10 @@ module mme_bank
     end
   end
 
-  assign data_count_next = data_count + 3'(data_push) - 3'(data_pop);
+  logic [2:0] data_base;
+
+  assign data_base       = data_count - 3'(data_pop);
+  assign data_count_next = data_base + 3'(data_push);
 
   for (genvar k = 0; k < DATA_DEPTH; k++) begin : g_data
     logic data_clk;
@@ -230,14 +235,10 @@ module mme_bank
   assign needs_return = returns_result(head_op.op);
   assign needs_data   = returns_record(head_op.op);
 
-  always_comb begin
-    room = room_for(queue[queue_head].op, has_credit, data_credit_free);
-    if (queue_count == 4'd0) begin
-      room = room_for(arriving.op, has_credit, data_credit_free);
-    end
-  end
-
-  assign issue = read_edge & head_valid & ~sweeping & room;
+  assign room           = room_for(queue[queue_head].op, has_credit, data_credit_free);
+  assign issue_queued   = read_edge & ~sweeping & ~queue_empty & room;
+  assign issue_arriving = read_edge & ~sweeping & room_for(arriving.op, has_credit, data_credit_free);
+  assign issue          = queue_empty ? (arrive & issue_arriving) : issue_queued;
 
   assign take_return = issue & needs_return;
   assign take_data   = issue & needs_data;
@@ -621,6 +622,18 @@ module mme_bank
   logic [3:0] seq_age;
   logic       seq_urgent;
 
+  // Queue and data counts after this cycle against a level, decided from
+  // local state and selected by the late arrival. Levels are one or more,
+  // and an arrival into an empty queue leaves at most one entry, so that
+  // case never counts.
+  function automatic logic queue_above(input int level);
+    queue_above = arrive ? (~queue_empty & (queue_base >= 4'(level))) : (queue_base > 4'(level));
+  endfunction
+
+  function automatic logic data_above(input int level);
+    data_above = data_push ? (data_base >= 3'(level)) : (data_base > 3'(level));
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stop       <= 1'b1;
@@ -629,17 +642,17 @@ module mme_bank
       seq_urgent <= 1'b0;
     end else begin
       stop       <= sweeping |
-                    (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT)) |
-                    (data_count_next > 3'(DATA_DEPTH - 2)) |
-                    (seq_wait & (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT - 1))) |
-                    (seq_wait & (data_count_next > 3'(DATA_DEPTH - 3)));
+                    queue_above(QUEUE_DEPTH - IN_FLIGHT) |
+                    data_above(DATA_DEPTH - 2) |
+                    (seq_wait & queue_above(QUEUE_DEPTH - IN_FLIGHT - 1)) |
+                    (seq_wait & data_above(DATA_DEPTH - 3));
       seq_ok     <= ~sweeping &
-                    ((queue_count_next <= 4'(QUEUE_DEPTH - IN_FLIGHT - 2)) |
-                     (seq_urgent & (queue_count_next <= 4'(QUEUE_DEPTH - IN_FLIGHT - 1)))) &
-                    (data_count_next <= 3'(DATA_DEPTH - 3));
+                    (~queue_above(QUEUE_DEPTH - IN_FLIGHT - 2) |
+                     (seq_urgent & ~queue_above(QUEUE_DEPTH - IN_FLIGHT - 1))) &
+                    ~data_above(DATA_DEPTH - 3);
       seq_age    <= seq_wait ? seq_age + 4'(~seq_age[3]) : 4'd0;
       seq_urgent <= seq_wait &
-                    (seq_urgent | seq_age[3] | (queue_count_next > 4'(QUEUE_DEPTH - IN_FLIGHT - 1)));
+                    (seq_urgent | seq_age[3] | queue_above(QUEUE_DEPTH - IN_FLIGHT - 1));
     end
   end
 

@@ -463,6 +463,8 @@ module mme_result
   logic [1:0]                     merged_valid;
   logic [1:0][INDEX_BITS-2:0]     merged_index;
   logic [1:0][31:0]               merged_data;
+  logic [RESULT_DEPTH-1:0]        head_select;
+  logic [31:0]                    head_data;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -495,7 +497,7 @@ module mme_result
   assign res_valid   = output_valid & ~reset_sync & ~rst;
   assign res_data    = output_data;
   assign load        = ~output_valid | (res_valid & res_ready);
-  assign from_buffer = buffer_valid[head];
+  assign from_buffer = |(buffer_valid & head_select);
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -510,6 +512,7 @@ module mme_result
     if (rst) begin
       buffer_valid <= '0;
       head         <= '0;
+      head_select  <= RESULT_DEPTH'(1);
       output_valid <= 1'b0;
       result_taken <= 1'b0;
     end else begin
@@ -518,8 +521,11 @@ module mme_result
         output_valid <= from_buffer | (|from_half);
       end
       head <= head + INDEX_BITS'(advance);
+      if (advance) begin
+        head_select <= {head_select[RESULT_DEPTH-2:0], head_select[RESULT_DEPTH-1]};
+      end
       for (int k = 0; k < RESULT_DEPTH; k++) begin
-        if (advance & (head == INDEX_BITS'(k))) begin
+        if (advance & head_select[k]) begin
           buffer_valid[k] <= 1'b0;
         end else if (merged_valid[k % 2] & (merged_index[k % 2] == (INDEX_BITS-1)'(k / 2))) begin
           buffer_valid[k] <= 1'b1;
@@ -546,9 +552,18 @@ module mme_result
     assign buffer[k] = entry;
   end
 
+  // The head is also kept one-hot, so the read of the buffer is an
+  // AND-OR tree without a decoder.
+  always_comb begin
+    head_data = 32'd0;
+    for (int k = 0; k < RESULT_DEPTH; k++) begin
+      head_data = head_data | ({32{head_select[k]}} & buffer[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      output_data <= from_buffer ? buffer[head] : (from_half[1] ? merged_data[1] : merged_data[0]);
+      output_data <= from_buffer ? head_data : (from_half[1] ? merged_data[1] : merged_data[0]);
     end
   end
 

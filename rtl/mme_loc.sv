@@ -287,9 +287,13 @@ module mme_loc
                         ((written.state == STATE_BANK) & (written.bank >= 4'(NUM_BANKS)));
   assign write_accept = request_valid & (request.kind == KIND_LOC_WRITE) & ~write_bad & ~hit;
 
+  // Constant part-selects, since Yosys writes a variable part-select on
+  // the left as a shift by a negative amount, which Verilator reads as zero
+  // for every entry but the first.
   always_comb begin
-    new_word = word;
-    new_word[16 * request.handle[1:0] +: 16] = written;
+    for (int lane = 0; lane < 4; lane++) begin
+      new_word[16*lane +: 16] = (request.handle[1:0] == 2'(lane)) ? written : word[16*lane +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -342,8 +346,9 @@ module mme_loc
   assign side_word = newest(side_copies, read_data[side_handle[3:2]]);
 
   always_comb begin
-    side_new_word = side_word;
-    side_new_word[16 * side_handle[1:0] +: 16] = side_new;
+    for (int lane = 0; lane < 4; lane++) begin
+      side_new_word[16*lane +: 16] = (side_handle[1:0] == 2'(lane)) ? side_new : side_word[16*lane +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -162,16 +162,3 @@ reason = "the AXI4 port issues single-beat INCR bursts of 32 bytes with ID 0, fi
 what   = "unread_input"
 names  = ["axi_bid", "axi_rid", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]"]
 reason = "IDs and RLAST are ignored with one single-beat transaction outstanding, and only response bit 1 tells OKAY and EXOKAY from an error"
-
-# ----------------------------------------------------------------------
-# Mutants
-# ----------------------------------------------------------------------
-
-# The pending-word registers of the location table load on gated clocks
-# from signals of the same edge. Read through Yosys and simulated with zero
-# delay, they take the new values and every location write is lost, with no
-# mutant on, although the RTL passes as written. The module is simulated as
-# written until its gated loads take their data from registers only.
-[[mutants.keep]]
-module = "mme_loc"
-reason = "its gated pending-word registers race their same-edge data in the zero-delay simulation of the Yosys-read RTL; as written it passes every run"

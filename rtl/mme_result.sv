@@ -41,6 +41,7 @@ module mme_result
 );
 
   localparam int SHORT_DEPTH = 8;
+  localparam int BANK_BITS   = $clog2(NUM_BANKS);
 
   // ====================================================================
   // Return stations
@@ -54,15 +55,20 @@ module mme_result
   logic [NUM_BANKS-1:0]                           station_pop;
   logic [NUM_BANKS-1:0]                           station_ready;
   bank_result_t [NUM_BANKS-1:0]                   station_front;
+  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0]         station_select;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_station
     always_ff @(posedge clk) begin
       if (rst) begin
-        station_head[i]  <= 2'd0;
-        station_tail[i]  <= 2'd0;
-        station_count[i] <= 3'd0;
+        station_head[i]   <= 2'd0;
+        station_select[i] <= RETURN_DEPTH'(1);
+        station_tail[i]   <= 2'd0;
+        station_count[i]  <= 3'd0;
       end else begin
         station_head[i]  <= station_head[i] + 2'(station_pop[i]);
+        if (station_pop[i]) begin
+          station_select[i] <= {station_select[i][RETURN_DEPTH-2:0], station_select[i][RETURN_DEPTH-1]};
+        end
         station_tail[i]  <= station_tail[i] + 2'(bank_result_valid[i]);
         station_count[i] <= station_count[i] + 3'(bank_result_valid[i]) - 3'(station_pop[i]);
       end
@@ -120,6 +126,7 @@ module mme_result
   logic                            short_pop;
   logic                            short_ready;
   short_result_t                   short_front;
+  logic [SHORT_DEPTH-1:0]          short_select;
 
   assign short_count_next = short_count + 4'(short_valid) - 4'(short_pop);
   assign short_ready      = short_count != 4'd0;
@@ -127,11 +134,15 @@ module mme_result
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      short_head  <= 3'd0;
-      short_tail  <= 3'd0;
-      short_count <= 4'd0;
+      short_head   <= 3'd0;
+      short_select <= SHORT_DEPTH'(1);
+      short_tail   <= 3'd0;
+      short_count  <= 4'd0;
     end else begin
       short_head  <= short_head + 3'(short_pop);
+      if (short_pop) begin
+        short_select <= {short_select[SHORT_DEPTH-2:0], short_select[SHORT_DEPTH-1]};
+      end
       short_tail  <= short_tail + 3'(short_valid);
       short_count <= short_count_next;
     end
@@ -173,251 +184,195 @@ module mme_result
 
   // The packet that the output register waits for goes first, then short
   // results, and the banks take turns. A packet keeps the merge until its
-  // last beat, one beat a cycle. Banks are selected by one-hot vectors,
-  // and every per-bank term is formed before the choice, so the choice
-  // only drives AND-OR multiplexers.
+  // last beat, one beat a cycle.
   logic [INDEX_BITS-1:0] head;
-  logic                  locked;
-  logic                  locked_short;
-  logic [NUM_BANKS-1:0]  locked_bank;
-  logic [2:0]            locked_beat;
-  logic                  locked_last;
-  logic [INDEX_BITS-1:0] locked_index;
-  logic [NUM_BANKS-1:0]  last_bank;
-
-  // Per-bank terms
-  logic [NUM_BANKS-1:0]        bank_is_head;
-  logic [NUM_BANKS-1:0]        bank_one_beat;
-  logic [NUM_BANKS-1:0]        bank_single;
-  logic [NUM_BANKS-1:0]        bank_to_seq;
-  logic [NUM_BANKS-1:0]        bank_counted;
-  logic [NUM_BANKS-1:0]        bank_record_credit;
-  logic [NUM_BANKS-1:0][31:0]  bank_head_word;
-  logic [NUM_BANKS-1:0][31:0]  bank_beat_word;
-  logic [2:0]                  beat;
-
-  assign beat = locked ? locked_beat : 3'd0;
-
-  always_comb begin
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      bank_is_head[i]       = station_ready[i] & ~station_front[i].to_seq & (station_front[i].index == head);
-      bank_one_beat[i]      = ~record_beats(station_front[i].to_seq, station_front[i].kind);
-      bank_single[i]        = station_ready[i] & ~station_front[i].to_seq & bank_one_beat[i];
-      bank_to_seq[i]        = station_front[i].to_seq;
-      bank_counted[i]       = ~station_front[i].to_seq & ({2'd0, station_front[i].kind} == KIND_UPDATE) &
-                              ~station_front[i].no_record;
-      bank_record_credit[i] = record_beats(station_front[i].to_seq, station_front[i].kind) | station_front[i].to_seq;
-      bank_head_word[i]     = bank_header(station_front[i].tag, station_front[i].no_record,
-                                          station_front[i].kind, station_front[i].color);
-      case (beat)
-        3'd0:    bank_beat_word[i] = bank_head_word[i];
-        3'd1:    bank_beat_word[i] = station_record[i][31:0];
-        3'd2:    bank_beat_word[i] = station_record[i][63:32];
-        3'd3:    bank_beat_word[i] = station_record[i][95:64];
-        default: bank_beat_word[i] = station_record[i][127:96];
-      endcase
-      if (station_front[i].no_record & (beat != 3'd0)) begin
-        bank_beat_word[i] = 32'd0;
-      end
-    end
-  end
-
-  // Lowest set bit
-  function automatic logic [NUM_BANKS-1:0] lowest(input logic [NUM_BANKS-1:0] request_bits);
-    logic below;
-    below = 1'b0;
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      lowest[i] = request_bits[i] & ~below;
-      below     = below | request_bits[i];
-    end
-  endfunction
-
-  // Banks in turn, starting after the last bank served
-  logic [NUM_BANKS-1:0] after_last;
-  logic [NUM_BANKS-1:0] turn_bank;
-  logic                 any_bank;
-
-  always_comb begin
-    after_last = '0;
-    for (int i = 1; i < NUM_BANKS; i++) begin
-      after_last[i] = after_last[i-1] | last_bank[i-1];
-    end
-  end
-
-  assign any_bank  = |station_ready;
-  assign turn_bank = (|(station_ready & after_last)) ? lowest(station_ready & after_last) : lowest(station_ready);
-
-  // The packet at the head of the buffer
-  logic                 short_first;
-  logic                 bank_first;
-  logic [NUM_BANKS-1:0] first_bank;
-
-  assign short_first = short_ready & (short_front.index == head);
-  assign bank_first  = |bank_is_head;
-  assign first_bank  = lowest(bank_is_head);
+  logic                 locked;
+  logic                 locked_short;
+  logic [BANK_BITS-1:0] locked_bank;
+  logic [2:0]           locked_beat;
+  logic [BANK_BITS-1:0] last_bank;
 
   logic                 pick_valid;
   logic                 pick_short;
-  logic [NUM_BANKS-1:0] pick_choice;
-  logic [NUM_BANKS-1:0] pick_bank;
+  logic [BANK_BITS-1:0] pick_bank;
+  logic                 any_bank;
+  logic [BANK_BITS-1:0] turn_bank;
+
+  logic                 short_first;
+  logic                 bank_first;
+  logic [BANK_BITS-1:0] first_bank;
+
+  always_comb begin
+    any_bank  = 1'b0;
+    turn_bank = '0;
+    for (int step = NUM_BANKS; step >= 1; step--) begin
+      if (station_ready[(int'(last_bank) + step) % NUM_BANKS]) begin
+        any_bank  = 1'b1;
+        turn_bank = BANK_BITS'((int'(last_bank) + step) % NUM_BANKS);
+      end
+    end
+  end
+
+  // The queue heads are also kept one-hot, and every entry is compared
+  // with the buffer head, so the compare does not wait for the front
+  // multiplexer.
+  logic                 short_at_head;
+  logic [NUM_BANKS-1:0] station_at_head;
+
+  always_comb begin
+    short_at_head = 1'b0;
+    for (int k = 0; k < SHORT_DEPTH; k++) begin
+      short_at_head = short_at_head | (short_select[k] & (short_queue[k].index == head));
+    end
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      station_at_head[i] = 1'b0;
+      for (int k = 0; k < RETURN_DEPTH; k++) begin
+        station_at_head[i] = station_at_head[i] |
+                             (station_select[i][k] & ~station[i][k].to_seq & (station[i][k].index == head));
+      end
+    end
+  end
+
+  always_comb begin
+    short_first = short_ready & short_at_head;
+    bank_first  = 1'b0;
+    first_bank  = '0;
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (station_ready[i] & station_at_head[i]) begin
+        bank_first = 1'b1;
+        first_bank = BANK_BITS'(i);
+      end
+    end
+  end
 
   always_comb begin
     if (locked) begin
-      pick_valid  = 1'b1;
-      pick_short  = locked_short;
-      pick_choice = locked_bank;
+      pick_valid = 1'b1;
+      pick_short = locked_short;
+      pick_bank  = locked_bank;
     end else if (bank_first & ~short_first) begin
-      pick_valid  = 1'b1;
-      pick_short  = 1'b0;
-      pick_choice = first_bank;
+      pick_valid = 1'b1;
+      pick_short = 1'b0;
+      pick_bank  = first_bank;
     end else begin
-      pick_valid  = short_ready | any_bank;
-      pick_short  = short_ready;
-      pick_choice = turn_bank;
+      pick_valid = short_ready | any_bank;
+      pick_short = short_ready;
+      pick_bank  = turn_bank;
     end
   end
 
-  // The bank that the first channel takes, none for a short result
-  assign pick_bank = (pick_valid & ~pick_short) ? pick_choice : '0;
-
-  // First channel
-  logic                  to_seq;
+  bank_result_t          bank_front;
+  logic [127:0]          bank_data;
+  logic [2:0]            beat;
+  logic [2:0]            packet_beats;
   logic                  last_beat;
-  logic                  last_beat_unlocked;
+  logic                  to_seq;
   logic                  write_valid;
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] pick_index;
   logic [31:0]           write_data;
-  logic [31:0]           bank_word;
-  logic [127:0]          bank_data;
-  logic                  first_update;
-  logic                  first_record_credit;
+  logic                  data_ok;
+
+  assign bank_front = station_front[pick_bank];
+  assign bank_data  = station_record[pick_bank];
+  assign beat       = locked ? locked_beat : 3'd0;
 
   always_comb begin
-    to_seq              = 1'b0;
-    last_beat_unlocked  = 1'b0;
-    pick_index          = '0;
-    bank_word           = 32'd0;
-    bank_data           = 128'd0;
-    first_update        = 1'b0;
-    first_record_credit = 1'b0;
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      if (pick_bank[i]) begin
-        to_seq              = to_seq | bank_to_seq[i];
-        last_beat_unlocked  = last_beat_unlocked | bank_one_beat[i];
-        pick_index          = pick_index | station_front[i].index;
-        bank_word           = bank_word | bank_beat_word[i];
-        bank_data           = bank_data | station_record[i];
-        first_update        = first_update | bank_counted[i];
-        first_record_credit = first_record_credit | bank_record_credit[i];
-      end
-    end
-    if (pick_short) begin
-      last_beat_unlocked = short_front.beats == 3'd1;
-      pick_index         = short_front.index;
-    end
-  end
-
-  assign last_beat   = locked ? locked_last : last_beat_unlocked;
-  assign write_index = locked ? locked_index : pick_index;
-  assign write_valid = pick_valid & ~to_seq;
-  assign short_pop   = pick_valid & pick_short & last_beat;
-
-  always_comb begin
-    case (beat)
-      3'd0:    write_data = short_front.header;
-      3'd1:    write_data = short_front.data;
-      default: write_data = 32'd0;
-    endcase
-    if (~pick_short) begin
-      write_data = bank_word;
-    end
-  end
-
-  // Beats of the packet on the first channel
-  logic [2:0] packet_beats;
-
-  always_comb begin
-    packet_beats = 3'd1;
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      if (pick_bank[i] & ~bank_one_beat[i]) begin
-        packet_beats = 3'd5;
-      end
-    end
     if (pick_short) begin
       packet_beats = short_front.beats;
+      to_seq       = 1'b0;
+      write_index  = short_front.index + INDEX_BITS'(beat);
+      data_ok      = 1'b1;
+      case (beat)
+        3'd0:    write_data = short_front.header;
+        3'd1:    write_data = short_front.data;
+        default: write_data = 32'd0;
+      endcase
+    end else begin
+      packet_beats = record_beats(bank_front.to_seq, bank_front.kind) ? 3'd5 : 3'd1;
+      to_seq       = bank_front.to_seq;
+      write_index  = bank_front.index + INDEX_BITS'(beat);
+      data_ok      = ~bank_front.no_record;
+      case (beat)
+        3'd0:    write_data = bank_header(bank_front.tag, bank_front.no_record, bank_front.kind, bank_front.color);
+        3'd1:    write_data = data_ok ? bank_data[31:0]   : 32'd0;
+        3'd2:    write_data = data_ok ? bank_data[63:32]  : 32'd0;
+        3'd3:    write_data = data_ok ? bank_data[95:64]  : 32'd0;
+        default: write_data = data_ok ? bank_data[127:96] : 32'd0;
+      endcase
     end
   end
+
+  assign last_beat   = beat == packet_beats - 3'd1;
+  assign write_valid = pick_valid & ~to_seq;
+  assign short_pop   = pick_valid & pick_short & last_beat;
 
   // A second channel takes a one-beat bank result in the same cycle, from
   // another bank and for the other half of the result buffer, so the
   // merge can outpace the port and a replay backlog moves into the buffer.
-  // The lowest two candidates of each half are found from registers, and
-  // the first channel's choice then only removes its own bank.
-  logic [NUM_BANKS-1:0]       single_half [2];
-  logic [NUM_BANKS-1:0]       single_any;
-  logic [NUM_BANKS-1:0]       candidate_one;
-  logic [NUM_BANKS-1:0]       candidate_two;
-  logic [NUM_BANKS-1:0]       second_bank;
-  logic                       second_valid;
-  logic [INDEX_BITS-1:0]      second_index;
-  logic [31:0]                second_data;
-  logic                       second_update;
+  logic                  second_valid;
+  logic [BANK_BITS-1:0]  second_bank;
+  // The second channel takes no copy data, so its to_seq bit is not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  bank_result_t          second_front;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [INDEX_BITS-1:0] second_index;
+  logic [31:0]           second_data;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < NUM_BANKS; i++) begin
-        single_half[h][i] = bank_single[i] & (station_front[i].index[0] == 1'(h));
-      end
-    end
-    single_any = bank_single;
-    if (write_valid) begin
-      single_any = write_index[0] ? single_half[0] : single_half[1];
-    end
-    candidate_one = lowest(single_any);
-    candidate_two = lowest(single_any & ~candidate_one);
-    second_bank   = (|(candidate_one & pick_bank)) ? candidate_two : candidate_one;
-    second_valid  = |second_bank;
-  end
-
-  always_comb begin
-    second_index  = '0;
-    second_data   = 32'd0;
-    second_update = 1'b0;
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      if (second_bank[i]) begin
-        second_index  = second_index | station_front[i].index;
-        second_data   = second_data | bank_head_word[i];
-        second_update = second_update | bank_counted[i];
+    second_valid = 1'b0;
+    second_bank  = '0;
+    for (int i = NUM_BANKS - 1; i >= 0; i--) begin
+      if (station_ready[i] & ~station_front[i].to_seq &
+          ~record_beats(station_front[i].to_seq, station_front[i].kind) &
+          ~(pick_valid & ~pick_short & (pick_bank == BANK_BITS'(i))) &
+          ~(write_valid & (write_index[0] == station_front[i].index[0]))) begin
+        second_valid = 1'b1;
+        second_bank  = BANK_BITS'(i);
       end
     end
   end
 
-  assign station_pop = ((pick_valid & last_beat) ? pick_bank : '0) | second_bank;
+  assign second_front = station_front[second_bank];
+  assign second_index = second_front.index;
+  assign second_data  = bank_header(second_front.tag, second_front.no_record, second_front.kind, second_front.color);
+
+  always_comb begin
+    station_pop = '0;
+    if (pick_valid & ~pick_short & last_beat) begin
+      station_pop[pick_bank] = 1'b1;
+    end
+    if (second_valid) begin
+      station_pop[second_bank] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       locked      <= 1'b0;
       locked_beat <= 3'd0;
-      locked_last <= 1'b0;
-      last_bank   <= NUM_BANKS'(1) << (NUM_BANKS - 1);
+      last_bank   <= BANK_BITS'(NUM_BANKS - 1);
     end else begin
       locked      <= pick_valid & ~last_beat;
       locked_beat <= beat + 3'd1;
-      locked_last <= (beat + 3'd2) == packet_beats;
-      if ((|pick_bank) & ~locked) begin
+      if (pick_valid & ~pick_short & ~locked) begin
         last_bank <= pick_bank;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    locked_index <= write_index + INDEX_BITS'(1);
     if (pick_valid & ~locked) begin
       locked_short <= pick_short;
-      locked_bank  <= pick_choice;
+      locked_bank  <= pick_bank;
     end
   end
+
+  logic first_update;
+  logic second_update;
+
+  assign first_update  = pick_valid & ~pick_short & ~to_seq & (beat == 3'd0) &
+                         ({2'd0, bank_front.kind} == KIND_UPDATE) & ~bank_front.no_record;
+  assign second_update = second_valid & ({2'd0, second_front.kind} == KIND_UPDATE) & ~second_front.no_record;
 
   // Credits go back to the bank as the station entries leave
   always_ff @(posedge clk) begin
@@ -428,9 +383,12 @@ module mme_result
       count_update       <= 2'd0;
     end else begin
       bank_return_credit <= station_pop;
-      bank_data_credit   <= (last_beat & first_record_credit) ? pick_bank : '0;
-      copy_valid         <= (|pick_bank) & to_seq;
-      count_update       <= {first_update & ~locked & second_update, (first_update & ~locked) ^ second_update};
+      bank_data_credit   <= '0;
+      if (pick_valid & ~pick_short & last_beat & (record_beats(bank_front.to_seq, bank_front.kind) | bank_front.to_seq)) begin
+        bank_data_credit[pick_bank] <= 1'b1;
+      end
+      copy_valid   <= pick_valid & ~pick_short & to_seq;
+      count_update <= {first_update & second_update, first_update ^ second_update};
     end
   end
 

@@ -378,7 +378,26 @@ module mme_bank
     end
   end
 
-  assign elapsed     = data_op.time_ext - record_in.last;
+  // The elapsed time is formed for each source of the record, so that the
+  // forwarding select follows the subtraction instead of leading it.
+  logic [23:0] elapsed_data;
+  logic [23:0] elapsed_far;
+  logic [23:0] elapsed_near;
+
+  assign elapsed_data = data_op.time_ext - data_record.last;
+  assign elapsed_far  = data_op.time_ext - write_record.last;
+  assign elapsed_near = data_op.time_ext - s3_record.last;
+
+  always_comb begin
+    elapsed = elapsed_data;
+    if (data_far) begin
+      elapsed = elapsed_far;
+    end
+    if (data_near) begin
+      elapsed = elapsed_near;
+    end
+  end
+
   assign elapsed_big = elapsed[23:20] != 4'd0;
   assign shift_c     = elapsed[19:0] << record_in.cir[7:4];
   assign shift_p     = elapsed[19:0] << record_in.pir[7:4];

@@ -422,6 +422,7 @@ module mme_result
   logic [1:0][INDEX_BITS-2:0]     merged_index;
   logic [1:0][31:0]               merged_data;
   logic [RESULT_DEPTH-1:0]        head_select;
+  logic [INDEX_BITS-1:0]          head_plus;
   logic [31:0]                    head_data;
 
   always_comb begin
@@ -470,6 +471,7 @@ module mme_result
     if (rst) begin
       buffer_valid <= '0;
       head         <= '0;
+      head_plus    <= INDEX_BITS'(1);
       head_select  <= RESULT_DEPTH'(1);
       output_valid <= 1'b0;
       result_taken <= 1'b0;
@@ -478,8 +480,10 @@ module mme_result
       if (load) begin
         output_valid <= from_buffer | (|from_half);
       end
-      head <= head + INDEX_BITS'(advance);
+      // The next head is kept ready, since advance follows res_ready late
       if (advance) begin
+        head        <= head_plus;
+        head_plus   <= head_plus + INDEX_BITS'(1);
         head_select <= {head_select[RESULT_DEPTH-2:0], head_select[RESULT_DEPTH-1]};
       end
       for (int k = 0; k < RESULT_DEPTH; k++) begin

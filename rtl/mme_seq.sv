@@ -202,7 +202,6 @@ module mme_seq
   logic        log_quiet;
 
   assign replay_kind    = replay_entry[63:60];
-  assign replay_beats   = result_beats(replay_kind);
   assign replay_to_bank = (replay_kind == KIND_UPDATE) & (target.state == STATE_BANK);
   assign replay_pending = replay_valid;
 
@@ -573,9 +572,12 @@ module mme_seq
     end
   end
 
+  // The result beats are decoded as the entry is taken, since they enter
+  // the credit compare at the ingress.
   always_ff @(posedge clk) begin
     if (log_pop_ready) begin
       replay_entry <= log_pop_data;
+      replay_beats <= result_beats(log_pop_data[63:60]);
     end
   end
 

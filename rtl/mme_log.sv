@@ -152,11 +152,18 @@ module mme_log (
   // Occupancy
   // --------------------------------------------------------------------
 
+  // Both outcomes of the late pop are formed ahead and the pop selects one
+  logic [8:0] occupancy_kept;
+  logic [8:0] occupancy_popped;
+
+  assign occupancy_kept   = occupancy + {8'd0, push_valid};
+  assign occupancy_popped = occupancy_kept - 9'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + {8'd0, push_valid} - {8'd0, pop};
+      occupancy <= pop ? occupancy_popped : occupancy_kept;
     end
   end
 

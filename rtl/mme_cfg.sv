@@ -68,14 +68,14 @@ module mme_cfg
     carry[1] = (counter.ones[0] & (increment != 2'd0)) | (counter.almost & increment[1]);
     carry[2] = carry[1] & counter.ones[1];
     carry[3] = carry[2] & counter.ones[2];
-    counter_next.value[7:0] = counter.value[7:0] + 8'(increment);
-    for (int k = 1; k < 4; k++) begin
-      counter_next.value[8*k +: 8] = counter.value[8*k +: 8] + 8'(carry[k]);
-    end
-    for (int k = 0; k < 3; k++) begin
-      counter_next.ones[k] = counter_next.value[8*k +: 8] == 8'hFF;
-    end
-    counter_next.almost = counter_next.value[7:0] == 8'hFE;
+    counter_next.value[7:0]   = counter.value[7:0] + 8'(increment);
+    counter_next.value[15:8]  = counter.value[15:8] + 8'(carry[1]);
+    counter_next.value[23:16] = counter.value[23:16] + 8'(carry[2]);
+    counter_next.value[31:24] = counter.value[31:24] + 8'(carry[3]);
+    counter_next.ones[0]      = counter_next.value[7:0] == 8'hFF;
+    counter_next.ones[1]      = counter_next.value[15:8] == 8'hFF;
+    counter_next.ones[2]      = counter_next.value[23:16] == 8'hFF;
+    counter_next.almost       = counter_next.value[7:0] == 8'hFE;
   endfunction
 
   counter_t updates;

@@ -213,25 +213,18 @@ module mme_result
     end
   end
 
-  // The queue heads are also kept one-hot, and every entry is compared
-  // with the buffer head, so the compare does not wait for the front
-  // multiplexer.
-  logic                 short_at_head;
-  logic [NUM_BANKS-1:0] station_at_head;
+  // The queue heads are also kept one-hot. Every entry's compare with the
+  // buffer head is registered a cycle ahead, against both heads that the
+  // cycle can bring, and the late advance only picks one of the two.
+  logic                                   head_advanced;
+  logic [SHORT_DEPTH-1:0]                 short_same;
+  logic [SHORT_DEPTH-1:0]                 short_plus;
+  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0] station_same;
+  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0] station_plus;
+  logic                                   short_at_head;
+  logic [NUM_BANKS-1:0]                   station_at_head;
 
-  always_comb begin
-    short_at_head = 1'b0;
-    for (int k = 0; k < SHORT_DEPTH; k++) begin
-      short_at_head = short_at_head | (short_select[k] & (short_queue[k].index == head));
-    end
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      station_at_head[i] = 1'b0;
-      for (int k = 0; k < RETURN_DEPTH; k++) begin
-        station_at_head[i] = station_at_head[i] |
-                             (station_select[i][k] & ~station[i][k].to_seq & (station[i][k].index == head));
-      end
-    end
-  end
+  assign short_at_head = |(short_select & (head_advanced ? short_plus : short_same));
 
   always_comb begin
     short_first = short_ready & short_at_head;
@@ -512,6 +505,45 @@ module mme_result
     end
 
     assign buffer[k] = entry;
+  end
+
+  // Head compares for the next cycle, on the entries as they will stand
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_advanced <= 1'b0;
+    end else begin
+      head_advanced <= advance;
+    end
+  end
+
+  for (genvar k = 0; k < SHORT_DEPTH; k++) begin : g_short_compare
+    logic [INDEX_BITS-1:0] index_next;
+
+    assign index_next = (short_valid & (short_tail == 3'(k))) ? short_result.index : short_queue[k].index;
+
+    always_ff @(posedge clk) begin
+      short_same[k] <= index_next == head;
+      short_plus[k] <= index_next == head_plus;
+    end
+  end
+
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_station_compare
+    for (genvar k = 0; k < RETURN_DEPTH; k++) begin : g_entry
+      logic                  arriving;
+      logic [INDEX_BITS-1:0] index_next;
+      logic                  to_seq_next;
+
+      assign arriving    = bank_result_valid[i] & (station_tail[i] == 2'(k));
+      assign index_next  = arriving ? bank_result[i].index : station[i][k].index;
+      assign to_seq_next = arriving ? bank_result[i].to_seq : station[i][k].to_seq;
+
+      always_ff @(posedge clk) begin
+        station_same[i][k] <= ~to_seq_next & (index_next == head);
+        station_plus[i][k] <= ~to_seq_next & (index_next == head_plus);
+      end
+    end
+
+    assign station_at_head[i] = |(station_select[i] & (head_advanced ? station_plus[i] : station_same[i]));
   end
 
   // The head is also kept one-hot, so the read of the buffer is an

@@ -55,20 +55,15 @@ module mme_result
   logic [NUM_BANKS-1:0]                           station_pop;
   logic [NUM_BANKS-1:0]                           station_ready;
   bank_result_t [NUM_BANKS-1:0]                   station_front;
-  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0]         station_select;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_station
     always_ff @(posedge clk) begin
       if (rst) begin
-        station_head[i]   <= 2'd0;
-        station_select[i] <= RETURN_DEPTH'(1);
-        station_tail[i]   <= 2'd0;
-        station_count[i]  <= 3'd0;
+        station_head[i]  <= 2'd0;
+        station_tail[i]  <= 2'd0;
+        station_count[i] <= 3'd0;
       end else begin
         station_head[i]  <= station_head[i] + 2'(station_pop[i]);
-        if (station_pop[i]) begin
-          station_select[i] <= {station_select[i][RETURN_DEPTH-2:0], station_select[i][RETURN_DEPTH-1]};
-        end
         station_tail[i]  <= station_tail[i] + 2'(bank_result_valid[i]);
         station_count[i] <= station_count[i] + 3'(bank_result_valid[i]) - 3'(station_pop[i]);
       end
@@ -126,7 +121,6 @@ module mme_result
   logic                            short_pop;
   logic                            short_ready;
   short_result_t                   short_front;
-  logic [SHORT_DEPTH-1:0]          short_select;
 
   assign short_count_next = short_count + 4'(short_valid) - 4'(short_pop);
   assign short_ready      = short_count != 4'd0;
@@ -134,15 +128,11 @@ module mme_result
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      short_head   <= 3'd0;
-      short_select <= SHORT_DEPTH'(1);
-      short_tail   <= 3'd0;
-      short_count  <= 4'd0;
+      short_head  <= 3'd0;
+      short_tail  <= 3'd0;
+      short_count <= 4'd0;
     end else begin
       short_head  <= short_head + 3'(short_pop);
-      if (short_pop) begin
-        short_select <= {short_select[SHORT_DEPTH-2:0], short_select[SHORT_DEPTH-1]};
-      end
       short_tail  <= short_tail + 3'(short_valid);
       short_count <= short_count_next;
     end
@@ -213,25 +203,12 @@ module mme_result
     end
   end
 
-  // The queue heads are also kept one-hot. Every entry's compare with the
-  // buffer head is registered a cycle ahead, against both heads that the
-  // cycle can bring, and the late advance only picks one of the two.
-  logic                                   head_advanced;
-  logic [SHORT_DEPTH-1:0]                 short_same;
-  logic [SHORT_DEPTH-1:0]                 short_plus;
-  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0] station_same;
-  logic [NUM_BANKS-1:0][RETURN_DEPTH-1:0] station_plus;
-  logic                                   short_at_head;
-  logic [NUM_BANKS-1:0]                   station_at_head;
-
-  assign short_at_head = |(short_select & (head_advanced ? short_plus : short_same));
-
   always_comb begin
-    short_first = short_ready & short_at_head;
+    short_first = short_ready & (short_front.index == head);
     bank_first  = 1'b0;
     first_bank  = '0;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
-      if (station_ready[i] & station_at_head[i]) begin
+      if (station_ready[i] & ~station_front[i].to_seq & (station_front[i].index == head)) begin
         bank_first = 1'b1;
         first_bank = BANK_BITS'(i);
       end
@@ -414,9 +391,6 @@ module mme_result
   logic [1:0]                     merged_valid;
   logic [1:0][INDEX_BITS-2:0]     merged_index;
   logic [1:0][31:0]               merged_data;
-  logic [RESULT_DEPTH-1:0]        head_select;
-  logic [INDEX_BITS-1:0]          head_plus;
-  logic [31:0]                    head_data;
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -449,7 +423,7 @@ module mme_result
   assign res_valid   = output_valid & ~reset_sync & ~rst;
   assign res_data    = output_data;
   assign load        = ~output_valid | (res_valid & res_ready);
-  assign from_buffer = |(buffer_valid & head_select);
+  assign from_buffer = buffer_valid[head];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -464,8 +438,6 @@ module mme_result
     if (rst) begin
       buffer_valid <= '0;
       head         <= '0;
-      head_plus    <= INDEX_BITS'(1);
-      head_select  <= RESULT_DEPTH'(1);
       output_valid <= 1'b0;
       result_taken <= 1'b0;
     end else begin
@@ -473,14 +445,9 @@ module mme_result
       if (load) begin
         output_valid <= from_buffer | (|from_half);
       end
-      // The next head is kept ready, since advance follows res_ready late
-      if (advance) begin
-        head        <= head_plus;
-        head_plus   <= head_plus + INDEX_BITS'(1);
-        head_select <= {head_select[RESULT_DEPTH-2:0], head_select[RESULT_DEPTH-1]};
-      end
+      head <= head + INDEX_BITS'(advance);
       for (int k = 0; k < RESULT_DEPTH; k++) begin
-        if (advance & head_select[k]) begin
+        if (advance & (head == INDEX_BITS'(k))) begin
           buffer_valid[k] <= 1'b0;
         end else if (merged_valid[k % 2] & (merged_index[k % 2] == (INDEX_BITS-1)'(k / 2))) begin
           buffer_valid[k] <= 1'b1;
@@ -507,57 +474,9 @@ module mme_result
     assign buffer[k] = entry;
   end
 
-  // Head compares for the next cycle, on the entries as they will stand
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_advanced <= 1'b0;
-    end else begin
-      head_advanced <= advance;
-    end
-  end
-
-  for (genvar k = 0; k < SHORT_DEPTH; k++) begin : g_short_compare
-    logic [INDEX_BITS-1:0] index_next;
-
-    assign index_next = (short_valid & (short_tail == 3'(k))) ? short_result.index : short_queue[k].index;
-
-    always_ff @(posedge clk) begin
-      short_same[k] <= index_next == head;
-      short_plus[k] <= index_next == head_plus;
-    end
-  end
-
-  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_station_compare
-    for (genvar k = 0; k < RETURN_DEPTH; k++) begin : g_entry
-      logic                  arriving;
-      logic [INDEX_BITS-1:0] index_next;
-      logic                  to_seq_next;
-
-      assign arriving    = bank_result_valid[i] & (station_tail[i] == 2'(k));
-      assign index_next  = arriving ? bank_result[i].index : station[i][k].index;
-      assign to_seq_next = arriving ? bank_result[i].to_seq : station[i][k].to_seq;
-
-      always_ff @(posedge clk) begin
-        station_same[i][k] <= ~to_seq_next & (index_next == head);
-        station_plus[i][k] <= ~to_seq_next & (index_next == head_plus);
-      end
-    end
-
-    assign station_at_head[i] = |(station_select[i] & (head_advanced ? station_plus[i] : station_same[i]));
-  end
-
-  // The head is also kept one-hot, so the read of the buffer is an
-  // AND-OR tree without a decoder.
-  always_comb begin
-    head_data = 32'd0;
-    for (int k = 0; k < RESULT_DEPTH; k++) begin
-      head_data = head_data | ({32{head_select[k]}} & buffer[k]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (load) begin
-      output_data <= from_buffer ? head_data : (from_half[1] ? merged_data[1] : merged_data[0]);
+      output_data <= from_buffer ? buffer[head] : (from_half[1] ? merged_data[1] : merged_data[0]);
     end
   end
 

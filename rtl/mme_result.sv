@@ -232,7 +232,6 @@ module mme_result
   end
 
   bank_result_t          bank_front;
-  logic [127:0]          bank_data;
   logic [2:0]            beat;
   logic [2:0]            packet_beats;
   logic                  last_beat;
@@ -240,18 +239,36 @@ module mme_result
   logic                  write_valid;
   logic [INDEX_BITS-1:0] write_index;
   logic [31:0]           write_data;
-  logic                  data_ok;
 
   assign bank_front = station_front[pick_bank];
-  assign bank_data  = station_record[pick_bank];
   assign beat       = locked ? locked_beat : 3'd0;
+
+  // Each bank's beat is selected from registers before the pick, so the
+  // late pick drives a 32-bit multiplexer and not every record bit.
+  logic [NUM_BANKS-1:0][31:0] bank_word;
+
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank_word
+    logic [31:0] record_word;
+
+    always_comb begin
+      case (beat)
+        3'd1:    record_word = station_record[i][31:0];
+        3'd2:    record_word = station_record[i][63:32];
+        3'd3:    record_word = station_record[i][95:64];
+        default: record_word = station_record[i][127:96];
+      endcase
+    end
+
+    assign bank_word[i] = (beat == 3'd0) ? bank_header(station_front[i].tag, station_front[i].no_record,
+                                                       station_front[i].kind, station_front[i].color) :
+                          station_front[i].no_record ? 32'd0 : record_word;
+  end
 
   always_comb begin
     if (pick_short) begin
       packet_beats = short_front.beats;
       to_seq       = 1'b0;
       write_index  = short_front.index + INDEX_BITS'(beat);
-      data_ok      = 1'b1;
       case (beat)
         3'd0:    write_data = short_front.header;
         3'd1:    write_data = short_front.data;
@@ -261,14 +278,7 @@ module mme_result
       packet_beats = record_beats(bank_front.to_seq, bank_front.kind) ? 3'd5 : 3'd1;
       to_seq       = bank_front.to_seq;
       write_index  = bank_front.index + INDEX_BITS'(beat);
-      data_ok      = ~bank_front.no_record;
-      case (beat)
-        3'd0:    write_data = bank_header(bank_front.tag, bank_front.no_record, bank_front.kind, bank_front.color);
-        3'd1:    write_data = data_ok ? bank_data[31:0]   : 32'd0;
-        3'd2:    write_data = data_ok ? bank_data[63:32]  : 32'd0;
-        3'd3:    write_data = data_ok ? bank_data[95:64]  : 32'd0;
-        default: write_data = data_ok ? bank_data[127:96] : 32'd0;
-      endcase
+      write_data   = bank_word[pick_bank];
     end
   end
 
@@ -362,9 +372,17 @@ module mme_result
     end
   end
 
-  // Read by the sequencer only in the cycle of copy_valid
+  // Read by the sequencer only in the cycle of copy_valid. A copy is never
+  // the head packet and never locked, so it is always the bank in turn,
+  // which is known from registers.
   always_ff @(posedge clk) begin
-    copy_record <= bank_data;
+    copy_record <= station_record[turn_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(pick_valid & ~pick_short & to_seq) || (pick_bank == turn_bank));
+    end
   end
 
   // ====================================================================

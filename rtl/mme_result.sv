@@ -298,17 +298,54 @@ module mme_result
   logic [INDEX_BITS-1:0] second_index;
   logic [31:0]           second_data;
 
+  // The lowest two candidates of each half are found from registers, so
+  // the first channel's pick only chooses among them.
+  logic [NUM_BANKS-1:0]    single;
+  logic [NUM_BANKS-1:0]    front_odd;
+  logic [1:0][BANK_BITS:0] lowest_half;
+  logic [1:0][BANK_BITS:0] next_half;
+  logic [BANK_BITS:0]      lowest_any;
+  logic [BANK_BITS:0]      next_any;
+  logic [BANK_BITS:0]      lowest_set;
+  logic [BANK_BITS:0]      next_set;
+
   always_comb begin
-    second_valid = 1'b0;
-    second_bank  = '0;
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      single[i] = station_ready[i] & ~station_front[i].to_seq &
+                  ~record_beats(station_front[i].to_seq, station_front[i].kind);
+      front_odd[i] = station_front[i].index[0];
+    end
+  end
+
+  // Valid flag and bank number of the lowest and second lowest set bits
+  function automatic logic [1:0][BANK_BITS:0] lowest_two(input logic [NUM_BANKS-1:0] set);
+    lowest_two = '0;
     for (int i = NUM_BANKS - 1; i >= 0; i--) begin
-      if (station_ready[i] & ~station_front[i].to_seq &
-          ~record_beats(station_front[i].to_seq, station_front[i].kind) &
-          ~(pick_valid & ~pick_short & (pick_bank == BANK_BITS'(i))) &
-          ~(write_valid & (write_index[0] == station_front[i].index[0]))) begin
-        second_valid = 1'b1;
-        second_bank  = BANK_BITS'(i);
+      if (set[i]) begin
+        lowest_two[1] = lowest_two[0];
+        lowest_two[0] = {1'b1, BANK_BITS'(i)};
       end
+    end
+  endfunction
+
+  always_comb begin
+    {next_half[0], lowest_half[0]} = lowest_two(single & ~front_odd);
+    {next_half[1], lowest_half[1]} = lowest_two(single & front_odd);
+    {next_any, lowest_any}         = lowest_two(single);
+  end
+
+  always_comb begin
+    lowest_set = lowest_any;
+    next_set   = next_any;
+    if (write_valid) begin
+      lowest_set = write_index[0] ? lowest_half[0] : lowest_half[1];
+      next_set   = write_index[0] ? next_half[0] : next_half[1];
+    end
+    second_valid = lowest_set[BANK_BITS];
+    second_bank  = lowest_set[BANK_BITS-1:0];
+    if (pick_valid & ~pick_short & lowest_set[BANK_BITS] & (lowest_set[BANK_BITS-1:0] == pick_bank)) begin
+      second_valid = next_set[BANK_BITS];
+      second_bank  = next_set[BANK_BITS-1:0];
     end
   end
 

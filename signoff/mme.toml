@@ -3,7 +3,7 @@
 # Sign-off configuration of the MME block
 # ----------------------------------------------------------------------
 
-include = "signoff/mme.limits.toml"
+include = ["signoff/mme.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
 # A run of the flow in another build folder is judged with -D build=FOLDER

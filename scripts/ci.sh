@@ -30,8 +30,8 @@ run_step() {
 
 mkdir -p build/ci
 
-# Function: design, bench and mutants
-run_step bench signoff run signoff/mme.toml --only lock,design,bench,mutants --out build/ci/bench
+# Function: design, bench, coverage and mutants
+run_step bench signoff run signoff/mme.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 # Flow through global placement
 run_step place make gpl

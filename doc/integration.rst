@@ -147,12 +147,20 @@ supply pins are the M9 straps of both nets, 0.96 um wide at a pitch of
 10.8 um per net, each running the full height of the block. The chip's grid must
 connect to every M9 strap at least every 50 um along its length.
 
-The static IR drop is limited to 3% per rail for the chip as a whole, and the
-drops of the levels add. The block takes 1% of it (7 mV at 0.7 V) from its M9
-pins down, and the chip's grid above those pins gets the other 2%. Feeding
-each strap every 50 um costs about 0.3% along the strap. The block's
-estimated power is 97 mW at 8 banks, of which 52 mW is the stated SRAM
-power and 45 mW the estimated logic of the first synthesis, which draws
+The static IR drop is limited to 3% per rail, from the chip's bumps to the
+cells. The block's drop is judged with the grid fed at a model of the bump
+array rather than over whole straps. The model is a checkerboard of 25 um,
+with VDD and VSS alternating, so each rail has a bump every 50 um along both
+axes, and each bump has a 16 um pad over the M9 straps. Every strap of the
+rail under a pad is fed at the pad's centre line and at both of its edges.
+The array is centred on the block, since its place under the chip's array is
+not known. The feed points are generated from the power grid
+(``scripts/bump_sources.tcl`` writes ``signoff/bumps.toml``). A chip whose
+bumps of one rail lie further apart than 50 um, or away from the M9 straps,
+must check the drop again with its own array.
+
+The block's estimated power is 97 mW at 8 banks, of which 52 mW is the stated
+SRAM power and 45 mW the estimated logic of the first synthesis, which draws
 139 mA on each rail. At 6 banks the SRAM power falls to 44 mW. These are
 estimates, and no power check of a placed or routed layout has been run.
 

@@ -45,6 +45,8 @@ package mme_bench_pkg;
     drv_item      drv_q[$];
     drv_item      cur;
     int           gap_pct;
+    bit           idle_hold;
+    logic [63:0]  idle_beat;
     logic [15:0]  next_tag;
     bit           queued_tags[int];
     longint       ing_accepts;
@@ -97,6 +99,8 @@ package mme_bench_pkg;
       res_ready_pct     = 100;
       res_ready_force   = 1;
       gap_pct           = 0;
+      idle_hold         = 0;
+      idle_beat         = 0;
       fall_cycle        = -100;
       low_from          = -98;
       rise_cycle        = -100;
@@ -160,6 +164,10 @@ package mme_bench_pkg;
 
     function logic [63:0] junk();
       return random.next64();
+    endfunction
+
+    function logic [59:0] junk60();
+      return 60'(random.next64());
     endfunction
 
     function logic [31:0] junk32();
@@ -1067,6 +1075,24 @@ package mme_bench_pkg;
       for (int round = 0; round < 2; round++) begin
         void'(send(req_migrate(h, model.loc[h][15:14] == 2'b01 ? bank_entry(round + 1, 140) : bank_entry(round + 1, 141), 0, 5)));
         void'(send(req_record_write(round == 0 ? 12'hC32 : 12'hEEE, make_record())));
+        drain();
+        void'(send(req_record_read(h)));
+        drain();
+      end
+
+      // Copies with the ingress idle and ing_data holding a header, which
+      // must be ignored while ing_valid is low. A record write header there
+      // must not hold back the copy into the destination bank.
+      for (int round = 0; round < 6; round++) begin
+        if (round == 4) begin
+          void'(send(req_migrate(h, HOST_ENTRY, 0, 3)));
+          drain();
+        end
+        idle_beat = {round == 3 ? 4'h7 : 4'h1, junk60()};
+        idle_hold = 1;
+        m = send(req_migrate(h, bank_entry((round + 2) % model.nbanks, 230 + round), 0, 3));
+        wait_done(m, 600);
+        idle_hold = 0;
         drain();
         void'(send(req_record_read(h)));
         drain();
@@ -2117,7 +2143,9 @@ module mme_tb;
       end
     end
     ing_valid = bench.cur != null;
-    ing_data  = bench.cur != null ? bench.cur.data : {bench.random.next64()};
+    if (bench.cur != null)     ing_data = bench.cur.data;
+    else if (bench.idle_hold)  ing_data = bench.idle_beat;
+    else                       ing_data = bench.random.next64();
 
     // Result ready
     if (bench.res_ready_force >= 0) res_ready = bench.res_ready_force[0];

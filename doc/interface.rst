@@ -364,6 +364,15 @@ queue, and ingress then pauses until the bank has caught up. A bank takes one
 operation every second cycle, so a single meter is updated at most every
 second cycle and a hot meter holds ingress to that rate.
 
+The result port carries one beat per cycle, so the rate of one request per
+cycle holds for requests whose result is one beat (``UPDATE``,
+``RECORD_WRITE``, ``LOC_WRITE``, ``MIGRATE``). Each further beat of a longer
+result (four for ``RECORD_READ``, one for ``LOC_READ`` and ``REG_READ``)
+takes a cycle of the result port, and over a sustained stream ingress gives
+that cycle back as a pause. A probe with one ``RECORD_READ`` among forty
+requests to the loaded bank paused ingress for about four cycles a read
+(MME top-level testbench, section 6).
+
 An ``UPDATE`` to a bank-resident handle, accepted when no other request is in
 the block and with ``res_ready`` high, returns its result at most 12 cycles
 after its acceptance, counted from the edge that accepts the request to the

@@ -1,0 +1,241 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree, SRAM clock pins and timing repair
+# ----------------------------------------------------------------------
+
+set stage_input      4_place.odb
+set read_constraints 1
+source flow/common.tcl
+
+set block [ord::get_db_block]
+
+source scripts/stage_report.tcl
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well apart from the registers that drive their inputs. Their
+# pins are taken off clk here and hung on register leaves once the tree
+# stands.
+set clock_net  [[$block findBTerm clk] getNet]
+set sram_pins  {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Clock wires are estimated on M5 (common.tcl), whose resistance is less
+# than half of the platform's average. Large LVT buffers then drive long
+# M5 runs, which keeps insertion delay and its corner spread low.
+set cts_start [clock milliseconds]
+clock_tree_synthesis \
+  -root_buf   BUFx24_ASAP7_75t_L \
+  -buf_list   {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+set cts_seconds [expr {([clock milliseconds] - $cts_start) / 1000.0}]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins onto register leaves
+# ----------------------------------------------------------------------
+
+# Leaves are the nets below clk, through tree buffers only, that clock
+# registers or clock gates. The gated branches are left out, since every
+# SRAM runs on the free clock.
+proc clock_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set clocks_registers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master_name]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|DFF|ICG)} $master_name]} {
+          set clocks_registers 1
+        }
+      }
+      if {$clocks_registers} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves [clock_leaves $clock_net]
+if {[llength $leaves] == 0} {
+  error "the clock tree has no leaf below clk"
+}
+
+# Each SRAM pin gets a buffer of its own beside the pin, fed from the
+# nearest leaf. The SRAM is then clocked one buffer after the clock
+# gates of the bank pipelines around it, close to their registers. Hung
+# on a leaf net directly, the pin was 67 ps later than the leaf's own
+# registers, because of the long branch to the macro edge.
+set dbu          [$block getDbUnitsPerMicron]
+set sram_hookups {}
+set sram_index   0
+foreach iterm $sram_pins {
+  lassign [pin_center $iterm] pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [pin_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set leaf_buffer [$nearest getInst]
+  set leaf_net    [$nearest getNet]
+
+  # Placed 3 um off the macro edge that holds the pin
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - 3 * $dbu - [[$leaf_buffer getMaster] getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+
+  lappend sram_hookups [format "  %-44s %-36s %6.1f um" \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$leaf_net getName] \
+    [expr {$nearest_distance / double($dbu)}]]
+  incr sram_index
+}
+global_connect
+
+# ----------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+foreach sdc $::env(MME_SDC) {
+  read_sdc $sdc
+}
+
+# scan_en is left free in the flow, so that hold repair also covers the
+# chains, which shift mode times through the same tree. With no input
+# delay on scan_en, no functional path starts there.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+set tree_buffers [llength [get_cells -quiet -filter "ref_name =~ BUF*" {clkbuf* delaybuf*}]]
+set before_repair [timing_summary]
+puts "Before repair\n$before_repair"
+report_clock_latency -scenes fast -digits 1
+report_clock_skew -hold -scenes fast -digits 1
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# Setup at the slow corner first, so that hold buffers do not land on
+# paths that setup repair would still rebuild. Placement has already
+# repaired every endpoint on ideal clocks, and the tree moves slack by
+# tens of ps, so the repair is held to the worst tenth of the failing
+# endpoints and 100 iterations. Unbounded, it spent 10 minutes on one
+# endpoint of a placement that missed by 320 ps.
+set repair_start [clock milliseconds]
+repair_timing -setup -repair_tns 10 -max_iterations 100 -verbose
+set setup_seconds [expr {([clock milliseconds] - $repair_start) / 1000.0}]
+
+# Hold at both corners. The margin covers the step from placement
+# estimates to extracted wires. It is kept small because every scan
+# link is a hold endpoint: at 15 ps, 21,016 endpoints failed. The HB delay cells, barred by the
+# platform for pin access, are freed here only, because each one replaces
+# two or three buffers on the SRAM inputs.
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 1 > $reports/5_cts_hold_before.rpt
+
+set cells_before_hold [llength [$block getInsts]]
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+set repair_start [clock milliseconds]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+set hold_seconds [expr {([clock milliseconds] - $repair_start) / 1000.0}]
+set_dont_use {HB*xp67_ASAP7_75t_*}
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports and save
+# ----------------------------------------------------------------------
+
+set summary $reports/5_cts.rpt
+set fh [open $summary w]
+puts $fh [format "%-32s %10.1f s" "clock tree synthesis" $cts_seconds]
+puts $fh [format "%-32s %10.1f s" "setup repair" $setup_seconds]
+puts $fh [format "%-32s %10.1f s" "hold repair" $hold_seconds]
+puts $fh [format "%-32s %10d" "tree buffers" $tree_buffers]
+puts $fh [format "%-32s %10d" "hold buffers" $hold_buffers]
+puts $fh ""
+puts $fh "SRAM clock pins and their leaves"
+puts $fh [join $sram_hookups \n]
+puts $fh ""
+puts $fh "Before repair"
+puts $fh $before_repair
+puts $fh "After repair"
+puts $fh [timing_summary]
+close $fh
+clock_summary $summary
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $reports/5_cts_paths.rpt
+
+write_db $build/5_cts.odb

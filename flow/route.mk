@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------
+# route.mk
+# Clock tree, routing and final views of the MME
+# ----------------------------------------------------------------------
+# Included by the top Makefile after the placement stages.
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT      := klayout
+PYTHON       := $(or $(PYTHON_EXE),python3)
+VT_TAGS      := $(patsubst %VT,%,$(MME_VT))
+SRAM_MASTERS := fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+
+ROUTE_HELPERS := scripts/stage_report.tcl
+
+.PHONY: cts grt route final gds layout-route
+
+# Each stage is timed, and its run time and peak memory go to a file
+# beside the log
+define timed_stage
+	@mkdir -p $(LOGS)
+	@echo "openroad flow/$(1).tcl > $(LOGS)/$(2).log"
+	@cd $(MME_ROOT) && /usr/bin/time -f "%e s elapsed, %M kB peak" -o $(LOGS)/$(2).time \
+	  $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+	  || { tail -n 40 $(LOGS)/$(2).log; exit 1; }
+	@cat $(LOGS)/$(2).time
+endef
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+$(BUILD)/5_cts.sha256: $(BUILD)/4_place.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/cts.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256 | $(BUILD)/4_place.odb
+	$(call timed_stage,cts,5_cts)
+
+# ======================================================================
+# Global and detailed routing
+# ======================================================================
+
+$(BUILD)/5_grt.sha256: $(BUILD)/5_cts.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/global_route.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
+
+$(BUILD)/5_grt.odb: $(BUILD)/5_grt.sha256 | $(BUILD)/5_cts.odb
+	$(call timed_stage,global_route,5_grt)
+
+$(BUILD)/5_route.sha256: $(BUILD)/5_grt.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/detail_route.tcl)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sha256 | $(BUILD)/5_grt.odb
+	$(call timed_stage,detail_route,5_route)
+
+# ======================================================================
+# Fill and final views
+# ======================================================================
+
+$(BUILD)/6_final.sha256: $(BUILD)/5_route.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/final.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sha256 | $(BUILD)/5_route.odb
+	$(call timed_stage,final,6_final)
+
+# The technology file names its LEFs relative to the DEF's folder, so it
+# is written into the build folder beside 6_final.def. Streamed from
+# elsewhere, the GDS would lose its vias with only a warning.
+$(BUILD)/klayout.lyt: $(BUILD)/6_final.sha256
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ \
+	  --reference-dir $(BUILD) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+# The SRAMs have no layout in the kit and stay empty cells. Any other
+# empty cell fails the merge.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	@mkdir -p $(LOGS)
+	cd $(BUILD) && GDS_ALLOW_EMPTY='^($(subst $(eval) ,|,$(SRAM_MASTERS)))$$' \
+	  /usr/bin/time -f "%e s elapsed, %M kB peak" -o $(LOGS)/6_gds.time \
+	  $(KLAYOUT) -zz \
+	  -rd design_name=mme \
+	  -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@.tmp \
+	  -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { rm -f $@.tmp; tail -n 40 $(LOGS)/6_gds.log; exit 1; }
+	@if grep -q "^\[ERROR\]" $(LOGS)/6_gds.log; then \
+	  grep "^\[ERROR\]" $(LOGS)/6_gds.log | head -20; rm -f $@.tmp; exit 1; fi
+	mv $@.tmp $@
+	@cat $(LOGS)/6_gds.time
+
+cts:   $(BUILD)/5_cts.odb
+grt:   $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds:   $(BUILD)/6_final.gds
+
+# ======================================================================
+# Layout picture of the routed block
+# ======================================================================
+
+layout-route: $(BUILD)/6_final.odb
+	cd $(MME_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(BUILD)/6_final.odb \
+	  LAYOUT_IMAGE=$(BUILD)/reports/6_final.png $(OPENROAD) scripts/route_image.tcl

@@ -139,6 +139,11 @@ model:
 ci:
 	cd $(MME_ROOT) && scripts/ci.sh
 
+# Every stage that changed, then the whole sign-off run and the own
+# checks on the final layout
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	cd $(MME_ROOT) && scripts/signoff.sh $(BUILD)
+
 bench:
 	cd $(MME_ROOT) && $(SIGNOFF) run signoff/mme.toml --only lock,design,bench --out build/bench
 

@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff.sh
+# Sign-off command and own checks on the final layout
+# ----------------------------------------------------------------------
+#
+# scripts/signoff.sh BUILD, from make signoff, once BUILD holds 6_final.odb
+# and 6_final.gds. Every step runs, and the script fails if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build="${1:-build/mme}"
+build="${build#$PWD/}"
+logs="$build/signoff-logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+run_step() {
+    local name="$1"
+    shift
+    local log="$logs/$name.log"
+    local start=$SECONDS
+    echo "signoff: $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 20 "$log"
+    fi
+}
+
+for file in "$build/6_final.odb" "$build/6_final.gds"; do
+    if [ ! -f "$file" ]; then
+        echo "signoff: $file is missing"
+        exit 1
+    fi
+done
+
+# Sign-off command, every check
+run_step signoff signoff run signoff/mme.toml -D "build=$build" --out "build/signoff/mme"
+grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -n 1
+
+# Four-state reset check and its failing case
+run_step xprop scripts/xprop.sh rtl
+run_step xprop-bad tests/cases/xprop_ungated_ready.sh
+
+# Scan shift through every chain of the final netlist
+run_step scan env SCAN_OUT="$build/checks/scan" SCAN_REFERENCE="$build/4_gpl.odb" \
+    SCAN_REPORT="$build/reports/4_gpl.rpt" scripts/scan_shift.sh "$build/6_final.odb"
+
+# Floorplan, pin order and utilization against the start
+run_step floorplan env CHECK_DB="$build/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+
+# SLVT share, clock skew and insertion delay at both corners
+run_step vt env MEASURE_DB="$build/6_final.odb" openroad -no_init -exit scripts/measure_vt.tcl
+for corner in slow fast; do
+    run_step "clock-$corner" env MEASURE_DB="$build/6_final.odb" MEASURE_CORNER="$corner" \
+        openroad -no_init -exit scripts/measure_clock.tcl
+done
+
+# Feed points rebuilt from the final grid equal the committed ones
+run_step bumps env SOURCES_DB="$build/6_final.odb" SOURCES_OUT="$build/bumps.toml" \
+    openroad -no_init -exit scripts/bump_sources.tcl
+if ! diff -q <(tail -n +2 "$build/bumps.toml") <(tail -n +2 signoff/bumps.toml) >/dev/null; then
+    failed=$((failed + 1))
+    failures+=("bumps-equal")
+    echo "signoff: signoff/bumps.toml differs from the feed points of the final grid"
+fi
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

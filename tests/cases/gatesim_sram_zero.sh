@@ -4,13 +4,16 @@
 # All-ones start check on SRAMs left at zero
 # ----------------------------------------------------------------------
 #
-# Needs a run of scripts/gatesim.sh first, whose two-state build it runs
-# with every variable initialised to zero but the flops asked to start at
-# 1. Every SRAM must then fail the start-state check.
+# tests/cases/gatesim_sram_zero.sh [OUT]
+#
+# Needs a run of scripts/gatesim.sh with OUT as its build folder
+# (build/gatesim) first. Its two-state build is run with every variable
+# initialised to zero but the flops set to 1, so every SRAM must fail the
+# start-state check.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/gatesim
+out="${1:-build/gatesim}"
 [ -x "$out/verilator/Vgatesim" ] || { echo "CASE FAIL no two-state build: run scripts/gatesim.sh first"; exit 1; }
 expected=$(awk '$2 ~ /^fake(ram|regfile)/ { count += $1 } END { print count + 0 }' "$out/cells.txt")
 

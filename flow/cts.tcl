@@ -169,6 +169,12 @@ unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
 repair_clock_nets
+
+# scan_en was constant under case analysis until here, so placement left
+# its 20,568 loads on one net. It gets its buffer tree now, on placement
+# estimates: on global-route estimates the same repair ran for over an
+# hour without a result.
+repair_design
 detailed_placement
 estimate_parasitics -placement
 

@@ -14,7 +14,7 @@ cd "$(dirname "$0")/.."
 
 input="${1:-}"
 out="${GATESIM_OUT:-build/gatesim}"
-runs="${GATESIM_RUNS:-xprop r8_ones r8_random r5_reset r5_reset_again}"
+runs="${GATESIM_RUNS:-xprop r5_reset r5_reset_again}"
 jobs="${GATESIM_JOBS:-2}"
 stdcells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 mkdir -p "$out"
@@ -37,7 +37,7 @@ sequential="$stdcells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 macros="models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv"
 bench="tb/mme_model.sv tb/mme_tb.sv"
 for file in $combinational $sequential $macros $bench tests/xprop/mme_xprop_tb.sv \
-        tb/gatesim/gatesim_tb.sv tb/gatesim/gatesim_sram_start.sv tb/gatesim/asap7_seq.sv; do
+        tb/gatesim/gatesim_tb.sv tb/gatesim/asap7_seq.sv; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
@@ -111,7 +111,7 @@ echo "GATESIM four-state build in $((SECONDS - start)) s"
 # ======================================================================
 
 # The build is kept while the digest of its inputs is unchanged
-sources="$bench tb/gatesim/gatesim_tb.sv tb/gatesim/gatesim_sram_start.sv tb/gatesim/asap7_seq.sv
+sources="$bench tb/gatesim/gatesim_tb.sv tb/gatesim/asap7_seq.sv
          $out/netlist_rvt.v $combinational $macros"
 { sha256sum $sources; verilator --version; } > "$out/verilator.sha256.new"
 if [ -x "$out/verilator/Vgatesim" ] && cmp -s "$out/verilator.sha256.new" "$out/verilator.sha256"; then
@@ -136,9 +136,10 @@ fi
 # ======================================================================
 
 # A two-state run passes on a clean exit with the bench's and the
-# harness's pass lines and no fail line. A run from a set start state
-# must also see every SRAM at that state.
-macro_count=$(awk '$2 ~ /^fake(ram|regfile)/ { count += $1 } END { print count + 0 }' "$out/cells.txt")
+# harness's pass lines and no fail line. Runs of the bench from all ones
+# and from random starts are the sign-off command's gate simulation, so
+# only the reset runs are repeated here, for the harness's check of
+# changes between clock edges.
 two_state() {
     local name="$1"
     shift
@@ -149,12 +150,8 @@ two_state() {
     local summary
     summary=$(grep -m 1 "^run '" "$log" | sed 's/^run //')
     grep -E '^(BENCH FAIL|GATESIM FAIL|ERROR|%Error)' "$log" | head -n 10
-    local srams=$macro_count
-    [[ " $* " == *" +gatesim_state="* ]] || srams=0
     if [ "$status" -ne 0 ]; then
         verdict "$name" FAIL "simulation ended with status $status (124 is the time-out) after $((SECONDS - start)) s"
-    elif [ "$(grep -c '^GATESIM SRAM ' "$log")" -ne "$srams" ]; then
-        verdict "$name" FAIL "$(grep -c '^GATESIM SRAM ' "$log") SRAMs seen at the start state, $srams expected"
     elif grep -qE '^(BENCH FAIL|GATESIM FAIL)' "$log" || ! grep -q '^BENCH PASS' "$log" \
             || ! grep -q '^GATESIM PASS harness checks' "$log"; then
         verdict "$name" FAIL "$summary, $((SECONDS - start)) s"
@@ -184,16 +181,6 @@ for run in $runs; do
             else
                 verdict xprop FAIL "status $status, $detail"
             fi
-            ;;
-
-        # Every flop, clock-gate latch and SRAM word at 1
-        r8_ones)
-            two_state r8_ones +verilator+rand+reset+1 +gatesim_state=1 +test=random +seed=10
-            ;;
-
-        # Random start state
-        r8_random)
-            two_state r8_random +verilator+rand+reset+2 +verilator+seed+21 +test=random +seed=21
             ;;
 
         # Resets at random phases in mid-traffic, from a random start

@@ -50,6 +50,10 @@ grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -n 1
 run_step xprop scripts/xprop.sh rtl
 run_step xprop-bad tests/cases/xprop_ungated_ready.sh
 
+# Four-state reset run and port changes between clock edges, on the
+# final netlist
+run_step gatesim env GATESIM_OUT="$build/checks/gatesim" scripts/gatesim.sh "$build/6_final.odb"
+
 # Scan shift through every chain of the final netlist
 run_step scan env SCAN_OUT="$build/checks/scan" SCAN_REFERENCE="$build/4_gpl.odb" \
     SCAN_REPORT="$build/reports/4_gpl.rpt" scripts/scan_shift.sh "$build/6_final.odb"

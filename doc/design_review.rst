@@ -85,8 +85,11 @@ layout are due with the first full pass of the flow.
      - Port handshake outputs are gated by the synchronized reset. The
        bridge's AXI port shares ``rst_n``. See S5.
      - ``reset`` (mid-traffic, mid-AXI, mid-migration, access in the first
-       cycle after reset). Port gating in gate simulation is due with the
-       first full pass.
+       cycle after reset). In gate simulation, the reset runs of
+       ``scripts/gatesim.sh`` pass on the placed and clock-tree netlists of
+       commits 296f61e and 9370dc4, with no handshake output changing between
+       clock edges (MME top-level testbench, section 7). The routed netlist
+       is judged by ``make signoff``.
    * - R6
      - The refill stage (forwarding mux, elapsed time, a 16x8 multiply)
        cannot close at SS after the SRAM's clock-to-output within the SLVT
@@ -111,8 +114,11 @@ layout are due with the first full pass of the flow.
      - medium
      - The reset sweep clears every slot, and every successful migration
        out of a bank clears its source slot (see S4).
-     - ``migrate`` (a move into a slot freed by an earlier move). Gate
-       simulation from all ones is due with the first full pass.
+     - ``migrate`` (a move into a slot freed by an earlier move). The gate
+       simulation of the sign-off command runs every bench run on the
+       synthesized netlist from all ones and from three random starts, and
+       passes on commit 9370dc4. The routed netlist is judged by
+       ``make signoff``.
    * - R9
      - The unit estimates were mis-summed and left out the hold buffers of
        the 2,216 SRAM inputs, so the bank count chosen from them was wrong.

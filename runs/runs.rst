@@ -23,4 +23,5 @@ place-03       placement    8      -273.8         -1,728.7    -11.7     n/a     
 place-04       placement    8      -417.1         -217.9      -12.1     n/a       n/a    117,632 cells, 57.5% util.
 place-05       placement    6      -118.8         -54.5       -11.7     n/a       n/a    103,108 cells, 57.8% util.
 place-06       placement    6      -321.5         -190.0      -11.5     n/a       n/a    102,823 cells, 57.7% util.
+place-07       placement    6      -204.8         -32.2       -11.5     n/a       n/a    98,873 cells, 57.2% util.
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

@@ -923,6 +923,8 @@ package mme_bench_pkg;
       mreq          r;
       mreq          busy_cmds[$];
       int           busy_count;
+      logic [11:0]  spare[$];
+      int           slot;
 
       start_run();
       void'(send(req_reg_write(8'h01, 32'h00C0_FFEE)));
@@ -1143,6 +1145,57 @@ package mme_bench_pkg;
       mem.hold_aw = 0;
       drain();
       $display("migrate: %0d of 7 commands refused with the queue full", busy_count);
+
+      // Copy-writes and slot clears reaching bank 3 with its return
+      // station full. The port is held, so a record read of bank 3 waits
+      // in the station behind a stream of register reads, and three
+      // updates of the bank fill the places behind it.
+      mem.latency_min = 1;
+      mem.latency_max = 1;
+      mem.ready_pct   = 100;
+      spare.delete();
+      for (int k = 0; k < 3; k++) begin
+        g = 12'hD10;
+        while (g inside {pool} || g inside {spare} || model.loc[g] != UNMAPPED_ENTRY) g++;
+        spare.push_back(g);
+      end
+      slot = 255;
+      while (slot_used(3, slot) || model.rec[3][slot][127]) slot--;
+      map_host(spare[0], make_record());
+      map_bank(spare[1], 3, slot - 1, make_record());
+      map_bank(spare[2], 3, slot - 2, make_record());
+      drain();
+      for (int round = 0; round < 4; round++) begin
+        mem.hold_ar = round % 2 == 0;
+        mem.hold_aw = round % 2 == 1;
+        m = send(req_migrate(spare[0], round % 2 == 0 ? bank_entry(3, slot) : HOST_ENTRY));
+        wait_freeze(m);
+        res_ready_force = 0;
+        void'(send(req_reg_read(8'h00)));
+        void'(send(req_record_read(spare[1])));
+
+        // The idle cycle of the later rounds moves the copy to the other
+        // bank phase
+        gap(round / 2);
+
+        for (int k = 0; k < 24; k++) begin
+          while (drv_q.size() >= 2) @(edge_event);
+          void'(send(req_reg_read(8'h00)));
+          if (k < 6 && k % 2 == 0) void'(send(req_update(spare[2], 16'(random.range(40, 1600)), next_ts(1))));
+          if (k == 8) begin
+            mem.hold_ar = 0;
+            mem.hold_aw = 0;
+          end
+        end
+        wait_sent();
+        tick(40);
+        res_ready_force = 1;
+        drain();
+        void'(send(req_record_read(spare[0])));
+        void'(send(req_record_read(spare[1])));
+        void'(send(req_loc_read(spare[0])));
+        drain();
+      end
 
       // Slow and stalling host responses under mixed traffic
       mem.latency_min = 20;

@@ -84,6 +84,8 @@ scan:      $(BUILD)/3_scan.odb
 gpl:       $(BUILD)/4_gpl.odb
 place:     $(BUILD)/4_place.odb
 
+include flow/route.mk
+
 # ======================================================================
 # Checks
 # ======================================================================
@@ -136,6 +138,11 @@ model:
 # The test command of the README
 ci:
 	cd $(MME_ROOT) && scripts/ci.sh
+
+# Every stage that changed, then the whole sign-off run and the own
+# checks on the final layout
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	cd $(MME_ROOT) && scripts/signoff.sh $(BUILD)
 
 bench:
 	cd $(MME_ROOT) && $(SIGNOFF) run signoff/mme.toml --only lock,design,bench --out build/bench

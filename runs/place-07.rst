@@ -33,7 +33,7 @@ Run        RTL         Cells     SLVT   Util.   WNS (ps)   TNS (ns)
 place-06   296f61e     102,823   7.1%   57.7%   -321.5     -190.0
 a          0a31d63     101,475   7.8%   57.6%   -47.3      -2.0
 b          f3493dc     96,516    8.0%   57.4%   -148.5     -26.2
-c          e23465c    97,298    8.4%   57.4%   -142.6     -30.3
+c          60efd3f    97,298    8.4%   57.4%   -142.6     -30.3
 place-07   9370dc4     98,873    9.0%   57.2%   -204.8     -32.2
 =========  ==========  ========  =====  ======  =========  =========
 

@@ -24,4 +24,5 @@ place-04       placement    8      -417.1         -217.9      -12.1     n/a     
 place-05       placement    6      -118.8         -54.5       -11.7     n/a       n/a    103,108 cells, 57.8% util.
 place-06       placement    6      -321.5         -190.0      -11.5     n/a       n/a    102,823 cells, 57.7% util.
 place-07       placement    6      -204.8         -32.2       -11.5     n/a       n/a    98,873 cells, 57.2% util.
+place-08       placement    6      -44.9          -2.1        -12.2     n/a       n/a    103,075 cells, 57.7% util.
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

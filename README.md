@@ -14,9 +14,9 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Placed layout, run place-06](doc/layout.png)
+![Placed layout, run place-08](doc/layout.png)
 
-The picture shows the placed database of run place-06 (placement density
+The picture shows the placed database of run place-08 (placement density
 over the macros and pins, drawn by `scripts/layout_image.tcl`): the record
 SRAMs in mirrored pairs along the north edge, the staging SRAMs south-west,
 the location SRAMs south-centre and the log south-east, with every interface
@@ -24,24 +24,27 @@ pin on the south edge.
 
 ## Status
 
-The block is **not signed off**. The RTL passes its own testbench, and the
-flow runs through placement, where setup misses 1.0 GHz at the slow corner.
-No clock tree, routing, GDS or whole `signoff run` exists yet, so the hand-off
-views are not delivered. The measured figures against the targets are listed
-below, each with the run that gave it.
+The block is **not signed off**. The RTL passes its testbench, coverage and
+mutant checks, and its placement meets the stage's setup target at the slow
+corner. The clock tree, routing and GDS stages exist and run in `make
+signoff`, but no routed database of the frozen RTL has been judged by a whole
+`signoff run` yet, so the hand-off views are not delivered. The measured
+figures against the targets are listed below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -321.5 ps after placement, ideal clocks (target at this stage: -50 ps); the previous RTL reached -118.8 ps | place-06 (place-05) |
-| Hold at FF | no violation | -11.5 ps with ideal clocks, before hold repair | place-06 |
-| Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench `+test=workload`, commit 296f61e |
-| Latency, request to result | at most 12 cycles | 12 | bench `+test=latency`, commit 296f61e |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 85,251 synthesized at 6 banks, 102,823 after placement repair | place-06 |
-| SLVT share | at most 25% of cells | 7.1% | place-06 |
-| Starting utilization | 53% | 53.0% | place-06 |
-| Static IR drop | at most 3% per rail | not measured (no routed grid) | none |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -44.9 ps after placement, ideal clocks (target at this stage: -50 ps) | place-08 |
+| Hold at FF | no violation | -12.2 ps with ideal clocks, before hold repair | place-08 |
+| Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench `+test=workload`, commit 5eddf62 |
+| Latency, request to result | at most 12 cycles | 12 | bench `+test=latency`, commit 5eddf62 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,968 synthesized at 6 banks, 103,075 after placement repair | place-08 |
+| SLVT share | at most 25% of cells | 7.7% | place-08 |
+| Starting utilization | 53% | 53.0% | place-08 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | coverage check, commit 9d8ad4a |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | mutant check, commit 5eddf62 |
+| Static IR drop | at most 3% per rail, fed at the bump array | not measured (no routed grid judged) | none |
 | Port budgets | ingress and result 400 ps, AXI 550 ps | constraints pass `signoff run --early` | CI |
-| Sign-off | SIGNOFF PASS | no whole run yet | none |
+| Sign-off | SIGNOFF PASS | no whole run of the frozen RTL yet | none |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -49,19 +52,24 @@ count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
 since been made smaller). Open items are listed in the pending list under
 `signoff/` and in the findings table of the MME design review.
 
+The RTL is frozen at commit 5eddf62 (the files under `rtl/` as they stand
+there). A later RTL change needs a reason from a report, a review finding or
+a failing test.
+
 The main open items are these:
 
-- Setup after placement misses the stage's -50 ps by 271 ps. The worst paths
-  end on the location SRAMs' write data, which has no register after the
-  read-modify-write merge (run place-06).
-- Six mutant survivors have no better test yet. The location table is
-  simulated as written in the mutant runs, because its gated pending-word
-  registers race their same-edge data in a zero-delay simulation of the
-  RTL as Yosys reads it. Gate simulation has not been run.
+- The placed setup margin is 5 ps, and the worst paths all run through the
+  result merge, whose slack moved by up to 160 ps between small changes
+  (runs place-07 and place-08). The clock tree and routing can push it past
+  the target again.
+- The clock tree of the flow's trial clocked the SRAMs up to 340 ps before
+  the registers behind clock gates, and hold repair then added about 13,500
+  buffers and left hold misses of about 45 ps at both corners.
+- Five mutant survivors have no better test yet (the pending list gives them).
 - The hold-buffer strips beside the SRAM pins and the area reserved for the
   overflow guard are kept free only until legalization.
-- The clock tree, routing, GDS, hand-off views and a whole sign-off run are
-  still to come.
+- No routed database of the frozen RTL has been judged, so routing, DRC,
+  LVS, IR drop, power and sign-off timing are not known for it.
 
 ## Tools
 
@@ -77,8 +85,8 @@ The project needs these installed tools, and copies none of their files:
 
     make ci
 
-`.ci/run` installs what CI uses and calls it. It runs the design, bench and
-mutant checks of `signoff`, the flow through global placement with its gates
+`.ci/run` installs what CI uses and calls it. It runs the design, bench,
+coverage and mutant checks of `signoff`, the flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check `scripts/check_floorplan.tcl`, which must also fail
@@ -91,12 +99,17 @@ on the faulty case in `tests/cases/`. It ends with a line
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner with `flow/synth.tcl` |
 | `make floorplan pdn scan gpl place` | the own OpenROAD stages, each saving a database under `build/mme/` |
+| `make cts grt route final gds` | clock tree, global and detailed routing, fill and final views, GDS |
+| `make signoff` | every stage that changed, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
 | `make layout` | the layout picture |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make model` | the Murphi models of the migration protocol (about 25 minutes) |
 | `make xprop` | four-state reset simulation of the port controls in Icarus |
 | `make scan-check` | scan shift through all 16 chains of the placed netlist |
 | `make measure` | SLVT share and threshold-voltage mix |
+
+`make BUILD_DIR=FOLDER ...` runs the flow in another build folder, and
+`signoff run signoff/mme.toml -D build=FOLDER` judges it.
 
 A stage is redone when the content of its inputs changes. `build/` is not
 committed; it can be a link to a cache folder.

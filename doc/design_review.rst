@@ -332,7 +332,9 @@ layout are due with the first full pass of the flow.
      - The worst path of place-04 runs from a return station to the merge
        register, with about 500 ps of repeaters in 1,359 ps.
      - high
-     - Open. The run record proposes a return-side station, but the latency
-       is at the bound of 12, so the path must close in one cycle.
-     - place-04 (8 banks, before the SRAM data register). No run at 6
-       banks exists.
+     - The merge starts from registered compares, each bank's beat is
+       selected before the pick, and the second channel's candidates come
+       from registers, so the path closes in one cycle without a station.
+     - place-08 (6 banks, commit 5eddf62): the merge is still the worst
+       path, at -44.9 ps against the stage's -50 ps. Its routed slack is
+       not yet judged.

@@ -924,7 +924,7 @@ package mme_bench_pkg;
       mreq          busy_cmds[$];
       int           busy_count;
       logic [11:0]  spare[$];
-      int           slot;
+      int           slots[$];
 
       start_run();
       void'(send(req_reg_write(8'h01, 32'h00C0_FFEE)));
@@ -1159,16 +1159,17 @@ package mme_bench_pkg;
         while (g inside {pool} || g inside {spare} || model.loc[g] != UNMAPPED_ENTRY) g++;
         spare.push_back(g);
       end
-      slot = 255;
-      while (slot_used(3, slot) || model.rec[3][slot][127]) slot--;
+      for (int s = 255; s >= 0 && slots.size() < 3; s--) begin
+        if (!slot_used(3, s) && !model.rec[3][s][127]) slots.push_back(s);
+      end
       map_host(spare[0], make_record());
-      map_bank(spare[1], 3, slot - 1, make_record());
-      map_bank(spare[2], 3, slot - 2, make_record());
+      map_bank(spare[1], 3, slots[1], make_record());
+      map_bank(spare[2], 3, slots[2], make_record());
       drain();
       for (int round = 0; round < 4; round++) begin
         mem.hold_ar = round % 2 == 0;
         mem.hold_aw = round % 2 == 1;
-        m = send(req_migrate(spare[0], round % 2 == 0 ? bank_entry(3, slot) : HOST_ENTRY));
+        m = send(req_migrate(spare[0], round % 2 == 0 ? bank_entry(3, slots[0]) : HOST_ENTRY));
         wait_freeze(m);
         res_ready_force = 0;
         void'(send(req_reg_read(8'h00)));

@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------
+# route_image.tcl
+# Layout picture of the routed MME
+# ----------------------------------------------------------------------
+
+read_db $::env(LAYOUT_DB)
+
+# The supply mesh on M8 and M9 would cover the signal wires, so it is
+# hidden, and fill cells with it.
+save_image -width 1200 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Fill cell false} \
+  $::env(LAYOUT_IMAGE)

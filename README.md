@@ -65,7 +65,8 @@ The main open items are these:
 - The clock tree of the flow's trial clocked the SRAMs up to 340 ps before
   the registers behind clock gates, and hold repair then added about 13,500
   buffers and left hold misses of about 45 ps at both corners.
-- Five mutant survivors have no better test yet (the pending list gives them).
+- Four mutant survivors change only timing that the specification leaves
+  free (BREADY, and result timing under contention), so no test catches them.
 - The hold-buffer strips beside the SRAM pins and the area reserved for the
   overflow guard are kept free only until legalization.
 - No routed database of the frozen RTL has been judged, so routing, DRC,

@@ -77,6 +77,12 @@ set sinks [all_registers -clock_pins]
 set registers [llength $sinks]
 set macro_pins 0
 set macro_cells [get_cells -filter "ref_name =~ fake*" *]
+
+# Each fakeram has one clock pin and each fakeregfile two
+set expected_pins 0
+foreach cell $macro_cells {
+  incr expected_pins [expr {[string match fakeregfile* [get_property $cell ref_name]] ? 2 : 1}]
+}
 foreach pin [get_pins -of_objects $macro_cells] {
   if {[get_property $pin lib_pin_name] in {clk rclk wclk}} {
     lappend sinks $pin
@@ -92,8 +98,8 @@ puts [format "%-28s %d" clock_tree_cells_at_root $tree_cells]
 # ----------------------------------------------------------------------
 
 set failures {}
-if {$registers == 0 || $macro_pins != 18} {
-  lappend failures "found $registers register and $macro_pins SRAM clock pins, 18 SRAM pins expected"
+if {$registers == 0 || $macro_pins == 0 || $macro_pins != $expected_pins} {
+  lappend failures "found $registers register and $macro_pins SRAM clock pins, $expected_pins SRAM pins expected"
 }
 set earliest  1e9
 set latest   -1e9

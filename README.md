@@ -26,15 +26,19 @@ pin on the south edge.
 
 The block is **not signed off**. The RTL passes its testbench, coverage and
 mutant checks, and its placement meets the stage's setup target at the slow
-corner. The clock tree, routing and GDS stages exist and run in `make
-signoff`, but no routed database of the frozen RTL has been judged by a whole
-`signoff run` yet, so the hand-off views are not delivered. The measured
+corner. The frozen RTL has a clock tree and a global route without overflow
+(run route-02), and the sign-off checks that need no wires (size, structure,
+crossings, equivalence, RTL match, placement, macros) pass on its clock tree
+database. Detailed routing has not finished, so no GDS, whole `signoff run`
+or hand-off view exists yet. The measured
 figures against the targets are listed below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -44.9 ps after placement, ideal clocks (target at this stage: -50 ps) | place-08 |
-| Hold at FF | no violation | -12.2 ps with ideal clocks, before hold repair | place-08 |
+| Setup after global route | as above | WNS -274.8 ps, TNS -51.7 ns, built tree | route-02 |
+| Hold at FF | no violation | -59.8 ps after hold repair, global-route wires | route-02 |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 255 ps and 536 ps at FF, 295 ps and 714 ps at SS | route-02, `scripts/measure_clock.tcl` |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench `+test=workload`, commit 5eddf62 |
 | Latency, request to result | at most 12 cycles | 12 | bench `+test=latency`, commit 5eddf62 |
 | Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,968 synthesized at 6 banks, 103,075 after placement repair | place-08 |
@@ -62,9 +66,10 @@ The main open items are these:
   result merge, whose slack moved by up to 160 ps between small changes
   (runs place-07 and place-08). The clock tree and routing can push it past
   the target again.
-- The clock tree of the flow's trial clocked the SRAMs up to 340 ps before
-  the registers behind clock gates, and hold repair then added about 13,500
-  buffers and left hold misses of about 45 ps at both corners.
+- The clock tree spreads its sinks over 255 ps at FF, between the clock
+  gates' subtrees and the SRAM clock buffers, so hold repair adds about
+  13,300 buffers and still leaves about 60 ps of hold misses, and setup
+  falls to -274.8 ps on global-route wires (run route-02).
 - Four mutant survivors change only timing that the specification leaves
   free (BREADY, and result timing under contention), so no test catches them.
 - The hold-buffer strips beside the SRAM pins and the area reserved for the

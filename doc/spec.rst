@@ -333,8 +333,13 @@ derates of 5% early and late on cells and nets. The macros carry 10% because
 their views are typical only. Port delays count from the mean clock arrival at
 the registers, as the MME integration notes describe.
 
-The clock tree reaches about 20,300 flops and about 200 clock gates at 6
-banks (estimate from a quick, unplaced synthesis), and 14 macro clock pins.
+The clock tree reaches 20,436 registers and 199 clock gates at 6 banks, and
+16 macro clock pins (one on each fakeram, two on each register file), as
+built in run route-02. The SRAM clock pins are taken off ``clk`` before the
+tree is built, so that the tree builder gives them no separate macro tree,
+and each is then driven by a buffer beside the macro from a leaf of the
+register tree. Clock wires are estimated on M5, whose resistance is less
+than half of the platform's average.
 Each bank pipeline, the host staging path and the log have their own
 ``mme_icg`` gates, and so does every storage entry of the queues, return
 stations, result buffer and location table, which loads through its gate

@@ -14,10 +14,14 @@ source flow/common.tcl
 set drc_report $reports/5_route_drc.rpt
 file delete $drc_report
 
+# A trial can stop the search and repair after fewer passes with
+# DROUTE_END_ITER, which leaves markers for the sign-off run to show.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+
 set route_start [clock milliseconds]
 # Layers come from set_routing_layers (common.tcl), M2 to M7
 detailed_route \
-  -droute_end_iter      64 \
+  -droute_end_iter      $end_iteration \
   -output_drc           $drc_report \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -45,8 +45,12 @@ $(BUILD)/5_grt.sha256: $(BUILD)/5_cts.sha256 FORCE
 $(BUILD)/5_grt.odb: $(BUILD)/5_grt.sha256 | $(BUILD)/5_cts.odb
 	$(call timed_stage,global_route,5_grt)
 
+# The number of router passes is part of the stage's inputs
 $(BUILD)/5_route.sha256: $(BUILD)/5_grt.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/detail_route.tcl)
+	@mkdir -p $(@D)
+	@cd $(MME_ROOT) && { sha256sum $< flow/common.tcl flow/detail_route.tcl; echo "$(MME_VT)"; \
+	  echo "router passes $(or $(DROUTE_END_ITER),64)"; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256 | $(BUILD)/5_grt.odb
 	$(call timed_stage,detail_route,5_route)

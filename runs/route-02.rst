@@ -30,7 +30,7 @@ Stage                  Time        Peak        Result
 =====================  ==========  ==========  ===========================================
 Clock tree             903 s       2.48 GB     2,478 tree buffers, 13,310 hold buffers
 Global route           530 s       3.66 GB     0 overflow, 23.5% usage (M3 38.7%)
-Detailed route         running                 see section 4
+Detailed route         stopped     32 GB       first pass 31,363 markers (section 4)
 =====================  ==========  ==========  ===========================================
 
 Slack after the clock tree and after global route is compared in the
@@ -78,8 +78,24 @@ The next tree should feed each SRAM buffer from a leaf by its arrival, put
 delay ahead of the early clock gates, and stitch scan chains within one
 branch, so that hold repair has little left to do.
 
-4. Not checked
+4. Detailed route
+=================
+
+The full detailed route (64 passes) took 38 minutes and 32 GB for its
+first pass, which left 31,363 markers, and about 35 minutes for a third of
+the second. It was stopped, because the session could not hold the passes
+that remained, and started again with ``DROUTE_END_ITER=1`` to give a dirty
+routed database for a first whole sign-off run. That setting runs passes 0
+and 1, not one pass. The second pass reached 23,362 markers at 30%.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31363.
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 23362 violations.
+
+5. Not checked
 ==============
 
-This record is written while detailed routing runs. No routed database,
-GDS or whole sign-off run of this RTL exists at the time of writing.
+No finished detailed route, GDS or whole sign-off run of this RTL exists
+at the time of writing.

@@ -78,7 +78,8 @@ $(BUILD)/klayout.lyt: $(BUILD)/6_final.sha256
 	    $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
 
 # The SRAMs have no layout in the kit and stay empty cells. Any other
-# empty cell fails the merge.
+# empty cell fails the merge. The stream is written under a name that
+# ends in .gds, since KLayout takes the format from it.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	@mkdir -p $(LOGS)
 	cd $(BUILD) && GDS_ALLOW_EMPTY='^($(subst $(eval) ,|,$(SRAM_MASTERS)))$$' \
@@ -88,14 +89,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	  -rd in_def=$(BUILD)/6_final.def \
 	  -rd in_files="$(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
 	  -rd seal_file="" \
-	  -rd out_file=$@.tmp \
+	  -rd out_file=$(BUILD)/6_final.tmp.gds \
 	  -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
-	  || { rm -f $@.tmp; tail -n 40 $(LOGS)/6_gds.log; exit 1; }
+	  || { rm -f $(BUILD)/6_final.tmp.gds; tail -n 40 $(LOGS)/6_gds.log; exit 1; }
 	@if grep -q "^\[ERROR\]" $(LOGS)/6_gds.log; then \
-	  grep "^\[ERROR\]" $(LOGS)/6_gds.log | head -20; rm -f $@.tmp; exit 1; fi
-	mv $@.tmp $@
+	  grep "^\[ERROR\]" $(LOGS)/6_gds.log | head -20; rm -f $(BUILD)/6_final.tmp.gds; exit 1; fi
+	mv $(BUILD)/6_final.tmp.gds $@
 	@cat $(LOGS)/6_gds.time
 
 cts:   $(BUILD)/5_cts.odb

@@ -94,8 +94,24 @@ and 1, not one pass. The second pass reached 23,362 markers at 30%.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 30% with 23362 violations.
 
+The two passes took 89.8 minutes and left 4,003 rule markers. The final
+stage (fill, supply connection, views, extraction) took 304 s, and the GDS
+was streamed from its DEF in 25 minutes with the stage's command. The
+extracted timing of the final stage is given in the following table (WNS in
+ps, TNS in ns), for 122,246 cells without taps or fill.
+
+==================  ==================
+Check               Extracted
+==================  ==================
+Setup, SS           -278.9 / -41.8
+Hold, SS            -64.5 / -0.6
+Setup, FF           +73.8
+Hold, FF            -55.5 / -5.7
+==================  ==================
+
 5. Not checked
 ==============
 
-No finished detailed route, GDS or whole sign-off run of this RTL exists
-at the time of writing.
+The routed database holds 4,003 rule markers, and no sign-off run was made
+on it, because the session ended first. Its files are the first input for
+the whole sign-off run of the next session.

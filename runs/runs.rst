@@ -10,9 +10,8 @@ MME run table
 Each row below is one run that decided something. Its record, of the same
 name, gives the tool's own lines, the cause and the fix. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) and hold figures at the fast corner, with
-ideal clocks in placement runs and the built tree in route runs, whose
-figures are those of global routing. No run has finished detailed routing, so DRC counts are not
-yet available.
+ideal clocks in placement runs and the built tree in route runs (route-01
+at global routing, route-02 extracted after detailed routing). 
 
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================
 Run            Stage        Banks  WNS (ps)       TNS (ns)    Hold      Overflow  DRC    Area
@@ -27,5 +26,5 @@ place-06       placement    6      -321.5         -190.0      -11.5     n/a     
 place-07       placement    6      -204.8         -32.2       -11.5     n/a       n/a    98,873 cells, 57.2% util.
 place-08       placement    6      -44.9          -2.1        -12.2     n/a       n/a    103,075 cells, 57.7% util.
 route-01       route        6      -418.2         -267.6      -57.6     0         n/a    trial on place-06, detailed route stopped
-route-02       route        6      -274.8         -51.7       -59.8     0         n/a    place-08 with clock tree, 13,310 hold buffers
+route-02       route        6      -278.9         -41.8       -55.5     0         4,003  two router passes, 122,246 cells, extracted
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

@@ -29,15 +29,16 @@ mutant checks, and its placement meets the stage's setup target at the slow
 corner. The frozen RTL has a clock tree and a global route without overflow
 (run route-02), and the sign-off checks that need no wires (size, structure,
 crossings, equivalence, RTL match, placement, macros) pass on its clock tree
-database. Detailed routing has not finished, so no GDS, whole `signoff run`
-or hand-off view exists yet. The measured
+database. A dirty routed database with 4,003 rule markers after two router
+passes and its GDS exist (run route-02), but no whole `signoff run` or
+hand-off view exists yet. The measured
 figures against the targets are listed below, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -44.9 ps after placement, ideal clocks (target at this stage: -50 ps) | place-08 |
-| Setup after global route | as above | WNS -274.8 ps, TNS -51.7 ns, built tree | route-02 |
-| Hold at FF | no violation | -59.8 ps after hold repair, global-route wires | route-02 |
+| Setup after routing | as above | WNS -278.9 ps, TNS -41.8 ns, extracted | route-02 |
+| Hold at FF | no violation | -55.5 ps after hold repair, extracted | route-02 |
 | Clock skew and insertion | (own targets: 50 ps, 400 ps) | 255 ps and 536 ps at FF, 295 ps and 714 ps at SS | route-02, `scripts/measure_clock.tcl` |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench `+test=workload`, commit 5eddf62 |
 | Latency, request to result | at most 12 cycles | 12 | bench `+test=latency`, commit 5eddf62 |

@@ -63,15 +63,20 @@ $(ECO_BUILD)/7_patch.odb: $(ECO_BUILD)/7_patch.sha256 | $(BUILD)/7_eco.odb
 
 # The timing ECO in its frozen mode, which moves and widens no start cell,
 # then its detailed route in a session of its own
-$(ECO_BUILD)/7_eco.sha256: $(ECO_BUILD)/7_patch.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
+$(ECO_BUILD)/7_eco_grt.sha256: $(ECO_BUILD)/7_patch.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/eco_extract.tcl flow/eco_timing.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.sha256 | $(ECO_BUILD)/7_patch.odb
+$(ECO_BUILD)/7_eco_grt.odb: $(ECO_BUILD)/7_eco_grt.sha256 | $(ECO_BUILD)/7_patch.odb
 	$(call eco_stage,eco_extract,7_eco_extract,MME_BUILD=$(ECO_BUILD) \
 	  MME_ECO_INPUT=7_patch.odb MME_ECO_OUTPUT=7_eco.odb)
 	$(call eco_stage,eco_timing,7_eco_repair,MME_BUILD=$(ECO_BUILD) \
 	  MME_ECO_INPUT=7_patch.odb MME_ECO_OUTPUT=7_eco.odb MME_ECO_FROZEN=1)
-	$(call eco_stage,eco_route,7_eco,MME_BUILD=$(ECO_BUILD) MME_ECO_OUTPUT=7_eco.odb)
+
+$(ECO_BUILD)/7_eco.sha256: $(ECO_BUILD)/7_eco_grt.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/eco_route.tcl flow/eco_route.sh scripts/stage_report.tcl $(CONSTRAINTS))
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.sha256 $(ECO_BUILD)/7_eco_grt.odb
+	@cd $(MME_ROOT) && MME_BUILD=$(ECO_BUILD) MME_ECO_OUTPUT=7_eco.odb flow/eco_route.sh $(ECO_LOGS) 7_eco
 
 $(ECO_BUILD)/klayout.lyt: $(ECO_BUILD)/7_eco.sha256
 	$(call klayout_tech,$(ECO_BUILD))

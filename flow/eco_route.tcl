@@ -10,6 +10,8 @@ set stage_input      ${tag}_grt.odb
 set read_constraints 1
 source flow/common.tcl
 
+# common.tcl reuses the name for the threshold voltages
+set tag [file rootname $stage_output]
 set block [ord::get_db_block]
 
 source scripts/stage_report.tcl
@@ -23,10 +25,44 @@ unset_case_analysis [get_ports scan_en]
 # The router keeps the wires of every unchanged net, which the repair
 # session saved as the route left them, and routes the nets whose wires
 # that session removed, so it needs fewer passes than a full route.
+# The clock nets with a non-default rule are routed again from their
+# guides. Read back from the database, their tapered pin connections are
+# judged at the rule's double spacing, which left 1,592 markers against
+# the supply rails after two passes, most on M1 and M2, and the router
+# did not clear them.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ndr_nets
+  }
+}
+puts "Clock nets with a non-default rule routed again: $ndr_nets"
+
+# Nets on which an earlier attempt stopped with DRT-1231 lose their
+# wires too
+set reroute_nets 0
+if {[info exists ::env(MME_ECO_REROUTE)] && [file exists $::env(MME_ECO_REROUTE)]} {
+  set fh [open $::env(MME_ECO_REROUTE)]
+  foreach pin_name [split [string trim [read $fh]] "\n"] {
+    if {$pin_name eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr reroute_nets
+    }
+  }
+  close $fh
+}
+puts "Nets routed again after DRT-1231: $reroute_nets"
+
 set drc_report $reports/${tag}_drc.rpt
 file delete $drc_report
 set route_start [clock milliseconds]
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
 set route_minutes [expr {([clock milliseconds] - $route_start) / 60000.0}]
 
 set markers 0
@@ -81,6 +117,8 @@ puts $fh "Extracted timing after\n$after_timing\n$after_checks"
 puts $fh ""
 puts $fh [format "%-32s %10.1f min" "detailed route" $route_minutes]
 puts $fh [format "%-32s %10d" "rule markers" $markers]
+puts $fh [format "%-32s %10d" "clock nets routed again" $ndr_nets]
+puts $fh [format "%-32s %10d" "nets routed again on DRT-1231" $reroute_nets]
 close $fh
 clock_summary $summary
 

@@ -78,6 +78,24 @@ proc cell_state {} {
 set start_state [cell_state]
 set start_cells [dict size $start_state]
 
+# Pins of every signal net, to find afterwards the nets whose pins
+# changed without a change of their cells (clock pins hung elsewhere)
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set start_pins [net_pins]
+
 remove_fillers
 global_route -start_incremental
 
@@ -159,6 +177,222 @@ set skewed [expr {$frozen ? 0 : [skew_registers $balance_step_ps eco]}]
 puts "Buffers that clock capture registers later: $skewed"
 puts "Timing after the clock moves\n[timing_summary]"
 
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Port budgets count from the port registers' mean clock arrival, and
+# every port register must be clocked within 50 ps of that mean. The
+# skew moves for setup in the tree, global-route and this stage ignore
+# the rule, so a port register that drifted more than the band from the
+# mean is hung on another net of its own clock branch, near it, whose
+# registers arrive close to the mean. Frozen, the tree keeps its sinks.
+set port_band_ps      35.0
+set port_radius_um    {40.0 80.0 160.0}
+set port_max_sinks    40
+
+# Registers that a data input reaches, or that reach a data output,
+# through logic only
+proc port_registers {} {
+  set registers [dict create]
+  foreach {direction pin_test} {INPUT isInputSignal OUTPUT isOutputSignal} {
+    set front {}
+    foreach bterm [$::block getBTerms] {
+      if {[$bterm getIoType] eq $direction && [$bterm getName] ni {clk rst_n scan_en}} {
+        lappend front [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm $pin_test]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} [$master getName]]} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK}} {
+              continue
+            }
+            if {($direction eq "INPUT" && [$other isOutputSignal]) ||
+                ($direction eq "OUTPUT" && [$other isInputSignal])} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Clock arrival of each port register and their mean, at the slow corner
+proc port_arrivals {registers} {
+  set arrivals [dict create]
+  set sum 0.0
+  foreach name $registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    dict set arrivals $name $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
+}
+
+proc port_skew_line {label registers} {
+  lassign [port_arrivals $registers] arrivals mean
+  set worst 0.0
+  set over_band 0
+  set over_limit 0
+  dict for {name arrival} $arrivals {
+    set offset [expr {abs($arrival - $mean)}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $::port_band_ps} { incr over_band }
+    if {$offset > 50.0} { incr over_limit }
+  }
+  return [format "%s: %d port registers, mean %.1f ps, worst %.1f ps off, %d over %.0f ps, %d over 50 ps" \
+    $label [dict size $arrivals] $mean $worst $over_band $::port_band_ps $over_limit]
+}
+
+# Top of a register's clock branch: the first net up the tree that a
+# buffer does not drive (the clock port or a clock gate's output)
+proc branch_top {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Nets of a branch below its top through buffers, each with the number,
+# centre and mean arrival of its register clock pins
+proc branch_nets {top} {
+  set found {}
+  set front [list $top]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set count 0
+      set sum_x 0.0
+      set sum_y 0.0
+      set sum_arrival 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          set pin [get_pins [$inst getName]/CLK]
+          set sum_arrival [expr {$sum_arrival + [get_property $pin arrival_max_rise]}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        lappend found [list $net $count [expr {$sum_x / $count / $::dbu}] \
+          [expr {$sum_y / $count / $::dbu}] [expr {$sum_arrival / $count}]]
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc balance_port_registers {registers} {
+  global port_band_ps port_radius_um port_max_sinks
+  lassign [port_arrivals $registers] arrivals mean
+  set branches [dict create]
+  set moves {}
+  set missed {}
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) <= $port_band_ps} {
+      continue
+    }
+    set inst [$::block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set top [branch_top $old_net]
+    if {![dict exists $branches [$top getName]]} {
+      dict set branches [$top getName] [branch_nets $top]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set best ""
+    foreach radius $port_radius_um {
+      set best_cost 1e12
+      foreach candidate [dict get $branches [$top getName]] {
+        lassign $candidate net count net_x net_y net_arrival
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set offset [expr {abs($net_arrival - $mean)}]
+        if {$net eq $old_net || $distance > $radius || $count >= $port_max_sinks || $offset > $port_band_ps - 10.0} {
+          continue
+        }
+        set cost [expr {$offset + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      lappend missed [format "%s %.1f ps" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    lappend moves [list $name $old_net $best]
+  }
+  foreach move $moves {
+    lassign $move name old_net new_net
+    set pin [get_pins $name/CLK]
+    disconnect_pin [get_nets [$old_net getName]] $pin
+    connect_pin [get_nets [$new_net getName]] $pin
+  }
+  foreach line $missed {
+    puts "Port register with no net near the mean: $line"
+  }
+  return [llength $moves]
+}
+
+set port_regs [port_registers]
+set port_before [port_skew_line "Port registers before" $port_regs]
+puts $port_before
+set ports_moved [expr {$frozen ? 0 : [balance_port_registers $port_regs]}]
+puts "Port registers moved to another clock net: $ports_moved"
+set port_after [port_skew_line "Port registers after" $port_regs]
+puts $port_after
+
 # In the frozen mode only moves that keep every start cell's footprint
 # and place: threshold swaps, pin swaps and new buffers or clones
 if {$frozen} {
@@ -190,6 +424,8 @@ if {$frozen} {
 set repair_seconds [expr {([clock milliseconds] - $repair_start) / 1000.0}]
 
 set repaired_timing [timing_summary]
+set port_repaired [port_skew_line "Port registers after repair" $port_regs]
+puts $port_repaired
 set repaired_checks [violation_counts]
 puts "Timing after repair, on extracted and estimated wires\n$repaired_timing\n$repaired_checks"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
@@ -275,7 +511,20 @@ foreach name [concat $added $changed] {
     }
   }
 }
-puts "Nets routed again: [dict size $rerouted]"
+set reconnected 0
+dict for {net_name names} [net_pins] {
+  if {[dict exists $rerouted $net_name] ||
+      ([dict exists $start_pins $net_name] && [dict get $start_pins $net_name] eq $names)} {
+    continue
+  }
+  dict set rerouted $net_name 1
+  incr reconnected
+  set wire [[$block findNet $net_name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets routed again: [dict size $rerouted], of which $reconnected only for changed pins"
 global_route -end_incremental -verbose
 
 write_db $build/${tag}_grt.odb
@@ -293,6 +542,7 @@ puts $fh [format "%-32s %10d" "cells resized or moved" [llength $changed]]
 puts $fh [format "%-32s %10d" "clock leaves resized" [llength $leaves_resized]]
 puts $fh [format "%-32s %10d" "launch registers pulled" $pulled]
 puts $fh [format "%-32s %10d" "capture skew buffers" $skewed]
+puts $fh [format "%-32s %10d" "port registers moved" $ports_moved]
 puts $fh [format "%-32s %10d" "start cells given back" $reverted]
 puts $fh [format "%-32s %10d" "nets routed again" [dict size $rerouted]]
 puts $fh [format "%-32s %10.1f s" "repair" $repair_seconds]
@@ -301,4 +551,7 @@ puts $fh [format "%-32s %10.1f um2 of %.1f, %.1f%% free" "guard reserve, cells i
 puts $fh ""
 puts $fh "Extracted timing before\n$before_timing\n$before_checks"
 puts $fh "After repair, before routing\n$repaired_timing\n$repaired_checks"
+puts $fh $port_before
+puts $fh $port_after
+puts $fh $port_repaired
 close $fh

@@ -116,13 +116,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 
 # Repair on extracted wires, legalization of the changed cells and an
 # incremental route. The block is signed off from this database.
-$(BUILD)/7_eco.sha256: $(BUILD)/6_final.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_route.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
+$(BUILD)/7_eco_grt.sha256: $(BUILD)/6_final.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/eco_extract.tcl flow/eco_timing.tcl $(ROUTE_HELPERS) $(CONSTRAINTS))
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sha256 | $(BUILD)/6_final.odb
+$(BUILD)/7_eco_grt.odb: $(BUILD)/7_eco_grt.sha256 | $(BUILD)/6_final.odb
 	$(call timed_stage,eco_extract,7_eco_extract)
 	$(call timed_stage,eco_timing,7_eco_repair)
-	$(call timed_stage,eco_route,7_eco)
+
+$(BUILD)/7_eco.sha256: $(BUILD)/7_eco_grt.sha256 FORCE
+	$(call digest,$< flow/common.tcl flow/eco_route.tcl flow/eco_route.sh scripts/stage_report.tcl $(CONSTRAINTS))
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.sha256 $(BUILD)/7_eco_grt.odb
+	@cd $(MME_ROOT) && flow/eco_route.sh $(LOGS) 7_eco
 
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb $(BUILD)/klayout.lyt
 	$(call stream,7_eco,$(BUILD))

@@ -39,6 +39,44 @@ foreach net [$block getNets] {
 }
 puts "Clock nets with a non-default rule routed again: $ndr_nets"
 
+# Access points chosen again. A cell's neighbours take part in the
+# choice, so pins of cells that the ECO left in place can get other access
+# points, and a net whose kept via stands at the old one stopped the
+# router with DRT-1231 in its third pass (twice, on other pins each time).
+# Such nets are routed again.
+proc preferred_access {} {
+  set points [dict create]
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lappend access [$point getPoint] [[$point getLayer] getName]
+      }
+      dict set points [$inst getName]/[[$iterm getMTerm] getName] $access
+    }
+  }
+  return $points
+}
+set access_before [preferred_access]
+pin_access
+set access_nets 0
+dict for {pin_name access} [preferred_access] {
+  if {[dict exists $access_before $pin_name] && [dict get $access_before $pin_name] eq $access} {
+    continue
+  }
+  lassign [split $pin_name /] inst_name term_name
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr access_nets
+  }
+}
+puts "Nets routed again for moved access points: $access_nets"
+
 # Nets on which an earlier attempt stopped with DRT-1231 lose their
 # wires too
 set reroute_nets 0
@@ -118,6 +156,7 @@ puts $fh ""
 puts $fh [format "%-32s %10.1f min" "detailed route" $route_minutes]
 puts $fh [format "%-32s %10d" "rule markers" $markers]
 puts $fh [format "%-32s %10d" "clock nets routed again" $ndr_nets]
+puts $fh [format "%-32s %10d" "nets with moved access points" $access_nets]
 puts $fh [format "%-32s %10d" "nets routed again on DRT-1231" $reroute_nets]
 close $fh
 clock_summary $summary

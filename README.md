@@ -62,6 +62,20 @@ setup), one clock pin at 67.7 ps and 125 slew and 43 capacitance pins,
 with the static drop now 1.04% on VDD and 1.32% on VSS, and gate
 simulation, DRC, LVS and the grid passing (runs/route-05.rst, section 6).
 
+A further timing ECO on route-05 (run eco-03) moves the port registers
+that the skew moves had pushed more than 35 ps from their mean back near
+it (66 registers; 5 still over 50 ps on the repair's own estimate, against
+35), at a cost in setup: -33.8 ps and TNS -0.41 ns before its route. Its
+route found two causes of failure and fixed them: the tree's clock nets
+with a non-default rule, read back from the database, left 1,592 markers
+against the supply rails, and are now routed again from their guides,
+which cut the markers after two passes from 1,945 to 671. The route still
+stops in its third pass with DRT-1231 on pins of cells that the ECO did
+not touch. Re-choosing access points did not remove it, and the route
+that removes those nets' wires as well was still running when this was
+written, so the block still has no database after the ECO
+(runs/eco-03.rst).
+
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
 tested: its bench, coverage and mutant checks pass in CI. Its patch stage
@@ -81,7 +95,8 @@ run that gave it. The design with the guard has no layout figures yet.
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -83.8 ps, TNS -4.08 ns at SS, 230 endpoints (sign-off, final stage before the ECO) | route-05, commit 7a73f8b | not built | |
-| Setup after the timing ECO | as above | -14.8 ps, TNS -0.065 ns, before its route, which stopped (DRT-1231) | eco-02, commit 7a73f8b | not built | |
+| Setup after the timing ECO | as above | -14.8 ps, TNS -0.065 ns, before its route, which stopped (DRT-1231); -33.8 ps, TNS -0.41 ns with the port registers moved back near their mean | eco-02, commit 7a73f8b; eco-03, commit a23c699 | not built | |
+| Port skew | port registers within 50 ps of their mean at every corner | 36 of 823 over at SS (sign-off, final stage before the ECO); 5 over on the repair's own estimate after the ECO's moves, not routed | route-05; eco-03 | not built | |
 | Hold at FF | no violation | -12.0 ps, 69 endpoints on AXI read data (sign-off); +5.0 ps before the ECO route | route-05, eco-02 | not built | |
 | Clock skew and insertion | (own targets: 50 ps, 400 ps) | 82.6 and 369.6 ps at FF, 123.4 and 584.2 ps at SS, SRAMs' 35 ps lead included; sign-off's skew figure 60.5 ps | route-03 | not built | |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench, commit 5eddf62 | 1,000 | bench `mme_eco`, commit 3c298fd |
@@ -104,10 +119,15 @@ a reason from a report, a review finding or a failing test.
 The open items, each a row of `signoff/pending` with its figure and cause,
 are these:
 
-- Setup at SS. Attempts: skew in the tree stage (route-04), and the timing
-  ECO (eco-01), whose route is the next run. The worst path left runs from
-  the result unit's short queue pointer through the merge selection, with
-  0.86 ns of logic.
+- Setup at SS. Attempts: skew in the tree stage (route-04), clock moves
+  and repair at global route (route-05, -83.8 ps at sign-off), and the
+  timing ECO (eco-01 to eco-03), none of whose routes has finished. The
+  worst path left runs from the result unit's short queue pointer through
+  the merge selection, with 0.86 ns of logic.
+- Port skew: 36 port registers over the 50 ps rule at SS (route-05),
+  moved back near the mean by the timing ECO (eco-03), not yet routed.
+- The timing ECO's route stops with DRT-1231 in its third pass on pins of
+  cells that the ECO did not touch (eco-02, eco-03).
 - Hold, slew and capacitance on routed wires, and three clock pins at
   73 ps of slew: repaired by the timing ECO before its route, not yet
   judged after it.

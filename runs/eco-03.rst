@@ -84,8 +84,8 @@ Attempt  Route input                                 Markers after passes    Res
          rule                                                                (bank 3 and the result stations)
 3        and the 9 nets whose preferred access       8,995, 667              DRT-1231 in pass 3 on the same two
          point moved                                                         pins as attempt 2
-4        and the nets of those two pins              running at the end      not finished in the session
-                                                     of the session
+4        and the nets of those two pins              not reached             stopped in its first pass to free the
+                                                                             machine for the landing checks
 =======  ==========================================  ======================  ======================================
 
 Each attempt took about 75 minutes to the error, at up to 44.3 GB.
@@ -107,7 +107,8 @@ with the one stored in the database, and routes again the kept nets whose
 point moved. Only 9 nets qualified, and attempt 3 stopped on the same two
 pins as attempt 2, so that explanation does not cover these pins. The
 remedy that the tool notes give, to remove the nets' wires and route
-again, is what ``flow/eco_route.sh`` does in attempt 4.
+again, is what ``flow/eco_route.sh`` does next (attempt 4), which was
+stopped before its third pass.
 
 4. Result and what was not done
 ===============================

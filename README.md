@@ -72,9 +72,8 @@ against the supply rails, and are now routed again from their guides,
 which cut the markers after two passes from 1,945 to 671. The route still
 stops in its third pass with DRT-1231 on pins of cells that the ECO did
 not touch. Re-choosing access points did not remove it, and the route
-that removes those nets' wires as well was still running when this was
-written, so the block still has no database after the ECO
-(runs/eco-03.rst).
+that removes those nets' wires as well was stopped before its third pass,
+so the block still has no database after the ECO (runs/eco-03.rst).
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and

@@ -73,10 +73,10 @@ $(ECO_BUILD)/7_eco_grt.odb: $(ECO_BUILD)/7_eco_grt.sha256 | $(ECO_BUILD)/7_patch
 	  MME_ECO_INPUT=7_patch.odb MME_ECO_OUTPUT=7_eco.odb MME_ECO_FROZEN=1)
 
 $(ECO_BUILD)/7_eco.sha256: $(ECO_BUILD)/7_eco_grt.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/eco_route.tcl flow/eco_route.sh scripts/stage_report.tcl $(CONSTRAINTS))
+	$(call digest,$< flow/common.tcl flow/eco_route.tcl scripts/stage_report.tcl $(CONSTRAINTS))
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.sha256 $(ECO_BUILD)/7_eco_grt.odb
-	@cd $(MME_ROOT) && MME_BUILD=$(ECO_BUILD) MME_ECO_OUTPUT=7_eco.odb flow/eco_route.sh $(ECO_LOGS) 7_eco
+	$(call eco_stage,eco_route,7_eco,MME_BUILD=$(ECO_BUILD) MME_ECO_OUTPUT=7_eco.odb)
 
 $(ECO_BUILD)/klayout.lyt: $(ECO_BUILD)/7_eco.sha256
 	$(call klayout_tech,$(ECO_BUILD))

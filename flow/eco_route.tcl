@@ -22,80 +22,21 @@ unset_case_analysis [get_ports scan_en]
 # Detailed route
 # ----------------------------------------------------------------------
 
-# The router keeps the wires of every unchanged net, which the repair
-# session saved as the route left them, and routes the nets whose wires
-# that session removed, so it needs fewer passes than a full route.
-# The clock nets with a non-default rule are routed again from their
-# guides. Read back from the database, their tapered pin connections are
-# judged at the rule's double spacing, which left 1,592 markers against
-# the supply rails after two passes, most on M1 and M2, and the router
-# did not clear them.
-set ndr_nets 0
+# Every signal net is routed again from the guides of the repair session.
+# Over kept wires the router stopped in its third pass with DRT-1231 on
+# pins of cells that the ECO left alone, on another pin in each of four
+# attempts, although every pin had a preferred access point, and the clock
+# nets with the tree's non-default rule kept about 1,600 markers against
+# the supply rails (run eco-03).
+set routed_again 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ndr_nets
-  }
-}
-puts "Clock nets with a non-default rule routed again: $ndr_nets"
-
-# Access points chosen again. A cell's neighbours take part in the
-# choice, so pins of cells that the ECO left in place can get other access
-# points, and a net whose kept via stands at the old one stopped the
-# router with DRT-1231 in its third pass (twice, on other pins each time).
-# Such nets are routed again.
-proc preferred_access {} {
-  set points [dict create]
-  foreach inst [$::block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set access {}
-      foreach point [$iterm getPrefAccessPoints] {
-        lappend access [$point getPoint] [[$point getLayer] getName]
-      }
-      dict set points [$inst getName]/[[$iterm getMTerm] getName] $access
-    }
-  }
-  return $points
-}
-set access_before [preferred_access]
-pin_access
-set access_nets 0
-dict for {pin_name access} [preferred_access] {
-  if {[dict exists $access_before $pin_name] && [dict get $access_before $pin_name] eq $access} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  lassign [split $pin_name /] inst_name term_name
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr access_nets
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr routed_again
 }
-puts "Nets routed again for moved access points: $access_nets"
-
-# Nets on which an earlier attempt stopped with DRT-1231 lose their
-# wires too
-set reroute_nets 0
-if {[info exists ::env(MME_ECO_REROUTE)] && [file exists $::env(MME_ECO_REROUTE)]} {
-  set fh [open $::env(MME_ECO_REROUTE)]
-  foreach pin_name [split [string trim [read $fh]] "\n"] {
-    if {$pin_name eq ""} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr reroute_nets
-    }
-  }
-  close $fh
-}
-puts "Nets routed again after DRT-1231: $reroute_nets"
+puts "Signal nets routed again from their guides: $routed_again"
 
 set drc_report $reports/${tag}_drc.rpt
 file delete $drc_report
@@ -155,9 +96,7 @@ puts $fh "Extracted timing after\n$after_timing\n$after_checks"
 puts $fh ""
 puts $fh [format "%-32s %10.1f min" "detailed route" $route_minutes]
 puts $fh [format "%-32s %10d" "rule markers" $markers]
-puts $fh [format "%-32s %10d" "clock nets routed again" $ndr_nets]
-puts $fh [format "%-32s %10d" "nets with moved access points" $access_nets]
-puts $fh [format "%-32s %10d" "nets routed again on DRT-1231" $reroute_nets]
+puts $fh [format "%-32s %10d" "signal nets routed again" $routed_again]
 close $fh
 clock_summary $summary
 

@@ -124,10 +124,10 @@ $(BUILD)/7_eco_grt.odb: $(BUILD)/7_eco_grt.sha256 | $(BUILD)/6_final.odb
 	$(call timed_stage,eco_timing,7_eco_repair)
 
 $(BUILD)/7_eco.sha256: $(BUILD)/7_eco_grt.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/eco_route.tcl flow/eco_route.sh scripts/stage_report.tcl $(CONSTRAINTS))
+	$(call digest,$< flow/common.tcl flow/eco_route.tcl scripts/stage_report.tcl $(CONSTRAINTS))
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.sha256 $(BUILD)/7_eco_grt.odb
-	@cd $(MME_ROOT) && flow/eco_route.sh $(LOGS) 7_eco
+	$(call timed_stage,eco_route,7_eco)
 
 $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb $(BUILD)/klayout.lyt
 	$(call stream,7_eco,$(BUILD))

@@ -143,6 +143,6 @@ eco-timing: $(BUILD)/7_eco.gds
 # Layout picture of the routed block
 # ======================================================================
 
-layout-route: $(BUILD)/6_final.odb
-	cd $(MME_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(BUILD)/6_final.odb \
-	  LAYOUT_IMAGE=$(BUILD)/reports/6_final.png $(OPENROAD) scripts/route_image.tcl
+layout-route: $(BUILD)/7_eco.odb
+	cd $(MME_ROOT) && QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(BUILD)/7_eco.odb \
+	  LAYOUT_IMAGE=$(BUILD)/reports/7_eco.png $(OPENROAD) scripts/route_image.tcl

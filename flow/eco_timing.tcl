@@ -189,7 +189,7 @@ puts "Timing after the clock moves\n[timing_summary]"
 # registers arrive close to the mean. Frozen, the tree keeps its sinks.
 set port_band_ps      35.0
 set port_radius_um    {40.0 80.0 160.0}
-set port_max_sinks    40
+set port_max_sinks    20
 
 # Registers that a data input reaches, or that reach a data output,
 # through logic only
@@ -331,6 +331,7 @@ proc balance_port_registers {registers} {
   global port_band_ps port_radius_um port_max_sinks
   lassign [port_arrivals $registers] arrivals mean
   set branches [dict create]
+  set added [dict create]
   set moves {}
   set missed {}
   dict for {name arrival} $arrivals {
@@ -352,6 +353,9 @@ proc balance_port_registers {registers} {
       set best_cost 1e12
       foreach candidate [dict get $branches [$top getName]] {
         lassign $candidate net count net_x net_y net_arrival
+        if {[dict exists $added $net]} {
+          incr count [dict get $added $net]
+        }
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         set offset [expr {abs($net_arrival - $mean)}]
         if {$net eq $old_net || $distance > $radius || $count >= $port_max_sinks || $offset > $port_band_ps - 10.0} {
@@ -371,6 +375,11 @@ proc balance_port_registers {registers} {
       lappend missed [format "%s %.1f ps" $name [expr {$arrival - $mean}]]
       continue
     }
+    # The sink counts of the candidates date from before the moves, so
+    # the registers already given to a net count against its limit. Left
+    # uncounted, 53 registers went to one BUFx4f leaf, whose clock pins
+    # then saw 180 ps of slew at SS after routing (run eco-03).
+    dict incr added $best
     lappend moves [list $name $old_net $best]
   }
   foreach move $moves {

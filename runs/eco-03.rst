@@ -86,6 +86,8 @@ Attempt  Route input                                 Markers after passes    Res
          point moved                                                         pins as attempt 2
 4        and the nets of those two pins              not reached             stopped in its first pass to free the
                                                                              machine for the landing checks
+5        as 4, run again                             9,007, 681              DRT-1231 in pass 3 on a third pin
+                                                                             (entry[22]_reg/D of result station 1)
 =======  ==========================================  ======================  ======================================
 
 Each attempt took about 75 minutes to the error, at up to 44.3 GB.
@@ -107,15 +109,125 @@ with the one stored in the database, and routes again the kept nets whose
 point moved. Only 9 nets qualified, and attempt 3 stopped on the same two
 pins as attempt 2, so that explanation does not cover these pins. The
 remedy that the tool notes give, to remove the nets' wires and route
-again, is what ``flow/eco_route.sh`` does next (attempt 4), which was
-stopped before its third pass.
+again, was run as attempt 5 (attempt 4 had been stopped before its third
+pass): the two nets lost their wires, and the router stopped at the same
+point on a third pin, again a data input of a register array that the ECO
+left in place. A read of the repaired database after ``pin_access`` found
+a preferred access point on every connected pin of every cell, so the pins
+do have access points, and the error comes from the third pass's workers
+over kept wires. Each attempt names one or two new pins and costs about
+75 minutes, so the route now removes the wires of every signal net and
+routes them all again from the repair session's guides, as route-05's full
+route did (section 5).
 
-4. Result and what was not done
+4. Full route
+=============
+
+The route stage now removes the wires of every signal net (114,865) and
+routes them again from the repair session's guides (commit f737f88). It
+converged with no marker, as route-05's full route did, in 165 minutes of
+detailed route at up to 44.2 GB::
+
+  [INFO DRT-0199]   Number of violations = 36901.     (pass 1)
+  [INFO DRT-0199]   Number of violations = 4687.      (pass 2)
+  [INFO DRT-0199]   Number of violations = 3181.      (pass 3)
+  [INFO DRT-0199]   Number of violations = 0.         (pass 7)
+
+The timing on the route session's own extraction is given in the following
+table, against the repair session's estimate.
+
+==============================  ==================  ==================
+Figure                          Before the route    After the route
+==============================  ==================  ==================
+Setup, SS (WNS ps / TNS ns)     -33.8 / -0.405      -82.1 / -4.09
+Hold, FF (WNS ps / TNS ns)      +5.0 / 0            -17.3 / -0.050
+Hold, SS (WNS ps)               +5.3                -6.0
+Slew misses, pins               74                  85
+Capacitance misses, drivers     36                  0
+Clock latency at SS, min / max  not measured        408.1 / 720.0 ps
+==============================  ==================  ==================
+
+The gain of the repair is lost, and the cause is in the port-register
+moves. The worst path (``u_result.head[4]_reg`` to
+``u_result.station_count[16]_reg``, -82.1 ps) is launched 618 ps after the
+clock edge, with 180 ps of slew at the launch register's clock pin. That
+register hangs on ``clkbal_1net_336_025858``, a leaf driven by a BUFx4f
+that had 10 sinks in route-05 and has 63 after the ECO. The move chooses,
+for each register, the best net of its branch under a limit of 40 sinks,
+but counts each net's sinks as they stood before any move, so 53
+registers went to the same leaf. The repair session timed that net on
+the old parasitics of its first ten sinks and did not see the load. The
+largest latency, 720 ps at ``u_result.merged_index[8]_reg``, is on the
+result port registers, which the moves also carried.
+
+The move now counts the registers already given to a net against its
+limit, and the limit is 20 sinks, the tree builder's own cluster size
+(section 5). The repaired database has to be routed again to judge it.
+
+5. Repair with the counted limit
+================================
+
+The repair stage with the corrected move (``flow/eco_timing.tcl`` of this
+record's last commit) ran once on route-05's database, in a scratch
+folder, to its global route. It was not routed. Its figures are the
+repair session's own, on extracted wires for unchanged nets and
+estimates for the rest, and are given in the following table.
+
+==============================  ==================  ==================
+Figure                          Uncounted limit     Counted, 20 sinks
+==============================  ==================  ==================
+Port registers moved            66                  66
+Port registers over 50 ps       5 of 823            0 of 823
+Worst offset from the mean      64.0 ps             44.4 ps
+Setup after repair, SS          -33.8 / -0.405      -14.7 / -0.058
+Hold after repair, FF           +5.0                +5.0
+Cells added, changed            498, 259            515, 292
+Nets routed again               1,740               1,906
+==============================  ==================  ==================
+
+6. Sign-off run
+===============
+
+``make signoff`` (commit b1e2e75, with the route of commit f737f88) judged
+the routed database in 35 minutes, recorded in ``runs/signoff.csv``::
+
+  SIGNOFF FAIL mme (not signed off): 25 passed; failed: slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Routing, DRC, LVS, the grid, IR drop, equivalence and gate simulation
+pass. The slack check fails on its figures, which pending rows cover, and
+on the output-budget row, which has nothing left to cover (the AXI output
+meets its budget now) and is removed. The figures against route-05's final
+database are given in the following table.
+
+==============================  ==========================  ==========================
+Check                           route-05 (final stage)      eco-03, full route
+==============================  ==========================  ==========================
+Setup, SS                       -83.8 ps, 230, -4.08 ns     -82.1 ps, 150, -4.07 ns
+Hold, FF                        -12.0 ps, 69 endpoints      -17.3 ps, 13 endpoints
+Output setup, SS                -2.7 ps at ``axi_rready``   met
+Slew, SS                        125 pins                    63 pins
+Capacitance, SS                 43 pins                     none
+Clock slew, TT                  1 pin, 67.7 ps              60 pins, 155.2 ps
+Port skew, SS                   36 of 823, 86.1 ps          59 of 823, 98.9 ps
+IR drop, DRC, LVS, routing      passed                      passed
+==============================  ==========================  ==========================
+
+The clock slew and port-skew misses lie on the result unit's port
+registers (``u_result.buffer_valid[40]_reg/CLK`` at 155.2 ps,
+``u_result.buffer_valid[5]_reg`` 98.9 ps from the mean), the registers
+that the uncounted move piled onto a few leaves. The hold misses are on
+scan links between banks, which the route session does not repair.
+
+7. Result and what was not done
 ===============================
 
-No ``7_eco.odb`` exists at the end of the session, so the timing ECO has no
-extracted figures after its route and no sign-off run, and the late change
-was not applied. The figures of section 2 are the repair session's own.
-The port-register moves are not judged on routed wires. Whether a full
-route of the repaired database (every wire removed, guides kept, about
-140 minutes on route-05) avoids DRT-1231 was not tried.
+The block has a routed database after the timing ECO, clean of markers,
+and its sign-off run, but the ECO's port-register move spoiled both setup
+and the clock rules that it was meant to fix, because it counted each
+clock net's sinks from before the moves. The corrected move is committed
+and its repair figures are in section 5, but the repaired database was
+neither routed nor judged. The next run builds ``7_eco_grt.odb`` with it
+(about 10 minutes), routes it in full (about 170 minutes) and runs
+``make signoff``. The late change has not been applied, since it starts
+from the signed-off database. The figures of sections 2 and 5 are the
+repair sessions' own.

@@ -14,10 +14,11 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Routed layout, run route-05](doc/layout_route.png)
+![Routed layout, run eco-03](doc/layout_route.png)
 
-The picture shows the final database of run route-05, before its timing
-ECO (drawn by `scripts/route_image.tcl`, supply mesh and fill hidden): the
+The picture shows the database that sign-off judges, route-05 after the
+timing ECO of run eco-03 and its full route (drawn by
+`scripts/route_image.tcl`, supply mesh and fill hidden): the
 record SRAMs in mirrored pairs along the north edge, the staging SRAMs south-west, the
 location SRAMs south-centre and the log south-east, with every interface pin
 on the south edge and clock, reset and scan on the west edge. The placed
@@ -26,13 +27,15 @@ database of run place-08 is drawn in `doc/layout.png`.
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-last whole `signoff run` by `make signoff` judged the frozen RTL (commit
-5eddf62) routed with no rule marker (run route-03): SIGNOFF FAIL, with 21
-checks passing, and routing, DRC, LVS and the port-skew rule passing on
-every item. Setup at SS, hold at FF, slew and capacitance on routed wires,
-the VSS drop and the slew of three clock pins missed, each a row of
-`signoff/pending`. Run route-05, below, has since brought the VSS drop
-under its limit.
+last whole `signoff run` by `make signoff` judged route-05 after the timing
+ECO of run eco-03 and its full route (`7_eco.odb`, no rule marker):
+SIGNOFF FAIL, with 25 checks passing, among them routing, DRC, LVS, the
+grid, IR drop, equivalence and gate simulation. Setup at SS (-82.1 ps),
+hold at FF (-17.3 ps), slew on 63 pins, the slew of 60 clock pins and port
+skew (59 registers) miss, each a row of `signoff/pending`
+(runs/eco-03.rst, section 6). The first sign-off run, on route-03, had 21
+checks passing and also missed the VSS drop, which route-05 brought under
+its limit.
 
 Two later runs attack those misses. Route-04 clocks capture registers later
 in the tree stage, and its detailed route converged with no marker. The
@@ -53,9 +56,8 @@ database reads setup -83.8 ps and TNS -4.13 ns at SS, hold -9.0 ps at FF,
 on the flow's extraction (route-04: -105.5 ps, -16.3 ns, -8.0 ps), with
 115,623 cells. Its timing ECO (run eco-02) repaired setup to -14.8 ps and
 hold to +5.0 ps before its route, which stopped on a pin without access
-point (DRT-1231) before it finished, so the block has no database after
-the ECO yet. The sign-off command judged route-05's final database
-instead: SIGNOFF FAIL on setup (-83.8 ps), hold (-12.0 ps at FF, on AXI
+point (DRT-1231) before it finished. The sign-off command judged
+route-05's final database then: SIGNOFF FAIL on setup (-83.8 ps), hold (-12.0 ps at FF, on AXI
 read data), one output budget (-2.7 ps at `axi_rready`), port skew (36
 port registers more than 50 ps from their mean, from the skew moves for
 setup), one clock pin at 67.7 ps and 125 slew and 43 capacitance pins,
@@ -64,16 +66,19 @@ simulation, DRC, LVS and the grid passing (runs/route-05.rst, section 6).
 
 A further timing ECO on route-05 (run eco-03) moves the port registers
 that the skew moves had pushed more than 35 ps from their mean back near
-it (66 registers; 5 still over 50 ps on the repair's own estimate, against
-35), at a cost in setup: -33.8 ps and TNS -0.41 ns before its route. Its
-route found two causes of failure and fixed them: the tree's clock nets
-with a non-default rule, read back from the database, left 1,592 markers
-against the supply rails, and are now routed again from their guides,
-which cut the markers after two passes from 1,945 to 671. The route still
-stops in its third pass with DRT-1231 on pins of cells that the ECO did
-not touch. Re-choosing access points did not remove it, and the route
-that removes those nets' wires as well was stopped before its third pass,
-so the block still has no database after the ECO (runs/eco-03.rst).
+it (66 registers), at a cost in setup: -33.8 ps and TNS -0.41 ns on the
+repair's own estimate. Routed over the kept wires, it stopped five times
+with DRT-1231 in the third pass, each time on a pin of a cell that the ECO
+did not touch, so its route now routes every signal net again from the
+repair session's guides. That route converged with no marker in 165
+minutes, and gives `7_eco.odb`, the database that sign-off judges. On the
+route session's extraction it reads setup -82.1 ps and TNS -4.09 ns at SS
+and hold -17.3 ps at FF: the move had hung 53 port registers on one small
+clock leaf (63 sinks on a BUFx4f, 180 ps of clock slew at SS), because it
+counted each net's sinks from before the moves. The move now counts them
+and keeps 20 sinks at most, which puts every port register within 50 ps of
+the mean on its estimate; that repaired database has not been routed yet
+(runs/eco-03.rst).
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
@@ -93,10 +98,10 @@ run that gave it. The design with the guard has no layout figures yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -83.8 ps, TNS -4.08 ns at SS, 230 endpoints (sign-off, final stage before the ECO) | route-05, commit 7a73f8b | not built | |
-| Setup after the timing ECO | as above | -14.8 ps, TNS -0.065 ns, before its route, which stopped (DRT-1231); -33.8 ps, TNS -0.41 ns with the port registers moved back near their mean | eco-02, commit 7a73f8b; eco-03, commit a23c699 | not built | |
-| Port skew | port registers within 50 ps of their mean at every corner | 36 of 823 over at SS (sign-off, final stage before the ECO); 5 over on the repair's own estimate after the ECO's moves, not routed | route-05; eco-03 | not built | |
-| Hold at FF | no violation | -12.0 ps, 69 endpoints on AXI read data (sign-off); +5.0 ps before the ECO route | route-05, eco-02 | not built | |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -82.1 ps, TNS -4.07 ns at SS, 150 endpoints (sign-off, after the timing ECO); -83.8 ps before it | eco-03, commit b1e2e75; route-05 | not built | |
+| Setup after the timing ECO | as above | -82.1 ps routed, with port registers piled on a few clock leaves; -14.7 ps, TNS -0.058 ns before routing with the counted move, not routed | eco-03, commits b1e2e75 and 9c81bf2 | not built | |
+| Port skew | port registers within 50 ps of their mean at every corner | 59 of 823 over at SS, 30 at TT (sign-off, after the timing ECO); none over on the counted move's estimate, not routed | eco-03 | not built | |
+| Hold at FF | no violation | -17.3 ps, 13 endpoints on scan links between banks (sign-off, after the timing ECO); +5.0 ps before its route | eco-03 | not built | |
 | Clock skew and insertion | (own targets: 50 ps, 400 ps) | 82.6 and 369.6 ps at FF, 123.4 and 584.2 ps at SS, SRAMs' 35 ps lead included; sign-off's skew figure 60.5 ps | route-03 | not built | |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench, commit 5eddf62 | 1,000 | bench `mme_eco`, commit 3c298fd |
 | Latency, request to result | at most 12 cycles | 12 | bench, commit 5eddf62 | 12 | bench `mme_eco`, commit 3c298fd |
@@ -105,9 +110,9 @@ run that gave it. The design with the guard has no layout figures yet.
 | Die area | at most 54,800 um2, outline frozen | 54,795.5 um2 | route-03 | the same outline | eco-patch-01 |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | commit 9d8ad4a | 99.40% and 99.26% | commit 3c298fd |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | commit 5eddf62 | 28 of 30, 18 of 20 | commit 3c298fd |
-| Static IR drop | at most 3% per rail, fed at the bump array | 1.04% VDD, 1.32% VSS (sign-off, final stage before the ECO) | route-05, commit 7a73f8b | not built | |
+| Static IR drop | at most 3% per rail, fed at the bump array | passes (sign-off, after the timing ECO); 1.04% VDD, 1.32% VSS on route-05 | eco-03; route-05 | not built | |
 | Port budgets | ingress and result 400 ps, AXI 550 ps | met at SS, TT and FF after routing | route-03 | not built | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passing; setup, hold, one output budget, port skew, one clock pin's slew, slew and capacitance miss | route-05 final stage | not run | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; setup, hold, port skew, clock slew and slew miss | eco-03, commit b1e2e75 | not run | |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -120,22 +125,24 @@ are these:
 
 - Setup at SS. Attempts: skew in the tree stage (route-04), clock moves
   and repair at global route (route-05, -83.8 ps at sign-off), and the
-  timing ECO (eco-01 to eco-03), none of whose routes has finished. The
-  worst path left runs from the result unit's short queue pointer through
-  the merge selection, with 0.86 ns of logic.
-- Port skew: 36 port registers over the 50 ps rule at SS (route-05),
-  moved back near the mean by the timing ECO (eco-03), not yet routed.
-- The timing ECO's route stops with DRT-1231 in its third pass on pins of
-  cells that the ECO did not touch (eco-02, eco-03).
-- Hold, slew and capacitance on routed wires, and three clock pins at
-  73 ps of slew: repaired by the timing ECO before its route, not yet
-  judged after it.
+  timing ECO (eco-01 to eco-03; -82.1 ps at sign-off after eco-03's full
+  route, which its port-register move spoiled). The corrected move repairs
+  setup to -14.7 ps before routing, not yet routed. The worst path runs
+  from the result unit's head pointer through the merge selection.
+- Port skew (59 registers) and clock slew (60 pins, 155 ps) after eco-03,
+  both from port registers piled on a few clock leaves by the uncounted
+  move.
+- Hold at FF (-17.3 ps on scan links) and slew on 63 pins after the full
+  route, which does not repair.
 - 126,219 cells after routing against the planned 100,000 (route-03);
   route-05 orders the chains after the tree and has 115,637 after global
   routing.
 - A short result queue overflow that the reset test with seed 3 finds on
   the frozen RTL, and two assertions that fire from a random start before
-  the first reset.
+  the first reset. Fixes with their tests are on branch `rtl-fixes`, which
+  waits for the next full rebuild.
+- A bank queue overflow under record reads at full rate to one bank, found
+  by a bench test on that branch; its fix needs a design change.
 - Four mutant survivors that change only timing that the specification
   leaves free.
 - The late change on the closed block, the hand-off views of the signed-off

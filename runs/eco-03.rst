@@ -218,6 +218,12 @@ registers (``u_result.buffer_valid[40]_reg/CLK`` at 155.2 ps,
 that the uncounted move piled onto a few leaves. The hold misses are on
 scan links between banks, which the route session does not repair.
 
+The own checks of ``scripts/signoff.sh`` passed on the four-state reset
+simulation and its failing case, gate simulation, scan shift, floorplan,
+threshold-voltage share and feed points. The own clock measure failed:
+skew 249.9 ps at SS and 142.6 ps at FF, insertion 720.0 and 435.0 ps,
+against the own 50 and 400 ps (route-03: 123.4 and 584.2 ps at SS).
+
 7. Result and what was not done
 ===============================
 

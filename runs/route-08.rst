@@ -169,9 +169,8 @@ the merge's beat select (``u_result.locked`` to
 
 Setup meets at SS on the flow's extraction, with an SLVT share of 7.82%;
 hold misses by 2.9 ps at FF, and 25 pins miss the slew limit. ``make
-signoff`` was starting when this record was written, so no sign-off figure
-exists. Not checked: the own four-state gate run of this netlist, port
-skew and clock slew.
+signoff`` was starting when this section was written; its figures are in
+section 8.
 
 7. Port registers in the skew moves
 ===================================
@@ -195,3 +194,63 @@ one planted name::
     bad input: 1 of 835 port registers name no single register in the timer
 
 No run has used the fix yet.
+
+8. Sign-off run
+===============
+
+``make signoff`` ran on ``8_swap`` in the next session (sign-off command
+1.6d, 1,811 s for the command, then the own checks). The worktree of this
+run has no copy of the locked limits beside it, so ``lock`` read not
+applicable there; the limits are those on main. It gave::
+
+    SIGNOFF FAIL mme (not signed off): 24 passed; failed: slack, clocks;
+    open: electrical
+
+==============================  ==================  ==================
+Figure                          route-06            route-08
+==============================  ==================  ==================
+Setup at SS                     -69.5 ps, 42 ep.    +3.3 ps
+Output setup at SS              -7.7 ps, 3 ports    met
+Hold at FF                      -16.7 ps, 129 ep.   -2.9 ps, 2 ep.
+Hold at TT / SS                 -13.2 / -15.0 ps    met / met
+Slew misses SS / TT / FF        283 / 224 / 249     21 / 8 / 12
+Capacitance misses              0                   0
+Clock slew at TT                40 pins, 69.7 ps    met
+Port skew SS / TT / FF          7 / 2 / 2 of 834    8 / 4 / 2 of 898
+Cell area                       18,587 um2          18,316 um2
+Power                           124.2 mW            121.3 mW
+==============================  ==================  ==================
+
+- Setup meets at every corner, and the rows for setup and clock slew
+  failed only as rows that nothing fails under.
+- Hold misses at FF on two endpoints, 4.2 ps in all, worst
+  ``u_log.g_buffer[0].word[18]`` to ``u_seq.replay_entry[18]/D``
+  (-2.9 ps), a path of four RVT cells (AND2, AO21, OA211, AOI21) that the
+  swap stage could not slow further, since each is already the slowest
+  flavor. On this run's final global route the same endpoint read
+  +11.1 ps, over the 10 ps margin of the hold repair there, so the
+  extraction took 14.0 ps from it.
+- Slew: the 21 pins at SS are far loads of long nets, worst
+  ``u_bank[3].u_bank.g_entry[2].entry[55]_reg/SI`` at 372.9 ps: scan links
+  from SDFHx1 outputs to far flops, one write-data bit into the data
+  registers of two banks (``g_data[*].entry[122]/D`` in banks 4 and 5), and
+  gain-buffer inputs. Read on this run's final global route (session of
+  the next run, ``estimate_parasitics -global_routing`` on ``5_grt.odb``),
+  the same pins read 248 to 287 ps, under the 10% margin of the repair on
+  that route, and extracted they read 26 to 34% more. Run route-09 repairs
+  slew on its final global route with a margin of 25%.
+- Port skew: ``u_ingress.credits[4]`` at SS is clocked 89.8 ps after the
+  port registers' mean; this run's skew moves still saw the escaped names
+  (section 7).
+- Own checks: the four-state gate run and both reset runs of
+  ``scripts/gatesim.sh`` pass on this routed netlist (372 cycles, no
+  unknown at a port), although its RTL is from before the reset of the
+  stations' control fields; the scan shift, floorplan and flavor checks
+  pass. The own clock targets are missed: skew 261.5 ps and insertion
+  686.0 ps at SS, 143.0 and 413.1 ps at FF (run route-06: 236.5 and 724.1
+  ps at SS).
+
+The layout picture in the README is this run's (``make layout-route`` on
+``8_swap``). This database is not the closed block, since main's RTL has
+the reset of section 5 and the port-register name fix, which run route-09
+carries.

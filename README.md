@@ -14,9 +14,9 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Routed layout, run route-06](doc/layout_route.png)
+![Routed layout, run route-08](doc/layout_route.png)
 
-The picture shows the database of the last sign-off run, route-06 after its
+The picture shows the database of the last sign-off run, route-08 after its
 swap stage (drawn by `scripts/route_image.tcl` through `make layout-route`,
 supply mesh and fill hidden): the record SRAMs in mirrored pairs along the
 north edge, the staging SRAMs south-west, the location SRAMs south-centre
@@ -28,50 +28,31 @@ is drawn in `doc/layout.png`.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The last whole `signoff run` judged run route-06: the RTL of commit
-25fb586, routed once from scratch and then mended by threshold-voltage
-swaps that move no wire (`8_swap`, 649 swaps). It gave SIGNOFF FAIL with
-25 checks passing, among them DRC, LVS, routing, the grid, IR drop,
-equivalence, gate simulation and the bench. Setup at SS missed by 69.5 ps
-on 42 endpoints, all at the result merge's match registers; three AXI
-outputs missed their budget by up to 7.7 ps; hold missed by 16.7 ps at FF
-on 129 endpoints, the worst on scan links from flop to flop; 283 pins missed the
-slew limit, 40 clock pins the clock slew limit and 7 port registers the
-port-skew band (runs/route-06.rst, section 6). The swaps took setup on the
-flow's extraction from -82.1 ps and TNS -4.29 ns to -69.5 ps and -0.51 ns.
+The last whole `signoff run` judged run route-08: the RTL of commit
+9b39c54 (the result unit's pick from registers), routed once from scratch
+with design rules, setup and hold repaired again on the final global route,
+then mended by 41 threshold-voltage swaps that move no wire (`8_swap`). It
+gave SIGNOFF FAIL with 24 checks passing, among them DRC, LVS, routing, the
+grid, IR drop, equivalence, gate simulation and the bench. Setup, the
+output budgets and clock slew meet at every corner. Hold misses by 2.9 ps
+at FF on 2 endpoints, 21 pins miss the slew limit at SS (8 at TT, 12 at
+FF), all far loads of long nets, and 8 of 898 port registers miss the
+port-skew band at SS (runs/route-08.rst, section 8). The run before it,
+route-06, missed setup by 69.5 ps on 42 endpoints, hold by 16.7 ps on 129
+and the slew limit on 283 pins.
 
-The RTL and the flow changed after that run, each for a cause read from it:
-
-- The result unit reads its buffer through a one-hot copy of the head, and
-  its pick and pops come from registered per-station flags and one-hot
-  vectors, so no pointer, multiplexer or compare stands in front of the
-  match registers. Placement reads -12.1 ps and TNS -0.086 ns, with 5,703
-  fewer cells than route-07 on the same flow (run route-08).
-- The fields of the return stations and short queue that the merge reads
-  are reset. The merge reads the front of an empty station too, and an
-  unknown index bit reached `res_valid` through reconvergent logic in the
-  four-state run of route-06's netlist, where the RTL masked it. The RTL
-  four-state check now fails on any assertion failure.
-- Repair keeps every signal net to 24 loads, since most slew misses lay on
-  buffer trees of up to 54 loads. Placement setup went from -43.7 to
-  -17.1 ps on route-06's RTL (run route-07).
-- The global-route stage repairs design rules, setup and hold a second time
-  on its final route, which is made from scratch, and routes only the
-  changed nets again. With hold alone repaired there, route-07's global
-  route ended at -58.8 ps of setup and +4.5 ps of hold at FF, against
-  route-06's -74.8 ps and -13.5 ps.
-
-Run route-08 builds the result unit's change (RTL of commit 9b39c54,
-without the reset of the fronts) on the current flow. Its global route
-ended at -4.6 ps of setup on one endpoint and +7.8 ps of hold at FF, and
-its detailed route converged with no marker. On the final stage's own
-extraction it reads setup -11.4 ps and TNS -0.063 ns at SS, hold -2.9 ps
-at FF and 47 slew misses, against route-06's -82.1 ps, -4.29 ns, -16.7 ps
-and 348 at the same point. After its swap stage (41 swaps) setup meets at
-SS with +3.3 ps, hold misses by 2.9 ps at FF and 25 pins miss the slew
-limit, on the flow's extraction (runs/route-08.rst, section 6). Its
-sign-off run had not ended when this was written, so the table below is
-still route-06's.
+Main's RTL differs from route-08's by one change, the reset of the fields of
+the return stations and short queue that the merge reads (commit 1c21f0c):
+the merge reads the front of an empty station too, and an unknown index
+bit reached `res_valid` through reconvergent logic in the four-state run of
+route-06's netlist, where the RTL masked it. Main's flow differs by the
+port-register names that the skew moves leave out (commit c588b67: only
+the 18 port registers without a bus index had been left out). Run route-09
+builds main's RTL with both, and with three flow changes read from
+route-08's sign-off run: drifted port registers hung on nearby clock nets
+in the tree stage, balancing chains that drive at most 10 clock pins within
+24 um, and slew repaired with a 25% margin on the final global route. It
+has not reached sign-off.
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
@@ -86,27 +67,27 @@ not signed off (MME integration notes, section 1). `make eco-views` builds
 the same for the design with the guard once its layout exists.
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures are of the RTL of commit 25fb586 (run
-route-06) unless named. The design with the guard has no layout figures
+run that gave it. Layout figures are of the RTL of commit 9b39c54 (run
+route-08) unless named. The design with the guard has no layout figures
 yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -69.5 ps, TNS -0.51 ns at SS, 42 endpoints (sign-off, after swaps); -82.1 ps before the swaps | route-06 | not built | |
-| Output budgets | AXI 550 ps, ingress and result 400 ps | 3 of 429 AXI outputs miss by up to 7.7 ps at SS | route-06 | not built | |
-| Port skew | port registers within 50 ps of their mean at every corner | 7 of 834 over at SS, 2 at TT and FF, worst 99.8 ps | route-06 | not built | |
-| Hold at FF | no violation | -16.7 ps, 129 endpoints (sign-off); -13.2 ps at TT, -15.0 ps at SS | route-06 | not built | |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | 283 data pins at SS; 40 clock pins, worst 69.7 ps | route-06 | not built | |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 236.5 and 724.1 ps at SS, 135.9 and 440.7 ps at FF, capture registers clocked later for setup included | route-06 | not built | |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS +3.3 ps at SS (sign-off, after swaps); -11.4 ps, TNS -0.063 ns before the swaps | route-08 | not built | |
+| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-08 | not built | |
+| Port skew | port registers within 50 ps of their mean at every corner | 8 of 898 over at SS, 4 at TT, 2 at FF, worst 89.8 ps | route-08 | not built | |
+| Hold at FF | no violation | -2.9 ps, 2 endpoints (sign-off); met at TT and SS | route-08 | not built | |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | 21 data pins at SS, 8 at TT, 12 at FF; clock pins met | route-08 | not built | |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 261.5 and 686.0 ps at SS, 143.0 and 413.1 ps at FF, capture registers clocked later for setup included | route-08 | not built | |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench, commit a826846 | 1,000 | bench `mme_eco`, commit a826846 |
 | Latency, request to result | at most 12 cycles | 12 | bench, commit a826846 | 12 | bench `mme_eco`, commit a826846 |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 87,345 synthesized at 6 banks, 118,738 after routing | route-06 | 85,098 synthesized; patch +836, -619 on route-03 | eco-patch-01 |
-| SLVT share | at most 25% of cells | 8.77% after the swaps | route-06 | not built | |
-| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-06 | the same outline | eco-patch-01 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 83,793 synthesized at 6 banks, 115,146 after routing | route-08 | 85,098 synthesized; patch +836, -619 on route-03 | eco-patch-01 |
+| SLVT share | at most 25% of cells | 7.82% after the swaps | route-08 | not built | |
+| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-08 | the same outline | eco-patch-01 |
 | Coverage | 90% of lines and branches | 99.67% and 99.47% | commit a826846 | 99.67% and 99.48% | commit a826846 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | commit a826846 | 28 of 30, 16 of 20 | commit a826846 |
-| Static IR drop | at most 3% per rail, fed at the bump array | passes (sign-off) | route-06 | not built | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; setup, output setup, hold, slew, clock slew and port skew miss | route-06, commit 118dde2 | not run | |
+| Static IR drop | at most 3% per rail, fed at the bump array | passes (sign-off) | route-08 | not built | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passing; hold, slew and port skew miss | route-08, commit 1f4b892 | not run | |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -117,18 +98,13 @@ report, a review finding or a failing test.
 The open items, each a row of `signoff/pending` with its figure and cause,
 are these:
 
-- Setup at SS. Attempts: skew in the tree stage (route-04), clock moves
-  and repair at global route (route-05, -83.8 ps at sign-off), the timing
-  ECO (eco-01 to eco-03, -82.1 ps at sign-off), the merge's match
-  registers with swaps on the routed database (route-06, -69.5 ps at
-  sign-off); the result unit's pick from registers and the second repair on
-  the final global route are under way (route-08).
-- Output setup of three AXI outputs, hold at FF, slew on routed wires,
-  clock slew and port skew, last judged on route-06's database.
+- Hold at FF (2 endpoints, -2.9 ps in route-08), slew on routed wires (21
+  pins at SS) and port skew (8 port registers), each with its attempts in
+  its row; route-09 carries the next fix for each.
 - The own clock targets (skew 50 ps, insertion 400 ps).
-- 118,738 cells after routing against the planned 100,000.
-- The own four-state gate run on route-06's netlist, until a layout with
-  the reset station fields is judged.
+- 115,146 cells after routing against the planned 100,000.
+- The own four-state gate run, which failed on route-06's netlist and
+  passes on route-08's, until a layout of main's RTL passes it.
 - Six mutant survivors: five change only timing that the specification
   leaves free, and one is an unreachable arm in the dispatch station.
 - The late change on the closed block, the hand-off views of the signed-off

@@ -475,3 +475,172 @@ proc pull_registers {margin} {
   }
   return [llength $moves]
 }
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Port budgets count from the port registers' mean clock arrival, and
+# every port register must be clocked within 50 ps of that mean. The
+# skew moves for setup leave port registers alone, but leaf resizing and
+# extracted wires can still move them, so a port register that drifted
+# more than the band from the mean is hung on another net of its own
+# clock branch, near it, whose registers arrive close to the mean. The
+# tree stage and the timing ECO make this move; the ECO's frozen mode
+# keeps the tree's sinks.
+set port_band_ps      35.0
+set port_radius_um    {40.0 80.0 160.0}
+set port_max_sinks    20
+
+# Clock arrival of each port register and their mean, at the slow corner
+proc port_arrivals {registers} {
+  set arrivals [dict create]
+  set sum 0.0
+  foreach name $registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    dict set arrivals $name $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
+}
+
+proc port_skew_line {label registers} {
+  lassign [port_arrivals $registers] arrivals mean
+  set worst 0.0
+  set over_band 0
+  set over_limit 0
+  dict for {name arrival} $arrivals {
+    set offset [expr {abs($arrival - $mean)}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $::port_band_ps} { incr over_band }
+    if {$offset > 50.0} { incr over_limit }
+  }
+  return [format "%s: %d port registers, mean %.1f ps, worst %.1f ps off, %d over %.0f ps, %d over 50 ps" \
+    $label [dict size $arrivals] $mean $worst $over_band $::port_band_ps $over_limit]
+}
+
+# Top of a register's clock branch: the first net up the tree that a
+# buffer does not drive (the clock port or a clock gate's output)
+proc branch_top {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Nets of a branch below its top through buffers, each with the number,
+# centre and mean arrival of its register clock pins
+proc branch_nets {top} {
+  set found {}
+  set front [list $top]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set count 0
+      set sum_x 0.0
+      set sum_y 0.0
+      set sum_arrival 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          set pin [get_pins [$inst getName]/CLK]
+          set sum_arrival [expr {$sum_arrival + [get_property $pin arrival_max_rise]}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        lappend found [list $net $count [expr {$sum_x / $count / $::dbu}] \
+          [expr {$sum_y / $count / $::dbu}] [expr {$sum_arrival / $count}]]
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc balance_port_registers {registers} {
+  global port_band_ps port_radius_um port_max_sinks
+  lassign [port_arrivals $registers] arrivals mean
+  set branches [dict create]
+  set added [dict create]
+  set moves {}
+  set missed {}
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) <= $port_band_ps} {
+      continue
+    }
+    set inst [$::block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set top [branch_top $old_net]
+    if {![dict exists $branches [$top getName]]} {
+      dict set branches [$top getName] [branch_nets $top]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set best ""
+    foreach radius $port_radius_um {
+      set best_cost 1e12
+      foreach candidate [dict get $branches [$top getName]] {
+        lassign $candidate net count net_x net_y net_arrival
+        if {[dict exists $added $net]} {
+          incr count [dict get $added $net]
+        }
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set offset [expr {abs($net_arrival - $mean)}]
+        if {$net eq $old_net || $distance > $radius || $count >= $port_max_sinks || $offset > $port_band_ps - 10.0} {
+          continue
+        }
+        set cost [expr {$offset + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      lappend missed [format "%s %.1f ps" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    # The sink counts of the candidates date from before the moves, so
+    # the registers already given to a net count against its limit. Left
+    # uncounted, 53 registers went to one BUFx4f leaf, whose clock pins
+    # then saw 180 ps of slew at SS after routing (run eco-03).
+    dict incr added $best
+    lappend moves [list $name $old_net $best]
+  }
+  foreach move $moves {
+    lassign $move name old_net new_net
+    set pin [get_pins $name/CLK]
+    disconnect_pin [get_nets [$old_net getName]] $pin
+    connect_pin [get_nets [$new_net getName]] $pin
+  }
+  foreach line $missed {
+    puts "Port register with no net near the mean: $line"
+  }
+  return [llength $moves]
+}

@@ -234,6 +234,16 @@ foreach feed $sram_feeds {
 }
 lappend balance_lines [spread_line "SRAM clock pins" $sram_arrivals]
 
+# Port registers more than the band from their mean are hung on a nearby
+# net of their own branch. The tree builder had left u_ingress.beat[60]
+# 112 ps after the port reference, behind a 103 ps wire to its leaf,
+# where hold repair at its input stopped (RSZ-0064, run route-07).
+set port_regs [port_registers]
+lappend balance_lines [port_skew_line "port registers as built" $port_regs]
+set ports_moved [balance_port_registers $port_regs]
+estimate_parasitics -placement
+lappend balance_lines [port_skew_line "port registers after $ports_moved moves" $port_regs]
+
 detailed_placement
 estimate_parasitics -placement
 puts "Clock balancing, slow corner, target $balance_target ps, $balance_buffers buffers"

@@ -175,9 +175,15 @@ puts "Timing on the final global route\n$final_timing"
 # or more here, so this hold repair keeps 10 ps. That takes about 1,100
 # endpoints, against 11,900 at 15 ps, where most scan links between flops
 # of one leaf lie.
+#
+# Slew is repaired here with a margin of 25%: route-08's 22 pins over the
+# 320 ps limit at SS after routing (the sign-off run's) read 248 to 287 ps
+# on this route, under the 10% margin that the repair then had, and 330 to
+# 373 ps extracted, 26 to 34% more, all far loads of long nets (scan links
+# from SDFHx1 outputs, a write-data bit into two banks, gain-buffer inputs).
 set second_start [clock milliseconds]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose

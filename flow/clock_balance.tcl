@@ -14,6 +14,9 @@
 # leaf's load, used for the first estimate only
 set balance_buffer      BUFx4f_ASAP7_75t_L
 set balance_step_ps     22.0
+# Most clock pins, and widest half-perimeter in um, behind one chain
+set balance_max_pins    10
+set balance_max_span_um 24.0
 # Registers earlier than the target by more than this are delayed
 set balance_tolerance   8.0
 # SRAMs are clocked this far ahead of the registers that drive their
@@ -59,43 +62,96 @@ proc spread_line {label values} {
     [percentile $values 50] [percentile $values 95] [percentile $values 100]]
 }
 
+# Centre of a clock pin's cell, in um
+proc pin_centre {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Splits clock pins into groups of at most balance_max_pins whose
+# half-perimeter stays within balance_max_span_um, by halving the longer
+# side at its median. The last buffer of a chain drives its whole group:
+# in route-08 a BUFx4f with 14 registers over 11.9 x 38.9 um gave 68.5 ps
+# of clock slew at SS on extracted wires, and one with 27 over 4.9 x 13.0
+# um 59.6 ps, against the 60 ps limit at TT.
+proc split_clock_pins {pins} {
+  global balance_max_pins balance_max_span_um
+  set points {}
+  foreach pin $pins {
+    lappend points [concat [list $pin] [pin_centre $pin]]
+  }
+  set done {}
+  set todo [list $points]
+  while {[llength $todo] > 0} {
+    set group [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    set xs [lsort -real [lmap p $group {lindex $p 1}]]
+    set ys [lsort -real [lmap p $group {lindex $p 2}]]
+    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $group] <= 1 ||
+        ([llength $group] <= $balance_max_pins && $dx + $dy <= $balance_max_span_um)} {
+      lappend done [lmap p $group {lindex $p 0}]
+      continue
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend todo [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+  }
+  return $done
+}
+
 # Inserts, for each {net count} key of groups, a chain of count buffers
-# between the net and its listed clock pins, placed at the pins' centre;
+# between the net and its listed clock pins, one chain for each part of
+# the pins that split_clock_pins gives, placed at the part's centre;
 # detailed placement legalizes the chain afterwards. Returns the number
 # of buffers inserted.
 proc delay_clock_pins {groups prefix} {
-  global balance_buffer
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+  set parts [dict create]
+  dict for {key pins} $groups {
+    foreach part [split_clock_pins $pins] {
+      dict lappend parts $key $part
+    }
+  }
   set inserted 0
   set index 0
-  dict for {key pins} $groups {
+  dict for {key part_list} $parts {
     lassign $key net count
-    # Centre of the loads, in um
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [[$iterm getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    foreach pins $part_list {
+      incr inserted [delay_chain $net $count $pins $prefix $index]
+      incr index
     }
-    set x [expr {$sum_x / [llength $pins] / $dbu}]
-    set y [expr {$sum_y / [llength $pins] / $dbu}]
-    set current_net $net
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_buffer -net [get_nets $current_net] \
-        -load_pins $pins -location [list $x $y] \
-        -buffer_name ${prefix}_${index}_$i -net_name ${prefix}net_${index}_$i
-      # insert_buffer appends a number to the net's name
-      set new_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-      [$block findNet $new_net] setSigType CLOCK
-      set current_net $new_net
-      incr inserted
-    }
-    incr index
   }
   return $inserted
+}
+
+# A chain of count buffers between net and pins, placed at the pins'
+# centre; names carry the prefix and index of the chain
+proc delay_chain {net count pins prefix index} {
+  global balance_buffer
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x}]
+    set sum_y [expr {$sum_y + $pin_y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set current_net $net
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets $current_net] \
+      -load_pins $pins -location [list $x $y] \
+      -buffer_name ${prefix}_${index}_$i -net_name ${prefix}net_${index}_$i
+    # insert_buffer appends a number to the net's name
+    set new_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+    [$block findNet $new_net] setSigType CLOCK
+    set current_net $new_net
+  }
+  return $count
 }
 
 # ----------------------------------------------------------------------
@@ -491,6 +547,175 @@ proc pull_registers {margin} {
     lassign $move pin old target
     disconnect_pin $old $pin
     connect_pin $target $pin
+  }
+  return [llength $moves]
+}
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Port budgets count from the port registers' mean clock arrival, and
+# every port register must be clocked within 50 ps of that mean. The
+# skew moves for setup leave port registers alone, but leaf resizing and
+# extracted wires can still move them, so a port register that drifted
+# more than the band from the mean is hung on another net of its own
+# clock branch, near it, whose registers arrive close to the mean. The
+# tree stage and the timing ECO make this move; the ECO's frozen mode
+# keeps the tree's sinks.
+set port_band_ps      35.0
+set port_radius_um    {40.0 80.0 160.0}
+set port_max_sinks    20
+
+# Clock arrival of each port register and their mean, at the slow corner
+proc port_arrivals {registers} {
+  set arrivals [dict create]
+  set sum 0.0
+  foreach name $registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    dict set arrivals $name $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
+}
+
+proc port_skew_line {label registers} {
+  lassign [port_arrivals $registers] arrivals mean
+  set worst 0.0
+  set over_band 0
+  set over_limit 0
+  dict for {name arrival} $arrivals {
+    set offset [expr {abs($arrival - $mean)}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $::port_band_ps} { incr over_band }
+    if {$offset > 50.0} { incr over_limit }
+  }
+  return [format "%s: %d port registers, mean %.1f ps, worst %.1f ps off, %d over %.0f ps, %d over 50 ps" \
+    $label [dict size $arrivals] $mean $worst $over_band $::port_band_ps $over_limit]
+}
+
+# Top of a register's clock branch: the first net up the tree that a
+# buffer does not drive (the clock port or a clock gate's output)
+proc branch_top {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Nets of a branch below its top through buffers, each with the number,
+# centre and mean arrival of its register clock pins
+proc branch_nets {top} {
+  set found {}
+  set front [list $top]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set count 0
+      set sum_x 0.0
+      set sum_y 0.0
+      set sum_arrival 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lassign [$inst getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          set pin [get_pins [$inst getName]/CLK]
+          set sum_arrival [expr {$sum_arrival + [get_property $pin arrival_max_rise]}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        lappend found [list $net $count [expr {$sum_x / $count / $::dbu}] \
+          [expr {$sum_y / $count / $::dbu}] [expr {$sum_arrival / $count}]]
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+proc balance_port_registers {registers} {
+  global port_band_ps port_radius_um port_max_sinks
+  lassign [port_arrivals $registers] arrivals mean
+  set branches [dict create]
+  set added [dict create]
+  set moves {}
+  set missed {}
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) <= $port_band_ps} {
+      continue
+    }
+    set inst [$::block findInst $name]
+    set clock_iterm [$inst findITerm CLK]
+    set old_net [$clock_iterm getNet]
+    set top [branch_top $old_net]
+    if {![dict exists $branches [$top getName]]} {
+      dict set branches [$top getName] [branch_nets $top]
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $::dbu}]
+    set y [expr {double($y) / $::dbu}]
+    set best ""
+    foreach radius $port_radius_um {
+      set best_cost 1e12
+      foreach candidate [dict get $branches [$top getName]] {
+        lassign $candidate net count net_x net_y net_arrival
+        if {[dict exists $added $net]} {
+          incr count [dict get $added $net]
+        }
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set offset [expr {abs($net_arrival - $mean)}]
+        if {$net eq $old_net || $distance > $radius || $count >= $port_max_sinks || $offset > $port_band_ps - 10.0} {
+          continue
+        }
+        set cost [expr {$offset + 0.1 * $distance}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      lappend missed [format "%s %.1f ps" $name [expr {$arrival - $mean}]]
+      continue
+    }
+    # The sink counts of the candidates date from before the moves, so
+    # the registers already given to a net count against its limit. Left
+    # uncounted, 53 registers went to one BUFx4f leaf, whose clock pins
+    # then saw 180 ps of slew at SS after routing (run eco-03).
+    dict incr added $best
+    lappend moves [list $name $old_net $best]
+  }
+  foreach move $moves {
+    lassign $move name old_net new_net
+    set pin [get_pins $name/CLK]
+    disconnect_pin [get_nets [$old_net getName]] $pin
+    connect_pin [get_nets [$new_net getName]] $pin
+  }
+  foreach line $missed {
+    puts "Port register with no net near the mean: $line"
   }
   return [llength $moves]
 }

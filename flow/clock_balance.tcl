@@ -14,9 +14,6 @@
 # leaf's load, used for the first estimate only
 set balance_buffer      BUFx4f_ASAP7_75t_L
 set balance_step_ps     22.0
-# Most clock pins, and widest half-perimeter in um, behind one chain
-set balance_max_pins    10
-set balance_max_span_um 24.0
 # Registers earlier than the target by more than this are delayed
 set balance_tolerance   8.0
 # SRAMs are clocked this far ahead of the registers that drive their
@@ -62,96 +59,43 @@ proc spread_line {label values} {
     [percentile $values 50] [percentile $values 95] [percentile $values 100]]
 }
 
-# Centre of a clock pin's cell, in um
-proc pin_centre {pin} {
-  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Splits clock pins into groups of at most balance_max_pins whose
-# half-perimeter stays within balance_max_span_um, by halving the longer
-# side at its median. The last buffer of a chain drives its whole group:
-# in route-08 a BUFx4f with 14 registers over 11.9 x 38.9 um gave 68.5 ps
-# of clock slew at SS on extracted wires, and one with 27 over 4.9 x 13.0
-# um 59.6 ps, against the 60 ps limit at TT.
-proc split_clock_pins {pins} {
-  global balance_max_pins balance_max_span_um
-  set points {}
-  foreach pin $pins {
-    lappend points [concat [list $pin] [pin_centre $pin]]
-  }
-  set done {}
-  set todo [list $points]
-  while {[llength $todo] > 0} {
-    set group [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    set xs [lsort -real [lmap p $group {lindex $p 1}]]
-    set ys [lsort -real [lmap p $group {lindex $p 2}]]
-    set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {[llength $group] <= 1 ||
-        ([llength $group] <= $balance_max_pins && $dx + $dy <= $balance_max_span_um)} {
-      lappend done [lmap p $group {lindex $p 0}]
-      continue
-    }
-    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $group]
-    set half [expr {[llength $sorted] / 2}]
-    lappend todo [lrange $sorted 0 $half-1] [lrange $sorted $half end]
-  }
-  return $done
-}
-
 # Inserts, for each {net count} key of groups, a chain of count buffers
-# between the net and its listed clock pins, one chain for each part of
-# the pins that split_clock_pins gives, placed at the part's centre;
+# between the net and its listed clock pins, placed at the pins' centre;
 # detailed placement legalizes the chain afterwards. Returns the number
 # of buffers inserted.
 proc delay_clock_pins {groups prefix} {
-  set parts [dict create]
-  dict for {key pins} $groups {
-    foreach part [split_clock_pins $pins] {
-      dict lappend parts $key $part
-    }
-  }
-  set inserted 0
-  set index 0
-  dict for {key part_list} $parts {
-    lassign $key net count
-    foreach pins $part_list {
-      incr inserted [delay_chain $net $count $pins $prefix $index]
-      incr index
-    }
-  }
-  return $inserted
-}
-
-# A chain of count buffers between net and pins, placed at the pins'
-# centre; names carry the prefix and index of the chain
-proc delay_chain {net count pins prefix index} {
   global balance_buffer
   set block [ord::get_db_block]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [pin_centre $pin] pin_x pin_y
-    set sum_x [expr {$sum_x + $pin_x}]
-    set sum_y [expr {$sum_y + $pin_y}]
+  set dbu   [$block getDbUnitsPerMicron]
+  set inserted 0
+  set index 0
+  dict for {key pins} $groups {
+    lassign $key net count
+    # Centre of the loads, in um
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sum_x / [llength $pins] / $dbu}]
+    set y [expr {$sum_y / [llength $pins] / $dbu}]
+    set current_net $net
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $balance_buffer -net [get_nets $current_net] \
+        -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_${index}_$i -net_name ${prefix}net_${index}_$i
+      # insert_buffer appends a number to the net's name
+      set new_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      [$block findNet $new_net] setSigType CLOCK
+      set current_net $new_net
+      incr inserted
+    }
+    incr index
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
-  set current_net $net
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $balance_buffer -net [get_nets $current_net] \
-      -load_pins $pins -location [list $x $y] \
-      -buffer_name ${prefix}_${index}_$i -net_name ${prefix}net_${index}_$i
-    # insert_buffer appends a number to the net's name
-    set new_net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-    [$block findNet $new_net] setSigType CLOCK
-    set current_net $new_net
-  }
-  return $count
+  return $inserted
 }
 
 # ----------------------------------------------------------------------

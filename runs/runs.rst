@@ -10,8 +10,8 @@ MME run table
 Each row below is one run that decided something. Its record, of the same
 name, gives the tool's own lines, the cause and the fix. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) and hold figures at the fast corner, with
-ideal clocks in placement runs and the built tree in route runs (route-01
-and route-07 at global routing, route-02 to route-05 extracted after
+ideal clocks in placement runs and the built tree in route runs (route-01,
+route-07 and route-09 at global routing, route-02 to route-05 extracted after
 detailed routing; the hold of route-03, route-06 and route-08 and the setup
 of route-06 and route-08 are the sign-off run's). Tree-01 gives the tree stage's figures
 after repair, on placement estimates.
@@ -43,4 +43,5 @@ tree-01        clock tree   6      -89.4          -7.22       +4.9      n/a     
 route-06       route        6      -69.5          -0.51       -16.7     0         0      commit 25fb586, one route, swaps, sign-off run; -82.1 before swaps
 route-07       route        6      -58.8          -2.66       +4.5      0         n/a    24 loads a net, hold repaired twice, global route; not routed
 route-08       route        6      +3.3           0.0         -2.9      0         0      result pick from registers, repair on final route, sign-off run; -11.4 before swaps
+route-09       route        6      -588.6         -1.87       -20.1     0         n/a    main's RTL, split balancing chains, global route; not routed
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

@@ -51,8 +51,11 @@ the 18 port registers without a bus index had been left out). Run route-09
 builds main's RTL with both, and with three flow changes read from
 route-08's sign-off run: drifted port registers hung on nearby clock nets
 in the tree stage, balancing chains that drive at most 10 clock pins within
-24 um, and slew repaired with a 25% margin on the final global route. It
-has not reached sign-off.
+24 um, and slew repaired with a 25% margin on the final global route. Its
+split chains crowded the clock onto M4 and M5 beside the interface pins,
+and the AXI address outputs missed by up to 588.6 ps on its global route,
+so it was not routed (runs/route-09.rst). Run route-10 is route-09 without
+the split chains; it has not reached sign-off.
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
@@ -100,7 +103,7 @@ are these:
 
 - Hold at FF (2 endpoints, -2.9 ps in route-08), slew on routed wires (21
   pins at SS) and port skew (8 port registers), each with its attempts in
-  its row; route-09 carries the next fix for each.
+  its row; route-10 carries the next fix for each.
 - The own clock targets (skew 50 ps, insertion 400 ps).
 - 115,146 cells after routing against the planned 100,000.
 - The own four-state gate run, which failed on route-06's netlist and

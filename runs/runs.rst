@@ -44,4 +44,5 @@ route-06       route        6      -69.5          -0.51       -16.7     0       
 route-07       route        6      -58.8          -2.66       +4.5      0         n/a    24 loads a net, hold repaired twice, global route; not routed
 route-08       route        6      +3.3           0.0         -2.9      0         0      result pick from registers, repair on final route, sign-off run; -11.4 before swaps
 route-09       route        6      -588.6         -1.87       -20.1     0         n/a    main's RTL, split balancing chains, global route; not routed
+eco-04         timing ECO   6      +3.3           0.0         +2.1      0         n/a    on route-08, delay cells; route over kept wires stopped at 37 GB
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

@@ -64,10 +64,10 @@ The worst endpoints are AXI address outputs, which miss even at FF::
      1   90.5   17.6   24.3  655.8 ^ output377/Y (BUFx16f_ASAP7_75t_SL)
               2760.2  916.5 1572.3 ^ axi_awaddr[12] (out)
 
-The output buffer stands about 63 um east and 13 um north of its pin at the south-west
-corner in both runs. In route-08 the net had 26 route guides on the upper
-layers; here it has 626, a staircase of M2 and M3 along the die's south
-edge. Counted over the guides that start within 70 x 6 um of that corner,
+The output buffer stands about 251 um east and 53 um north of its pin at the south-west
+corner in both runs. In route-08 the net had 26 route guides; here it has
+626, a staircase of M2 and M3 along the die's south
+edge. Counted over the guides that start within 280 x 24 um of that corner,
 clock guides rose from 1,529 to 2,795 on M4 and from 588 to 1,133 on M5
 (signal guides on M4 rose by 18%), while the die's total use of each layer
 changed by less than two points. The split chains put more clock nets,
@@ -80,4 +80,6 @@ had met the 60 ps limit at TT in its sign-off run without the split (the
 ===========
 
 Not routed. The split is taken out again (commit 2bccb1d) and run route-10
-starts from this run's placement with the other three changes.
+starts from this run's placement with the other three changes. Route-10's
+global route showed the same misses without the split (route-10 record),
+so the split was not their only cause.

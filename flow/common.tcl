@@ -103,3 +103,14 @@ set_wire_rc -clock -layer M5
 if {$stage_input ne ""} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
+
+# Longest net, in um, that design repair leaves without a repeater. The
+# global router may lay any net on M2 and M3 where the upper layers are
+# crowded: in route-09 and route-10 the AXI address outputs, whose buffers
+# stand about 250 um from their pins at the south-west corner, became
+# staircases of M2 and M3 and missed setup by up to 545.8 ps at SS and
+# 459.2 ps at FF on the first global route. On route-10's tree database a
+# limit of 100 um inserted 960 repeaters on 739 nets and left 3 outputs
+# failing by up to 50.5 ps before any repair, against 15 by up to 403.8 ps.
+set max_wire_um 100
+

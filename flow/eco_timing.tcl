@@ -160,7 +160,7 @@ if {$frozen} {
   set_opt_config -limit_sizing_area 1.0
 }
 set repair_start [clock milliseconds]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um -verbose
 
 # ----------------------------------------------------------------------
 # Launch and capture registers

@@ -126,7 +126,7 @@ puts "Timing after the clock moves\n$moved_timing"
 # misses after its detailed route, which has no repair of its own), so
 # the design repair keeps a margin on both limits.
 set repair_start [clock milliseconds]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um -verbose
 set repair_seconds [expr {([clock milliseconds] - $repair_start) / 1000.0}]
 
 set setup_start [clock milliseconds]
@@ -183,7 +183,7 @@ puts "Timing on the final global route\n$final_timing"
 # from SDFHx1 outputs, a write-data bit into two banks, gain-buffer inputs).
 set second_start [clock milliseconds]
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 10 -verbose
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length $max_wire_um -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose

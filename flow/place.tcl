@@ -20,7 +20,7 @@ foreach blockage [$block getBlockages] {
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_um
 
 detailed_placement
 optimize_mirroring

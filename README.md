@@ -54,8 +54,15 @@ in the tree stage, balancing chains that drive at most 10 clock pins within
 24 um, and slew repaired with a 25% margin on the final global route. Its
 split chains crowded the clock onto M4 and M5 beside the interface pins,
 and the AXI address outputs missed by up to 588.6 ps on its global route,
-so it was not routed (runs/route-09.rst). Run route-10 is route-09 without
-the split chains; it has not reached sign-off.
+so it was not routed (runs/route-09.rst). Run route-10, without the
+split chains, missed the same way: output nets of about 250 um without a
+repeater, which its global route laid on M2 and M3 (runs/route-10.rst).
+Design repair now puts a repeater on every net longer than 100 um. Run
+route-11, main's RTL with that limit, ended its global route with setup
+-30.4 ps and TNS -0.28 ns at SS on the merge's beat select, hold -1.8 ps at
+FF on one endpoint and no overflow, with no output miss
+(runs/route-11.rst). No layout of main's RTL has been routed in detail or
+signed off yet.
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
@@ -103,7 +110,7 @@ are these:
 
 - Hold at FF (2 endpoints, -2.9 ps in route-08), slew on routed wires (21
   pins at SS) and port skew (8 port registers), each with its attempts in
-  its row; route-10 carries the next fix for each.
+  its row; route-11 carries the next fix for each.
 - The own clock targets (skew 50 ps, insertion 400 ps).
 - 115,146 cells after routing against the planned 100,000.
 - The own four-state gate run, which failed on route-06's netlist and

@@ -52,10 +52,10 @@ builds main's RTL with both, and with three flow changes read from
 route-08's sign-off run: drifted port registers hung on nearby clock nets
 in the tree stage, balancing chains that drive at most 10 clock pins within
 24 um, and slew repaired with a 25% margin on the final global route. Its
-split chains crowded the clock onto M4 and M5 beside the interface pins,
-and the AXI address outputs missed by up to 588.6 ps on its global route,
-so it was not routed (runs/route-09.rst). Run route-10, without the
-split chains, missed the same way: output nets of about 250 um without a
+AXI address outputs missed by up to 588.6 ps on its global route, so it
+was not routed, and the split chains, which had crowded the clock beside
+the interface pins, were taken out (runs/route-09.rst). Run route-10,
+without them, missed the same way: output nets of about 250 um without a
 repeater, which its global route laid on M2 and M3 (runs/route-10.rst).
 Design repair now puts a repeater on every net longer than 100 um. Run
 route-11, main's RTL with that limit, ended its global route with setup

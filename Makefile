@@ -136,7 +136,8 @@ model:
 # ======================================================================
 
 .PHONY: ci bench signoff xprop xprop-bad scan-check scan-check-bad measure measure-bad \
-        reset-starts reset-starts-bad short-queue-bad bank-queue-bad
+        reset-starts reset-starts-bad short-queue-bad bank-queue-bad \
+        prove-dispatch-kind
 
 # The test command of the README
 ci:
@@ -175,6 +176,12 @@ short-queue-bad:
 bank-queue-bad:
 	cd $(MME_ROOT) && tests/cases/bank_queue_old_depth.sh design.json
 	cd $(MME_ROOT) && tests/cases/bank_queue_old_depth.sh eco/design.json
+
+# No time request reaches the dispatch station, an unbounded proof on
+# both designs
+prove-dispatch-kind:
+	cd $(MME_ROOT) && scripts/prove_dispatch_kind.sh design.json build/checks/dispatch_kind
+	cd $(MME_ROOT) && scripts/prove_dispatch_kind.sh eco/design.json build/checks/dispatch_kind_eco
 
 scan-check: $(BUILD)/4_place.odb
 	cd $(MME_ROOT) && scripts/scan_shift.sh $(BUILD)/4_place.odb

@@ -137,7 +137,7 @@ model:
 
 .PHONY: ci bench signoff xprop xprop-bad scan-check scan-check-bad measure measure-bad \
         reset-starts reset-starts-bad short-queue-bad bank-queue-bad \
-        prove-dispatch-kind
+        prove-dispatch-kind prove-dispatch-kind-bad
 
 # The test command of the README
 ci:
@@ -182,6 +182,11 @@ bank-queue-bad:
 prove-dispatch-kind:
 	cd $(MME_ROOT) && scripts/prove_dispatch_kind.sh design.json build/checks/dispatch_kind
 	cd $(MME_ROOT) && scripts/prove_dispatch_kind.sh eco/design.json build/checks/dispatch_kind_eco
+
+# An ingress that issues time headers, on which the proof must fail
+prove-dispatch-kind-bad:
+	cd $(MME_ROOT) && tests/cases/dispatch_kind_time_issued.sh design.json
+	cd $(MME_ROOT) && tests/cases/dispatch_kind_time_issued.sh eco/design.json
 
 scan-check: $(BUILD)/4_place.odb
 	cd $(MME_ROOT) && scripts/scan_shift.sh $(BUILD)/4_place.odb

@@ -62,6 +62,11 @@ run_step reset-starts-bad make reset-starts-bad
 run_step short-queue-bad make short-queue-bad
 run_step bank-queue-bad make bank-queue-bad
 
+# Proof that no time request reaches the dispatch station, and the
+# faulty ingress on which it must fail
+run_step dispatch-kind make prove-dispatch-kind
+run_step dispatch-kind-bad make prove-dispatch-kind-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -38,11 +38,13 @@ if {![info exists ::env(SCAN_CHAINS)] || $::env(SCAN_CHAINS) eq ""} {
   exit
 }
 
-# Scan inputs and the scan output reached from a net
+# Scan inputs and the scan output reached from a net. Repair puts a
+# repeater every 100 um, so a link to a scan output on the far edge can
+# pass six or more buffers (route-11: six on chain 13).
 proc next_stages {net out} {
   set found {}
   set front [list [list $net 0]]
-  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
     set later {}
     foreach entry $front {
       lassign $entry net inversions

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. route-11.rst
-.. Main's RTL with repeaters on long nets, judged at global route
+.. Main's RTL with repeaters on long nets
 .. ----------------------------------------------------------------------
 
-==============================================================
-Main's RTL with repeaters on long nets, judged at global route
-==============================================================
+======================================
+Main's RTL with repeaters on long nets
+======================================
 
 1. Run
 ======
@@ -57,7 +57,119 @@ to a pass; hold misses by 1.8 ps at FF on one endpoint.
 The output ports' misses are gone, and setup is within 31 ps at SS with no
 overflow, which route-08's swaps and extraction (-4.6 ps on its global
 route, -11.4 ps extracted, +3.3 ps after swaps) suggest is near enough to
-route. The detailed route started at 18:12 (UTC), late in the session: at
-route-06's pace (166 minutes) its final database would be written just
-before the session ends, at route-08's (262 minutes) it would not. Its
-result, its swaps and its sign-off run are not part of this record.
+route. The detailed route started at 18:12 (UTC), late in the session, and
+the session ended in its first pass, which stopped it. It was started
+again from the same global-route database in the next session.
+
+5. Detailed route, final stage and swaps
+========================================
+
+The detailed route converged with no marker in seven passes (42,402,
+6,711, 5,056, 320, 38, 4 and 0 markers; route-08: 41,589, 6,611, 4,701,
+435, 56, 8, 8 and 0), in 203 minutes at up to 44.3 GB. The final stage
+took 286 s and the swap stage 296 s. Their figures on the flow's own
+extraction are given in the following table with route-08's (setup at SS,
+hold at FF, WNS in ps and TNS in ns).
+
+==============================  ==================  ==================
+Figure                          route-08            route-11
+==============================  ==================  ==================
+Cells (no taps or fill)         115,146             118,685
+Cell area                       18,315.7 um2        18,803.0 um2
+Setup, final stage              -11.4 / -0.063      -42.7 / -0.990
+Hold, final stage               -2.9 / -0.011       -8.6 / -0.136
+Swaps (hold, setup, slew)       12, 17, 12          87, 149, 0
+Setup after swaps               +3.3 / 0            -14.5 / -0.027
+Hold after swaps                -2.9 / -0.004       -7.2 / -0.055
+Slew misses after swaps         25 pins             0 pins
+SLVT share after swaps          7.82%               7.79%
+==============================  ==================  ==================
+
+The repeaters and the 25% slew margin did what they were for: no slew
+miss is left on the flow's extraction, against route-08's 25 pins, and no
+output port misses. Setup and hold are worse than route-08's.
+
+- Setup. Every one of the three failing endpoints is a bit of the merge's
+  beat select, ``u_result.locked`` to ``u_result.merged_data`` (-14.5 ps
+  at bit 20 after the swaps, -42.7 ps at bit 63 before them). The 27
+  cells between the registers are every one SLVT after the swaps, so the
+  swap stage can do no more. Twelve of them are the buffer tree that
+  carries ``u_result.locked`` across the result unit (a BUFx24 with 24
+  loads, then eight more stages), and one wire of that tree alone takes
+  82 ps. The AXI read-data inputs into
+  ``u_host.read_data``, which missed by up to 29.5 ps before the swaps,
+  meet after them.
+- Hold. Endpoints miss at FF after the swaps by 54.6 ps in all, worst
+  ``u_bank[2].u_bank.s2_tp_over[7]`` to ``u_bank[1].u_bank.s2_record[28]/SI``
+  (-7.2 ps), a scan link with no cell on it, launched at 306.5 ps and
+  captured at 386.4 ps. The other misses are data paths into
+  ``u_bank[1].u_bank.s1_op`` and ``bank_record`` of about four RVT
+  cells, captured about 85 ps after launch. The repair on the final
+  global route left hold at -1.8 ps on one endpoint (section 3), so the
+  extraction took 6 to 7 ps from these paths.
+
+6. Sign-off run
+===============
+
+``make signoff`` ran on ``8_swap`` (sign-off command 1.6d, 1,631 s for
+the command, then the own checks), with the locked limits beside the
+worktree, so ``lock`` passed. It gave::
+
+    SIGNOFF FAIL mme (not signed off): 25 passed; failed: slack, clocks;
+    open: electrical
+
+The figures are given in the following table with route-08's.
+
+==============================  ==================  ==================
+Figure                          route-08            route-11
+==============================  ==================  ==================
+Setup at SS                     +3.3 ps             -18.8 ps, 60 ep.
+Hold at FF                      -2.9 ps, 2 ep.      -7.2 ps, 20 ep.
+Hold at TT / SS                 met / met           -0.3 ps, 1 ep. / met
+Slew misses SS / TT / FF        21 / 8 / 12         0 / 0 / 0
+Capacitance misses              0                   0
+Clock slew at TT                met                 1 pin, 169.3 ps
+Port skew SS / TT / FF          8 / 4 / 2 of 898    1 / 1 / 0 of 895
+Ports without a buffer          none                scan_out[0]
+Cell area                       18,316 um2          18,803 um2
+Power                           121.3 mW            122.4 mW
+IR drop                         passes              1.35%
+==============================  ==================  ==================
+
+- Setup. The 60 failing endpoints are AXI read-data inputs into
+  ``u_host.read_data`` (worst ``axi_rdata[36]``, -18.8 ps, 0.698 ns in
+  all), which the flow's own extraction read at +3.2 ps after the swaps.
+  Each of these inputs passes two HB4xp67 delay cells (134 and 169 ps)
+  that hold repair put in, ahead of its input buffer, so the path that
+  sign-off reads is mostly hold padding. The merge's beat select, the
+  flow's worst path (-14.5 ps), meets here.
+- Hold. 20 endpoints at FF (52.4 ps in all) and one at TT (-0.3 ps), the
+  scan link ``u_bank[2].u_bank.s2_tp_over[7]`` to
+  ``u_bank[1].u_bank.s2_record[28]/SI`` first, as in section 5.
+- Clock slew. ``u_result.g_station[1].record[127]/CLK`` reads 169.3 ps at
+  TT. The tree stage's balancing put that register on a BUFx8 leaf with
+  two others 57 um away (leaf at x = 90.7 um, register at x = 143.8 um),
+  after placement had pulled four of the station's 128 record bits to
+  the east of the rest.
+- Port buffer. ``scan_out[0]`` is driven by the chain's last flop
+  (``u_result.g_buffer[15].entry[27]``), whose output also feeds logic.
+  The stitching in global placement connects each scan output to its
+  chain's last flop output and removes the port buffer that drove the
+  tie, and only design repair puts a buffer back where the wire is long.
+  The other scan outputs pass this item, as every port did in route-08.
+- Port skew. One port register, ``u_result.g_buffer[26].entry[18]``,
+  stands 52.2 ps after the mean at SS and 50.8 ps at TT, against 8
+  registers and 89.8 ps in route-08.
+- Own checks. The four-state gate run and both reset runs of
+  ``scripts/gatesim.sh`` pass on this routed netlist (372 cycles, no
+  unknown at a port), so the four-state row is closed. The floorplan and
+  flavor checks pass (SLVT 6.06% of cell area). The scan shift check
+  failed at first: its trace from a flop to the next scan input followed
+  at most six buffers, and chain 13 reaches ``scan_out[13]`` through six
+  repeaters that the 100 um limit put on a link to the west edge. With
+  the trace taken to 16 buffers, the check passes (16 chains of 1,310 or
+  1,311 flops, 1,375 shifts). The own clock targets are missed: skew
+  296.8 ps and insertion 695.9 ps at SS, 162.9 and 415.8 ps at FF.
+
+This database is the closed block's start for the late change (run
+eco-guard-01), with these misses listed.

@@ -14,9 +14,9 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Routed layout, run route-08](doc/layout_route.png)
+![Routed layout, run route-11](doc/layout_route.png)
 
-The picture shows the database of the last sign-off run, route-08 after its
+The picture shows the database of the last sign-off run, route-11 after its
 swap stage (drawn by `scripts/route_image.tcl` through `make layout-route`,
 supply mesh and fill hidden): the record SRAMs in mirrored pairs along the
 north edge, the staging SRAMs south-west, the location SRAMs south-centre
@@ -28,95 +28,89 @@ is drawn in `doc/layout.png`.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The last whole `signoff run` judged run route-08: the RTL of commit
-9b39c54 (the result unit's pick from registers), routed once from scratch
-with design rules, setup and hold repaired again on the final global route,
-then mended by 41 threshold-voltage swaps that move no wire (`8_swap`). It
-gave SIGNOFF FAIL with 24 checks passing, among them DRC, LVS, routing, the
-grid, IR drop, equivalence, gate simulation and the bench. Setup, the
-output budgets and clock slew meet at every corner. Hold misses by 2.9 ps
-at FF on 2 endpoints, 21 pins miss the slew limit at SS (8 at TT, 12 at
-FF), all far loads of long nets, and 8 of 898 port registers miss the
-port-skew band at SS (runs/route-08.rst, section 8). The run before it,
-route-06, missed setup by 69.5 ps on 42 endpoints, hold by 16.7 ps on 129
-and the slew limit on 283 pins.
+The last whole `signoff run` judged run route-11: main's RTL and flow,
+routed once from scratch with a repeater on every net longer than 100 um,
+design rules, setup and hold repaired again on the final global route,
+then mended by 236 threshold-voltage swaps that move no wire (`8_swap`).
+It gave SIGNOFF FAIL with 25 checks passing, among them DRC, LVS, routing,
+the grid, IR drop (1.35%), equivalence, gate simulation and the bench
+(runs/route-11.rst, section 6). No slew or capacitance miss is left at any
+corner, and every output budget is met. The misses are these:
 
-Main's RTL differs from route-08's by one change, the reset of the fields of
-the return stations and short queue that the merge reads (commit 1c21f0c):
-the merge reads the front of an empty station too, and an unknown index
-bit reached `res_valid` through reconvergent logic in the four-state run of
-route-06's netlist, where the RTL masked it. Main's flow differs by the
-port-register names that the skew moves leave out (commit c588b67: only
-the 18 port registers without a bus index had been left out). Run route-09
-builds main's RTL with both, and with three flow changes read from
-route-08's sign-off run: drifted port registers hung on nearby clock nets
-in the tree stage, balancing chains that drive at most 10 clock pins within
-24 um, and slew repaired with a 25% margin on the final global route. Its
-AXI address outputs missed by up to 588.6 ps on its global route, so it
-was not routed, and the split chains, which had crowded the clock beside
-the interface pins, were taken out (runs/route-09.rst). Run route-10,
-without them, missed the same way: output nets of about 250 um without a
-repeater, which its global route laid on M2 and M3 (runs/route-10.rst).
-Design repair now puts a repeater on every net longer than 100 um. Run
-route-11, main's RTL with that limit, ended its global route with setup
--30.4 ps and TNS -0.28 ns at SS on the merge's beat select, hold -1.8 ps at
-FF on one endpoint and no overflow, with no output miss
-(runs/route-11.rst). No layout of main's RTL has been routed in detail or
-signed off yet.
+- Setup at SS, -18.8 ps on 60 endpoints, every one an AXI read-data input
+  into the host's read register, whose path holds two delay cells of hold
+  repair; the flow's own extraction read them at +3.2 ps.
+- Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
+  worst all end at bank 1's pipeline registers, which the tree stage
+  clocks about 85 ps after their launch registers for setup.
+- One clock pin at 169.3 ps of slew at TT (limit 60 ps), a station register
+  that the tree's balancing hung on a leaf 57 um away.
+- `scan_out[0]` without a buffer: the stitching of the scan chains removes
+  each scan output's port buffer, and repair put none back on that one.
+- One port register 52.2 ps from the port registers' mean at SS (limit
+  50 ps).
+
+The run before it, route-08 (RTL of commit 9b39c54), met setup at +3.3 ps
+and missed hold by 2.9 ps on 2 endpoints, slew on 21 pins and port skew
+on 8 registers. Main's RTL resets the fields of the return stations and
+short queue that the merge reads, and its four-state gate run passes on
+route-11's netlist.
 
 The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
-tested: its bench, coverage and mutant checks pass in CI. Its patch stage
-passed the sign-off command's equivalence and frozen checks on route-03's
-database (run eco-patch-01). It has not been applied to a closed block.
+tested: its bench, coverage and mutant checks pass in CI. Run eco-guard-01
+applies it to route-11's database with `make eco`: the patch put 881
+cells in the guard reserve and removed 853 with no start cell moved, and
+the timing ECO took its extracted timing to +5.4 ps at SS and +5.0 ps of
+hold at FF before routing. Its detailed route, its changed-instance report
+and the sign-off run of `signoff/mme_eco.toml` are not finished.
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF and stand-alone SDC by mode) are built by `make views` and
-read back by `make views-check`, so far from route-03's database, which is
-not signed off (MME integration notes, section 1). `make eco-views` builds
-the same for the design with the guard once its layout exists.
+read back by `make views-check`, so far from route-03's database only
+(MME integration notes, section 1). The views of route-11 and of the
+design with the guard have not been built.
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures are of the RTL of commit 9b39c54 (run
-route-08) unless named. The design with the guard has no layout figures
-yet.
+run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's
+since commit 9aaa13f) unless named. The design with the guard has no
+routed figures yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS +3.3 ps at SS (sign-off, after swaps); -11.4 ps, TNS -0.063 ns before the swaps | route-08 | not built | |
-| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-08 | not built | |
-| Port skew | port registers within 50 ps of their mean at every corner | 8 of 898 over at SS, 4 at TT, 2 at FF, worst 89.8 ps | route-08 | not built | |
-| Hold at FF | no violation | -2.9 ps, 2 endpoints (sign-off); met at TT and SS | route-08 | not built | |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | 21 data pins at SS, 8 at TT, 12 at FF; clock pins met | route-08 | not built | |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 261.5 and 686.0 ps at SS, 143.0 and 413.1 ps at FF, capture registers clocked later for setup included | route-08 | not built | |
-| Throughput | 1,000 updates per 1,000 cycles | 1,000 | bench, commit a826846 | 1,000 | bench `mme_eco`, commit a826846 |
-| Latency, request to result | at most 12 cycles | 12 | bench, commit a826846 | 12 | bench `mme_eco`, commit a826846 |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 83,793 synthesized at 6 banks, 115,146 after routing | route-08 | 85,098 synthesized; patch +836, -619 on route-03 | eco-patch-01 |
-| SLVT share | at most 25% of cells | 7.82% after the swaps | route-08 | not built | |
-| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-08 | the same outline | eco-patch-01 |
-| Coverage | 90% of lines and branches | 99.67% and 99.47% | commit a826846 | 99.67% and 99.48% | commit a826846 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | commit a826846 | 28 of 30, 16 of 20 | commit a826846 |
-| Static IR drop | at most 3% per rail, fed at the bump array | passes (sign-off) | route-08 | not built | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passing; hold, slew and port skew miss | route-08, commit 1f4b892 | not run | |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -18.8 ps, 60 endpoints, TNS -0.698 ns (sign-off, after swaps); -42.7 ps before the swaps on the flow's extraction | route-11 | +5.4 ps after repair, before routing | eco-guard-01 |
+| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-11 | not routed | |
+| Port skew | port registers within 50 ps of their mean at every corner | 1 of 895 over at SS and TT, worst 52.2 ps; met at FF | route-11 | not routed | |
+| Hold at FF | no violation | -7.2 ps, 20 endpoints; -0.3 ps on one at TT; met at SS | route-11 | +5.0 ps after repair, before routing | eco-guard-01 |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; one clock pin at 169.3 ps | route-11 | not routed | |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included | route-11 | not routed | |
+| Throughput | 1,000 updates per 1,000 cycles | 1,000 | route-11 | 1,000 | CI bench of `mme_eco`, commit 7659df1 |
+| Latency, request to result | at most 12 cycles | 12 | route-11 | 12 | CI bench of `mme_eco`, commit 7659df1 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,198 synthesized at 6 banks, 118,685 after routing | route-11 | 881 added and 853 removed by the patch, 1,194 added by the timing ECO | eco-guard-01 |
+| SLVT share | at most 25% of cells | 7.79% of cells, 6.06% of cell area, after the swaps | route-11 | not routed | |
+| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-11 | the same outline | eco-guard-01 |
+| Coverage | 90% of lines and branches | 99.67% and 99.47% | route-11 | 99.67% and 99.48% | CI bench of `mme_eco`, commit 7659df1 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | route-11 | 28 of 30, 17 of 20 | CI bench of `mme_eco`, commit 7659df1 |
+| Static IR drop | at most 3% per rail, fed at the bump array | 1.35% | route-11 | not routed | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; setup, hold, clock slew, a port buffer and port skew miss | route-11 | not run | |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
 124,445 cells at 6 banks and 155,214 at 8, run synth-first). The RTL under
-`rtl/` is that of commit a826846. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+`rtl/` is that of commit 1c21f0c. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 The open items, each a row of `signoff/pending` with its figure and cause,
 are these:
 
-- Hold at FF (2 endpoints, -2.9 ps in route-08), slew on routed wires (21
-  pins at SS) and port skew (8 port registers), each with its attempts in
-  its row; route-11 carries the next fix for each.
+- Setup on the AXI read-data inputs, hold at FF and TT, one clock pin's
+  slew, the buffer of `scan_out[0]` and one port register's skew, each
+  with its attempts in its row.
 - The own clock targets (skew 50 ps, insertion 400 ps).
-- 115,146 cells after routing against the planned 100,000.
-- The own four-state gate run, which failed on route-06's netlist and
-  passes on route-08's, until a layout of main's RTL passes it.
+- 118,685 cells after routing against the planned 100,000.
 - Six mutant survivors: five change only timing that the specification
-  leaves free, and one is an unreachable arm in the dispatch station.
+  leaves free, and one, an arm of the dispatch station that no request
+  reaches, is proved equivalent by `make prove-dispatch-kind`.
 - The late change on the closed block, the hand-off views of the signed-off
   databases of both designs, and release 1.0.
 
@@ -127,7 +121,8 @@ The project needs these installed tools, and copies none of their files:
 - `signoff`, the sign-off command that judges the project (only SIGNOFF PASS
   is signed off),
 - OpenROAD and OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`),
-- Yosys with `read_slang`, Verilator 5 and Icarus Verilog 13,
+- Yosys with `read_slang`, SymbiYosys (`sby`, with `yosys-abc`), Verilator 5
+  and Icarus Verilog 13,
 - `rumur` (Debian package) for the protocol models, outside CI.
 
 ## Test command
@@ -139,10 +134,12 @@ coverage and mutant checks of `signoff` on the closed design and on the
 design with the overflow guard (`signoff/mme_eco.toml`), the flow through global placement with its gates
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan and scan check `scripts/check_floorplan.tcl`, and the four-state
-reset simulation `scripts/xprop.sh`, each of which must also fail on its
-faulty case in `tests/cases/`. It ends with a line
-`N passed, N failed`.
+floorplan and scan check `scripts/check_floorplan.tcl`, the four-state
+reset simulation `scripts/xprop.sh`, the reset starts and queue tests, and
+the proof that no time request reaches the dispatch station
+(`scripts/prove_dispatch_kind.sh`, SymbiYosys with ABC's PDR), each of
+which must also fail on its faulty case in `tests/cases/`. It ends with a
+line `N passed, N failed` (14 steps).
 
 ## Other targets
 
@@ -163,6 +160,7 @@ faulty case in `tests/cases/`. It ends with a line
 | `make xprop` | four-state reset simulation of the port controls in Icarus |
 | `make scan-check` | scan shift through all 16 chains of the placed netlist |
 | `make measure` | SLVT share and threshold-voltage mix |
+| `make prove-dispatch-kind` | unbounded proof, on both designs, that no request of kind `KIND_TIME` is valid at the dispatch station's beat decode |
 | `make eco` | the overflow guard as an ECO on `build/mme/8_swap.odb`: synthesis of `eco/design.json`, the patch (`flow/eco_patch.tcl`), the timing ECO and the GDS, under `build/mme_eco/` (`ECO_BUILD`) |
 | `make eco-report` | changed instances of the ECO against the closed database, written to `runs/eco_changes.txt` and held to `[frozen]` |
 | `make eco-frozen` | the `[frozen]` table of the ECO, `signoff/mme_eco_frozen.toml`, generated from the removed cells and added flops |

@@ -39,7 +39,7 @@ corner, and every output budget is met. The misses are these:
 
 - Setup at SS, -18.8 ps on 60 endpoints, every one an AXI read-data input
   into the host's read register, whose path holds two delay cells of hold
-  repair; the flow's own extraction read them at +3.2 ps.
+  repair; the flow's own extraction read the worst of them at +3.2 ps.
 - Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
   worst all end at bank 1's pipeline registers, which the tree stage
   clocks about 85 ps after their launch registers for setup.

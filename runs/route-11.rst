@@ -143,6 +143,22 @@ IR drop                         passes              1.35%
   that hold repair put in, ahead of its input buffer, so the path that
   sign-off reads is mostly hold padding. The merge's beat select, the
   flow's worst path (-14.5 ps), meets here.
+
+  A session on the sign-off command's FF parasitics and constraints
+  (``report_checks -path_delay min`` from ``axi_rdata[36]``) reads the
+  same input at +80.4 ps of hold, of which the two delay cells give
+  109.0 ps. The input budget follows a reference register chosen for
+  each corner apart: ``u_bank[3].u_bank.g_entry[7].entry[69]`` at SS
+  (542.9 ps) and ``u_bank[1].u_bank.g_entry[8].entry[33]`` at FF
+  (289.1 ps). The host's read register is clocked 76 ps before the
+  reference at SS but 43 ps after it at FF, so hold does need about
+  30 ps of delay at FF, and the two HB4xp67 give 80 ps more than that,
+  which costs roughly 200 ps at SS (the cells are about 2.8 times slower
+  there than at FF). The flow's sessions load both corners
+  and so time the inputs against one reference for both (520.9 ps at
+  SS), which put the setup paths 22 ps better than sign-off reads
+  them. Either a smaller delay cell or the same cells in SLVT would
+  leave setup and hold met on these inputs.
 - Hold. 20 endpoints at FF (52.4 ps in all) and one at TT (-0.3 ps), the
   scan link ``u_bank[2].u_bank.s2_tp_over[7]`` to
   ``u_bank[1].u_bank.s2_record[28]/SI`` first, as in section 5.

@@ -40,6 +40,10 @@ corner, and every output budget is met. The misses are these:
 - Setup at SS, -18.8 ps on 60 endpoints, every one an AXI read-data input
   into the host's read register, whose path holds two delay cells of hold
   repair; the flow's own extraction read the worst of them at +3.2 ps.
+  Sign-off times the input budget against a reference register chosen for
+  each corner, the flow against one for both corners, and at FF the same
+  input has 80 ps more hold delay than it needs (runs/route-11.rst,
+  section 6).
 - Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
   worst all end at bank 1's pipeline registers, which the tree stage
   clocks about 85 ps after their launch registers for setup.

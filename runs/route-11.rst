@@ -136,29 +136,25 @@ Power                           121.3 mW            122.4 mW
 IR drop                         passes              1.35%
 ==============================  ==================  ==================
 
-- Setup. The 60 failing endpoints are AXI read-data inputs into
-  ``u_host.read_data`` (worst ``axi_rdata[36]``, -18.8 ps, 0.698 ns in
-  all), which the flow's own extraction read at +3.2 ps after the swaps.
-  Each of these inputs passes two HB4xp67 delay cells (134 and 169 ps)
-  that hold repair put in, ahead of its input buffer, so the path that
-  sign-off reads is mostly hold padding. The merge's beat select, the
-  flow's worst path (-14.5 ps), meets here.
+- Setup. Of the 60 failing endpoints, 52 are AXI read-data inputs into
+  ``u_host.read_data`` (worst ``axi_rdata[36]``, -18.8 ps), 6 are
+  ``res_ready`` into ``u_result.station_match`` and 2 are the merge's beat
+  select (-14.5 ps at ``u_result.merged_data[20]``, as the flow read it),
+  0.698 ns in all. The flow's swap stage had read ``axi_rdata[36]`` at
+  +3.2 ps. Each AXI input passes two HB4xp67 delay cells (134 and 169 ps
+  at SS) that hold repair put in ahead of its input buffer.
 
-  A session on the sign-off command's FF parasitics and constraints
-  (``report_checks -path_delay min`` from ``axi_rdata[36]``) reads the
-  same input at +80.4 ps of hold, of which the two delay cells give
-  109.0 ps. The input budget follows a reference register chosen for
-  each corner apart: ``u_bank[3].u_bank.g_entry[7].entry[69]`` at SS
-  (542.9 ps) and ``u_bank[1].u_bank.g_entry[8].entry[33]`` at FF
-  (289.1 ps). The host's read register is clocked 76 ps before the
-  reference at SS but 43 ps after it at FF, so hold does need about
-  30 ps of delay at FF, and the two HB4xp67 give 80 ps more than that,
-  which costs roughly 200 ps at SS (the cells are about 2.8 times slower
-  there than at FF). The flow's sessions load both corners
-  and so time the inputs against one reference for both (520.9 ps at
-  SS), which put the setup paths 22 ps better than sign-off reads
-  them. Either a smaller delay cell or the same cells in SLVT would
-  leave setup and hold met on these inputs.
+  The port budgets are timed against the register nearest the mean clock
+  arrival, which the constraints pick when they are read. Sign-off picks
+  ``u_bank[3].u_bank.g_entry[7].entry[69]`` at SS (542.9 ps). The swap
+  stage read its constraints before the parasitics and timed the inputs
+  against a register at 520.9 ps, and a session that reads them after the
+  same parasitics, with both corners as the flow has them, picks
+  ``u_bank[4].u_bank.s3_valid`` at 539.4 ps and reads ``axi_rdata[36]``
+  at -15.3 ps. At FF, a session on the sign-off command's parasitics reads
+  the same input at +80.4 ps of hold, of which the two delay cells give
+  109.0 ps, so about 80 ps of the padding is more than hold needs there.
+
 - Hold. 20 endpoints at FF (52.4 ps in all) and one at TT (-0.3 ps), the
   scan link ``u_bank[2].u_bank.s2_tp_over[7]`` to
   ``u_bank[1].u_bank.s2_record[28]/SI`` first, as in section 5.
@@ -189,3 +185,24 @@ IR drop                         passes              1.35%
 
 This database is the closed block's start for the late change (run
 eco-guard-01), with these misses listed.
+
+7. Constraints after the parasitics
+===================================
+
+The final, timing ECO and swap stages now read the constraints after the
+extracted parasitics (commit db4163d). The swap stage with that change
+was run on this run's ``6_final.odb`` in a scratch folder, and gave::
+
+    Before, on the route's extraction
+      setup  slow   WNS     -48.1 ps   TNS     -2204.9 ps
+    After
+      setup  slow   WNS     -14.5 ps   TNS       -33.1 ps
+      hold   fast   WNS      -7.2 ps   TNS       -52.4 ps
+
+It made 317 swaps (230 for setup) against 236, among them the AXI inputs'
+delay cells from RVT to LVT, and left ``axi_rdata`` paths at +3.0 ps or
+more. What it still reads as failing is the merge's beat select
+(-14.5 ps, every cell SLVT) and ``res_ready`` into
+``u_result.station_match`` (-3.1 ps). The result was not signed off, and
+it is not route-11's database: the late change started from the
+database of section 5.

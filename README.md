@@ -37,13 +37,15 @@ the grid, IR drop (1.35%), equivalence, gate simulation and the bench
 (runs/route-11.rst, section 6). No slew or capacitance miss is left at any
 corner, and every output budget is met. The misses are these:
 
-- Setup at SS, -18.8 ps on 60 endpoints, every one an AXI read-data input
-  into the host's read register, whose path holds two delay cells of hold
-  repair; the flow's own extraction read the worst of them at +3.2 ps.
-  Sign-off times the input budget against a reference register chosen for
-  each corner, the flow against one for both corners, and at FF the same
-  input has 80 ps more hold delay than it needs (runs/route-11.rst,
-  section 6).
+- Setup at SS, -18.8 ps on 60 endpoints: 52 AXI read-data inputs into the
+  host's read register, each behind two delay cells of hold repair, 6
+  paths from `res_ready` and 2 bits of the merge's beat select. The swap
+  stage had read the AXI inputs as met, because it read its constraints
+  before the parasitics and so timed the port budgets against another
+  reference register than sign-off does. The stages on extracted wires
+  now read them after the parasitics, which on route-11's final database
+  took the AXI inputs to a pass and left the beat select at -14.5 ps
+  (runs/route-11.rst, sections 6 and 7; not signed off).
 - Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
   worst all end at bank 1's pipeline registers, which the tree stage
   clocks about 85 ps after their launch registers for setup.

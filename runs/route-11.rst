@@ -98,7 +98,7 @@ output port misses. Setup and hold are worse than route-08's.
   loads, then eight more stages), and one wire of that tree alone takes
   82 ps. The AXI read-data inputs into
   ``u_host.read_data``, which missed by up to 29.5 ps before the swaps,
-  meet after them.
+  meet after them on this stage's reading (but see section 6).
 - Hold. Endpoints miss at FF after the swaps by 54.6 ps in all, worst
   ``u_bank[2].u_bank.s2_tp_over[7]`` to ``u_bank[1].u_bank.s2_record[28]/SI``
   (-7.2 ps), a scan link with no cell on it, launched at 306.5 ps and

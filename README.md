@@ -78,8 +78,9 @@ read back by `make views-check`, so far from route-03's database only
 design with the guard have not been built.
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's
-since commit 9aaa13f) unless named. The design with the guard has no
+run that gave it. Layout figures are of main's RTL (run route-11, built with the flow of
+commit 9aaa13f; main's final, timing ECO and swap stages have changed
+since, commit db4163d) unless named. The design with the guard has no
 routed figures yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |

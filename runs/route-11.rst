@@ -189,9 +189,12 @@ eco-guard-01), with these misses listed.
 7. Constraints after the parasitics
 ===================================
 
-The final, timing ECO and swap stages now read the constraints after the
-extracted parasitics (commit db4163d). The swap stage with that change
-was run on this run's ``6_final.odb`` in a scratch folder, and gave::
+A change to the final, timing ECO and swap stages reads the constraints
+after the extracted parasitics (commit db4163d, branch
+``swap-reference``). It is not on main yet, since its change to
+``flow/common.tcl`` reaches the stages that CI builds and CI has not run
+on it. The swap stage with that change was run on this run's
+``6_final.odb`` in a scratch folder, and gave::
 
     Before, on the route's extraction
       setup  slow   WNS     -48.1 ps   TNS     -2204.9 ps

@@ -42,10 +42,10 @@ corner, and every output budget is met. The misses are these:
   paths from `res_ready` and 2 bits of the merge's beat select. The swap
   stage had read the AXI inputs as met, because it read its constraints
   before the parasitics and so timed the port budgets against another
-  reference register than sign-off does. The stages on extracted wires
-  now read them after the parasitics, which on route-11's final database
-  took the AXI inputs to a pass and left the beat select at -14.5 ps
-  (runs/route-11.rst, sections 6 and 7; not signed off).
+  reference register than sign-off does. Reading them after the
+  parasitics (branch `swap-reference`, not yet on main) took the AXI
+  inputs to a pass on route-11's final database and left the beat select
+  at -14.5 ps (runs/route-11.rst, sections 6 and 7; not signed off).
 - Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
   worst all end at bank 1's pipeline registers, which the tree stage
   clocks about 85 ps after their launch registers for setup.
@@ -78,9 +78,8 @@ read back by `make views-check`, so far from route-03's database only
 design with the guard have not been built.
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures are of main's RTL (run route-11, built with the flow of
-commit 9aaa13f; main's final, timing ECO and swap stages have changed
-since, commit db4163d) unless named. The design with the guard has no
+run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's
+since commit 9aaa13f) unless named. The design with the guard has no
 routed figures yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |

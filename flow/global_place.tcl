@@ -83,6 +83,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 set row_band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set scan_out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set ordered {}
@@ -131,9 +132,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  $scan_out connect $net
+
+  # A buffer of its own drives the port, since the chain's last flop can
+  # also feed logic, and no repair stage buffers a short link (route-11
+  # left scan_out[0] driven by a flop and a gate)
+  set buffer [odb::dbInst_create $block $scan_out_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  set core    [$block getCoreArea]
+  $buffer setLocation \
+    [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
   lappend chain_lengths [llength $ordered]
 }
+global_connect
 
 # ----------------------------------------------------------------------
 # Unconstrained endpoints

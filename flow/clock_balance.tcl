@@ -16,6 +16,10 @@ set balance_buffer      BUFx4f_ASAP7_75t_L
 set balance_step_ps     22.0
 # Registers earlier than the target by more than this are delayed
 set balance_tolerance   8.0
+# Most distance from a balancing buffer's place to a clock pin that it
+# drives. In route-11 a leaf reached a register 57 um from its other two
+# and read 169 ps of slew at TT against 60 ps.
+set balance_reach_um    40.0
 # SRAMs are clocked this far ahead of the registers that drive their
 # inputs, so that their 50 ps hold time needs few buffers at FF
 set sram_lead_ps        35.0
@@ -59,29 +63,79 @@ proc spread_line {label values} {
     [percentile $values 50] [percentile $values 95] [percentile $values 100]]
 }
 
+# Centre of the pins' cells, in database units
+proc pins_centre {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Splits pins at the widest gap along their longer side until every pin
+# lies within reach (database units, Manhattan) of its part's centre
+proc split_by_reach {pins reach} {
+  lassign [pins_centre $pins] centre_x centre_y
+  set farthest 0.0
+  set placed {}
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set farthest [expr {max($farthest, abs($x - $centre_x) + abs($y - $centre_y))}]
+    lappend placed [list $pin $x $y]
+  }
+  if {$farthest <= $reach || [llength $pins] < 2} {
+    return [list $pins]
+  }
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $placed]
+  set cut 1
+  set widest 0.0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set parts {}
+  foreach side [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+    lappend parts {*}[split_by_reach [lmap entry $side {lindex $entry 0}] $reach]
+  }
+  return $parts
+}
+
 # Inserts, for each {net count} key of groups, a chain of count buffers
 # between the net and its listed clock pins, placed at the pins' centre;
-# detailed placement legalizes the chain afterwards. Returns the number
-# of buffers inserted.
+# detailed placement legalizes the chain afterwards. Pins farther apart
+# than the reach get chains of their own. Returns the number of buffers
+# inserted.
 proc delay_clock_pins {groups prefix} {
-  global balance_buffer
+  global balance_buffer balance_reach_um
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set inserted 0
   set index 0
+  set split_groups [dict create]
   dict for {key pins} $groups {
-    lassign $key net count
-    # Centre of the loads, in um
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [[$iterm getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    set parts [split_by_reach $pins [expr {$balance_reach_um * $dbu}]]
+    for {set part 0} {$part < [llength $parts]} {incr part} {
+      dict set split_groups [list {*}$key $part] [lindex $parts $part]
     }
-    set x [expr {$sum_x / [llength $pins] / $dbu}]
-    set y [expr {$sum_y / [llength $pins] / $dbu}]
+  }
+  dict for {key pins} $split_groups {
+    lassign $key net count
+    lassign [pins_centre $pins] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
     set current_net $net
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $balance_buffer -net [get_nets $current_net] \

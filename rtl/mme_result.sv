@@ -300,24 +300,42 @@ module mme_result
 
   // Each bank's beat is selected from registers before the pick, so the
   // late pick drives a 32-bit multiplexer and not every record bit.
+  // Every bank has its own one-hot copy of the beat (bit k for beat k,
+  // none above beat 4) beside its multiplexer, because the beat decoded
+  // from locked drove a buffer tree across the bank row. Yosys merges
+  // registers with equal inputs, so the copies carry keep attributes: the
+  // one on the register block keeps the cells apart, and the one on the
+  // signal keeps their names.
+  logic                       beat_next;
+  logic [NUM_BANKS-1:0][4:0]  beat_hot;
   logic [NUM_BANKS-1:0][31:0] bank_word;
 
-  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank_word
-    logic [31:0] record_word;
+  assign beat_next = pick_valid & ~last_beat;
 
-    always_comb begin
-      case (beat)
-        3'd1:    record_word = station_record[i][31:0];
-        3'd2:    record_word = station_record[i][63:32];
-        3'd3:    record_word = station_record[i][95:64];
-        default: record_word = station_record[i][127:96];
-      endcase
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank_word
+    (* keep *) logic [4:0] select;
+    logic [31:0]           record_word;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select <= 5'd1;
+      end else begin
+        select <= beat_next ? {select[3:0], 1'b0} : 5'd1;
+      end
     end
 
-    assign bank_word[i] = (beat == 3'd0) ? bank_header(station_front[i].tag, station_front[i].no_record,
-                                                       station_front[i].kind, station_front[i].color) :
+    assign beat_hot[i] = select;
+
+    assign record_word = ({32{select[1]}} & station_record[i][31:0]) |
+                         ({32{select[2]}} & station_record[i][63:32]) |
+                         ({32{select[3]}} & station_record[i][95:64]) |
+                         ({32{select[4]}} & station_record[i][127:96]);
+
+    assign bank_word[i] = select[0] ? bank_header(station_front[i].tag, station_front[i].no_record,
+                                                  station_front[i].kind, station_front[i].color) :
                           station_front[i].no_record ? 32'd0 : record_word;
-    assign bank_last[i] = beat == (front_record[i] ? 3'd4 : 3'd0);
+    assign bank_last[i] = front_record[i] ? select[4] : select[0];
   end
 
   // Picked front and word
@@ -465,6 +483,9 @@ module mme_result
     end else if (reset_seen) begin
       assert (!copy_pick || (pick_bank == turn_bank));
       assert (head_hot == RESULT_DEPTH'(1) << head);
+      for (int i = 0; i < NUM_BANKS; i++) begin
+        assert (beat_hot[i] == 5'(1) << beat);
+      end
       for (int i = 0; i < NUM_BANKS; i++) begin
         assert (station_ready[i] == (station_count[i] != 3'd0));
       end

@@ -84,6 +84,11 @@ plant head_hot_bypass mme_result.sv \
     '^( +if \()advance(\) begin)$' \
     '\1advance \& from_buffer\2' mme_result.sv
 
+# One bank's beat copy is not restarted after a packet of two or more beats
+plant beat_copy_restart mme_result.sv \
+    '^( +select <= beat_next \? \{select\[3:0\], 1.b0\} : )(5.d1;)$' \
+    '\1(i == 1) ? select : \2' mme_result.sv
+
 # A station's ready register misses the pop of its last entry
 plant station_ready_pop mme_result.sv \
     '^( +station_ready\[i\] <= )station_pop\[i\] \? \(stay_count != 3.d1\) : (\(stay_count != 3.d0\);)$' \

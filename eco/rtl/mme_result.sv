@@ -491,8 +491,11 @@ module mme_result
     end else if (reset_seen) begin
       assert (!copy_pick || (pick_bank == turn_bank));
       assert (head_hot == RESULT_DEPTH'(1) << head);
+      // The beat copies are read only while no short result is picked.
+      // They stop at beat 4, while the beat of a short packet with a wrong
+      // beat count can run on to 7 and round to 0.
       for (int i = 0; i < NUM_BANKS; i++) begin
-        assert (beat_hot[i] == 5'(1) << beat);
+        assert (pick_short || (beat_hot[i] == 5'(1) << beat));
       end
       for (int i = 0; i < NUM_BANKS; i++) begin
         assert (station_ready[i] == (station_count[i] != 3'd0));

@@ -15,9 +15,10 @@ structure, floorplan and budgets in the MME design specification. This
 document states what the chip receives, what it must provide and what the
 block assumes of its neighbours. Figures measured on a layout name the run
 that made it. The views described here were written from the routed
-database of run route-03, which is not signed off (setup at SS, hold at FF,
-electrical rules and the VSS drop are open), so they serve integration work
-and not tape-out.
+database of run route-11, which is not signed off (setup at SS, hold at FF
+and TT, one clock pin's slew, the buffer of ``scan_out[0]`` and one port
+register's skew are open), so they serve integration work and not
+tape-out.
 
 1. Views
 ========
@@ -30,16 +31,16 @@ build folder (``BUILD_DIR``, which holds ``8_swap.odb`` and ``8_swap.gds``, the 
 and from the sign-off command's parasitics of that layout
 (``VIEWS_SPEF_DIR``, by default ``build/signoff/mme/parasitics``). They go to
 ``views/`` in the build folder, or to ``VIEWS_DIR``. Each view is listed in
-the following table with its size for run route-03.
+the following table with its size for run route-11.
 
 =================================  =========  ===========================================================
 File                               Size       Contents
 =================================  =========  ===========================================================
-``mme.gds``                        179 MB     Full layout, a copy of the flow's stream
+``mme.gds``                        191 MB     Full layout, a copy of the flow's stream
 ``mme.lef``                        0.2 MB     Abstract: pins, supply pins on M8 and M9, obstructions on M1 to M7
 ``mme.v``                          14 MB      Gate-level netlist without taps and fillers
-``spef/mme_{SS,TT,FF}.spef``       194 MB     Extracted parasitics, one file per corner
-``sdc/mme_{func,shift}_{C}.sdc``   12 kB      Stand-alone constraints, one file per mode and corner
+``spef/mme_{SS,TT,FF}.spef``       216 MB     Extracted parasitics, one file per corner
+``sdc/mme_{func,shift}_{C}.sdc``   6 kB       Stand-alone constraints, one file per mode and corner
 ``lib/mme_{C}.lib``                0.7 MB     Timing model, late arcs (setup, max analysis)
 ``lib/mme_{C}_early.lib``          0.7 MB     Timing model, early arcs (hold, min analysis)
 =================================  =========  ===========================================================
@@ -66,10 +67,10 @@ of all four macros.
 
 ``make views-check`` reads every view back and fails if any item fails. The
 checks are listed in the following table with their result on the views of
-run route-03.
+run route-11.
 
 ==========================  ===================================================  ==============================
-Check                       What is read and compared                            Result, route-03
+Check                       What is read and compared                            Result, route-11
 ==========================  ===================================================  ==============================
 ``pin-*``                   LEF pins against the pin-order file: names, edges,   pass
                             layers and order
@@ -121,7 +122,7 @@ specification, section 1, and each bus runs LSB first. Clock, reset and scan
 are on the west edge, on M4 and M6, from south to north. Within each group
 the first pin is on the lower layer of its edge and the layers alternate from
 pin to pin. No pin is on the north or east edge. The pin spans of the
-abstract of run route-03 are listed in the following table, as centres of the
+abstract of run route-11 are listed in the following table, as centres of the
 first and last pin measured from the south-west corner of the block
 (329.994 x 166.050 um).
 
@@ -178,25 +179,31 @@ nearest the mean arrival of all its registers, so the block's registers and
 the neighbours' port registers are clocked together when the chip's tree
 delivers ``clk`` to the block's pin early by that arrival. The latency of the
 block's tree, from the ``clk`` pin with an ideal edge and the view's
-derates, is listed in the following table for run route-03, together with
+derates, is listed in the following table for run route-11, together with
 the insertion range over all registers that the timing models carry
 (``min_clock_tree_path`` and ``max_clock_tree_path``, no derate).
 
 ========  ==================  ==================  ====================
 Corner    Reference, late     Reference, early    Model insertion
 ========  ==================  ==================  ====================
-SS        516.4 ps            444.3 ps            384.0 to 518.1 ps
-TT        396.9 ps            340.8 ps            297.7 to 402.6 ps
-FF        329.1 ps            283.1 ps            249.5 to 338.5 ps
+SS        498.5 ps            428.2 ps            324.2 to 620.5 ps
+TT        382.1 ps            332.6 ps            255.4 to 467.7 ps
+FF        320.3 ps            274.8 ps            216.1 to 380.4 ps
 ========  ==================  ==================  ====================
 
-With the budgets' ``BUFx2_ASAP7_75t_R`` on the clock pin, as the sign-off
-command times it, the SS reference arrival is 556.6 ps late and 479.0 ps
-early. The sign-off command's port-skew rule passes in run route-03 at
-21.5 ps from the mean against 50 ps, and its clock skew figure is 60.5 ps.
-Over all registers and SRAM clock pins the block's own measure gave a skew
-of 123.4 ps at SS and 82.6 ps at FF (route-03), of which the SRAMs' intended
-lead of about 35 ps is part.
+The reference register differs by corner, since it is the register nearest
+the mean at each. With the budgets' ``BUFx2_ASAP7_75t_R`` on the clock pin,
+as the sign-off command times it, the mean arrival of the registers is
+504.7 ps at SS, 381.5 ps at TT and 312.9 ps at FF. The sign-off command's
+port-skew rule is missed in run route-11 by one port register,
+``u_result.g_buffer[26].entry[18]_reg``, 52.2 ps after the mean at SS and
+50.8 ps at TT against 50 ps (49.5 ps at FF), and its clock skew figure is
+197.8 ps. Over all registers and SRAM clock pins the block's own measure
+gave a skew of 296.8 ps at SS and 162.9 ps at FF (route-11). That includes
+the SRAMs' intended lead of about 35 ps and the capture registers that the
+flow clocks up to about 130 ps later for setup, so a neighbour's register
+that talks to the block through a port sees only the port registers'
+spread.
 
 3.2 Port budgets
 ----------------
@@ -222,7 +229,7 @@ is bounded to 1,000 ps without clock latency and has no hold check.
 The view SDC files state these budgets as numbers: each input delay is its
 budget plus the reference arrival of its corner (late for the maximum, early
 for the minimum), and each output delay its budget less that arrival. In run
-route-03 the port slacks under the view SDC matched those under the mode
+route-11 the port slacks under the view SDC matched those under the mode
 file and its sign-off helper to within 0.05 ps at every port, mode and
 corner.
 
@@ -233,11 +240,11 @@ The block's timing model is given at the three corners of the sign-off
 command in the following table.
 
 ========  ==================  ======================================  ====================
-Corner    PVT                 Files                                   Read-back, route-03
+Corner    PVT                 Files                                   Read-back, route-11
 ========  ==================  ======================================  ====================
-SS        0.63 V, 100 C       ``mme_SS.lib``, ``mme_SS_early.lib``    within 1.1 ps
-TT        0.70 V, 25 C        ``mme_TT.lib``, ``mme_TT_early.lib``    within 0.7 ps
-FF        0.77 V, 0 C         ``mme_FF.lib``, ``mme_FF_early.lib``    within 0.5 ps
+SS        0.63 V, 100 C       ``mme_SS.lib``, ``mme_SS_early.lib``    within 4.2 ps
+TT        0.70 V, 25 C        ``mme_TT.lib``, ``mme_TT_early.lib``    within 2.4 ps
+FF        0.77 V, 0 C         ``mme_FF.lib``, ``mme_FF_early.lib``    within 1.5 ps
 ========  ==================  ======================================  ====================
 
 The chip reads one corner in a session, the late file for max analysis and
@@ -265,20 +272,21 @@ The read-back times each model in a one-instance top and compares its port
 slacks with those of the flat block (netlist and SPEF in OpenSTA) at the
 same corner, both with ports at the clock edge, the budgeted loads, no
 derate and no uncertainty. The error allowed is 10 ps. The largest errors of
-run route-03 are listed in the following table, as the model's slack less
+run route-11 are listed in the following table, as the model's slack less
 the flat block's.
 
 ========  ==============  ==============  ==================  ==================
 Corner    Input setup     Input hold      Clock to output     Early output
 ========  ==============  ==============  ==================  ==================
-SS        0.0 ps          0.0 ps          -0.9 ps             +1.1 ps
-TT        0.0 ps          0.0 ps          -0.6 ps             +0.7 ps
-FF        0.0 ps          0.0 ps          -0.4 ps             +0.5 ps
+SS        0.0 ps          0.0 ps          -2.9 ps             +4.2 ps
+TT        0.0 ps          0.0 ps          -1.7 ps             +2.4 ps
+FF        0.0 ps          0.0 ps          -1.1 ps             +1.5 ps
 ========  ==============  ==============  ==================  ==================
 
 ``rst_n`` is not judged. Its path is bounded by the exception of section
 3.2, which no Liberty arc can hold, and the model gives it an ordinary setup
-arc (at SS, a slack of 1,358.5 ps in the model against 883.4 ps in the flat block). The chip must bound its own reset path into the block
+arc (at SS in run route-11, a slack of 1,351.8 ps in the model against
+894.5 ps in the flat block). The chip must bound its own reset path into the block
 as the block's constraints do.
 
 5. Reset
@@ -317,15 +325,15 @@ ports close is discarded, and so is every result in flight.
 
 The block has one supply, VDD at 0.7 V nominal, and one ground, VSS. Its
 supply pins are the straps of its grid on M8 and M9, listed in the following
-table from the abstract of run route-03.
+table from the abstract of run route-11.
 
 =====  =====  ======  ===========  ===========  ==================================
 Net    Layer  Straps  Width        Pitch        Extent
 =====  =====  ======  ===========  ===========  ==================================
-VDD    M9     30      0.96 um      10.8 um      x from 7.5 um, y 1.071 to 164.979
-VSS    M9     31      0.96 um      10.8 um      x from 2.1 um, y 1.071 to 164.979
-VDD    M8     15      0.96 um      10.8 um      y from 9.0 um, x 3.396 to 327.940
-VSS    M8     15      0.96 um      10.8 um      y from 3.6 um, x 2.100 to 327.060
+VDD    M9     30      2.0 um       10.8 um      x from 6.46 um, y 1.071 to 164.979
+VSS    M9     31      2.0 um       10.8 um      x from 1.06 um, y 1.071 to 164.979
+VDD    M8     15      2.0 um       10.8 um      y from 7.96 um, x 3.396 to 327.940
+VSS    M8     15      2.0 um       10.8 um      y from 2.56 um, x 1.060 to 327.060
 =====  =====  ======  ===========  ===========  ==================================
 
 The chip connects to the M9 straps. It must feed every M9 strap of a rail at
@@ -346,12 +354,12 @@ and at both of its edges (``scripts/bump_sources.tcl`` writes
 ``signoff/bumps.toml``). The array is centred on the block, since its place
 under the chip's array is not known.
 
-At the block's power of 121.5 mW at TT, the sign-off run of route-03 gave a
-drop of 2.13% on VDD and 3.53% (24.7 mV) on VSS, the worst at the SRAM clock
-buffer between the two log SRAMs. Both exceed the block's 1% share, and VSS
-exceeds the whole 3%, so no share is left to the chip on VSS until the
-block's grid is mended (an open item of the pending list). These figures
-include the drop along the M9 straps from the modelled bumps. A chip whose
+At the block's power of 122.4 mW at TT, the sign-off run of route-11 gave a
+drop of 1.14% (8.0 mV) on VDD and 1.35% (9.5 mV) on VSS, the worst on VSS at
+the SRAM clock buffer beside the log SRAMs. Both are within the 3% limit but
+above the block's 1% share, so the chip has 1.86% on VDD and 1.65% on VSS
+for its own levels rather than 2%. These figures include the drop along the
+M9 straps from the modelled bumps. A chip whose
 bumps of one rail lie further apart than 50 um, or away from the M9 straps,
 must check the drop again with its own array.
 
@@ -362,22 +370,22 @@ The block has 16 scan chains, all on ``clk`` and its rising edge, stitched
 after global placement by location (``flow/global_place.tcl``) and ordered
 again by clock leaf once the tree is built (``flow/scan_order.tcl``). Chain ``i``
 runs from ``scan_in[i]`` to ``scan_out[i]``. Every flop but the two of the
-reset synchronizer is a scan flop (``SDFH``), 20,420 in all. The chains of
-run route-03 are listed in the following table.
+reset synchronizer is a scan flop (``SDFH``), 20,965 in all. The chains of
+run route-11 are listed in the following table.
 
 ==================================  ========  ==============================
 Chains                              Flops     Data at ``scan_out``
 ==================================  ========  ==============================
-0, 1, 2, 4, 5, 6, 8, 9, 10, 12,     1,276     As shifted in
+0, 1, 2, 4, 5, 7, 8, 10, 11,        1,310     As shifted in
 13, 14
-3, 7, 11, 15                        1,277     Inverted
+3, 6, 9, 12, 15                     1,311     Inverted
 ==================================  ========  ==============================
 
 The scan flops have only an inverted output, so each stage inverts and a
 chain of odd length delivers its data inverted. Shift mode holds ``scan_en``
 at 1, which also opens every clock gate, and runs ``clk`` at 100 MHz or less.
-A full load takes 1,277 shift cycles. The scan shift simulation of the
-routed netlist of run route-03 passed through all 16 chains.
+A full load takes 1,311 shift cycles. The scan shift simulation of the
+routed netlist of run route-11 passed through all 16 chains.
 
 8. Neighbours
 =============

@@ -72,10 +72,12 @@ hold at FF before routing. Its detailed route, its changed-instance report
 and the sign-off run of `signoff/mme_eco.toml` are not finished.
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
-netlist, SPEF and stand-alone SDC by mode) are built by `make views` and
-read back by `make views-check`, so far from route-03's database only
-(MME integration notes, section 1). The views of route-11 and of the
-design with the guard have not been built.
+netlist, SPEF and stand-alone SDC by mode) of route-11 are built by
+`make views` and read back by `make views-check`: every check passes, the
+models within 4.2 ps of the flat block and the stand-alone SDC within
+0.05 ps, and `make views-check-bad` fails on each of its planted faults
+(MME integration notes, section 1). The views of the design with the guard
+have not been built.
 
 The measured figures against the targets are listed below, each with the
 run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's

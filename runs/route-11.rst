@@ -209,3 +209,22 @@ more. What it still reads as failing is the merge's beat select
 ``u_result.station_match`` (-3.1 ps). The result was not signed off, and
 it is not route-11's database: the late change started from the
 database of section 5.
+
+8. Hand-off views
+=================
+
+``make views`` and ``make views-check`` were run on this run's
+``8_swap.odb``, its GDS and the sign-off run's parasitics (flow of commit
+9aaa13f, whose view scripts are main's). The 20 view sessions took 22
+minutes, at most 2.3 GB each, one corner a session. Every read-back
+passed::
+
+    PASS sdc-slack/func/SS (largest difference 0.03 ps)
+    PASS pin-order
+    PASS model/clock-to-output/SS (largest error -2.9 ps, limit 10)
+    PASS model/early-output/SS (largest error +4.2 ps, limit 10)
+    NOTE model/setup/rst_n/SS: flat 894.452881, model 1351.771362, not judged: an exception that no Liberty arc holds
+
+``make views-check-bad`` then failed each of its 15 planted faults by name.
+The figures are in the MME integration notes, sections 1 to 7. The views
+are of a block that is not signed off.

@@ -143,9 +143,11 @@ model:
 ci:
 	cd $(MME_ROOT) && scripts/ci.sh
 
-# Every stage that changed, then the whole sign-off run and the own
-# checks on the final layout
+# Every stage that changed, the small views that the sign-off run
+# compares with the committed ones, then the whole sign-off run and the
+# own checks on the final layout
 signoff: $(BUILD)/8_swap.odb $(BUILD)/8_swap.gds
+	$(MAKE) --no-print-directory views-small
 	cd $(MME_ROOT) && scripts/signoff.sh $(BUILD) 8_swap
 
 bench:

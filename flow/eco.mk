@@ -95,9 +95,11 @@ eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO_BUILD)/7_patch.odb
 eco:       $(ECO_BUILD)/8_swap.gds
 
-# The whole sign-off run and the own checks on the ECO's final layout
+# The ECO's small views, then the whole sign-off run and the own checks
+# on the ECO's final layout
 .PHONY: eco-signoff
 eco-signoff: $(ECO_BUILD)/8_swap.odb $(ECO_BUILD)/8_swap.gds
+	$(MAKE) --no-print-directory eco-views-small
 	cd $(MME_ROOT) && CLOSED_BUILD=$(BUILD) scripts/signoff.sh $(ECO_BUILD) 8_swap mme_eco
 
 # ======================================================================

@@ -27,8 +27,8 @@ tape-out.
 ------------
 
 ``make views`` writes the hand-off views of the closed block from a finished
-build folder (``BUILD_DIR``, which holds ``8_swap.odb`` and ``8_swap.gds``, the database that sign-off judges; ``VIEWS_FINAL=6_final`` takes the database before the timing ECO)
-and from the sign-off command's parasitics of that layout
+build folder (``BUILD_DIR``, which holds ``8_swap.odb`` and ``8_swap.gds``, the database that sign-off judges, and the flow's extraction ``8_swap.spef``; ``VIEWS_FINAL=6_final`` takes the database before the timing ECO)
+and, for the SPEF views, from the sign-off command's parasitics of that layout
 (``VIEWS_SPEF_DIR``, by default ``build/signoff/mme/parasitics``). They go to
 ``views/`` in the build folder, or to ``VIEWS_DIR``. Each view is listed in
 the following table with its size for run route-11.
@@ -40,7 +40,7 @@ File                               Size       Contents
 ``mme.lef``                        0.2 MB     Abstract: pins, supply pins on M8 and M9, obstructions on M1 to M7
 ``mme.v``                          14 MB      Gate-level netlist without taps and fillers
 ``spef/mme_{SS,TT,FF}.spef``       216 MB     Extracted parasitics, one file per corner
-``sdc/mme_{func,shift}_{C}.sdc``   6 kB       Stand-alone constraints, one file per mode and corner
+``sdc/mme_{func,shift}_{C}.sdc``   12 kB      Stand-alone constraints, one file per mode and corner
 ``lib/mme_{C}.lib``                0.7 MB     Timing model, late arcs (setup, max analysis)
 ``lib/mme_{C}_early.lib``          0.7 MB     Timing model, early arcs (hold, min analysis)
 =================================  =========  ===========================================================
@@ -51,6 +51,17 @@ files are copies of the sign-off command's own extraction (OpenROAD's
 ``extract_parasitics`` with the kit's rules, ``rcx_patterns.rules``), not a
 second extraction. The kit's rules have one corner, so the three files are
 equal.
+
+The LEF, SDC and Liberty views are small, so they are also committed under
+``views/mme/`` (``make views-commit`` copies them after a layout change).
+``make signoff`` builds them first (``make views-small``), and the sign-off
+run's ``rebuilt`` check compares each committed file with the one just
+built, Liberty figures within 1% or 0.5 ps. The SDC and model sessions read
+the flow's own extraction of the final database (``8_swap.spef``), because
+the sign-off command's parasitics exist only once its run is under way. On
+route-11 the two extractions differ only in the header date and in the cell
+names given for 546 pins of cells that the swap stage changed in flavor,
+and every resistance and capacitance is equal.
 
 At 6 banks the block contains 14 macros of the ASAP7 platform (six
 ``fakeram_256x128``, four ``fakeram_256x64``, two ``fakeregfile_128x64`` and
@@ -102,12 +113,18 @@ name.
 
 ``make eco-views`` writes the same views for the late ECO from its own build
 folder (``ECO_BUILD``, by default ``build/mme_eco``, holding ``8_swap.odb``
-and ``8_swap.gds``) and from the sign-off parasitics of the ECO layout
-(``ECO_SPEF_DIR``, by default ``build/signoff/mme_eco/parasitics``), into
-``views/`` in that folder. ``make eco-views-check`` reads them back with the
-checks of section 1.2. The ECO moves no macro, pin or edge of the outline, so
-its abstract must equal the closed block's, and its LEF is read back against
-the same pin-order file.
+and ``8_swap.gds``, with the flow's extraction) and from the sign-off
+parasitics of the ECO layout (``ECO_SPEF_DIR``, by default
+``build/signoff/mme_eco/parasitics``), into ``views/`` in that folder.
+``make eco-views-check`` reads them back with the checks of section 1.2. The
+ECO moves no macro, pin or edge of the outline, so its abstract must equal
+the closed block's but for the header line that names its database, and its
+LEF is read back against the same pin-order file. The ECO's small views are
+not committed yet, since its database is not routed. Once it is,
+``make eco-views-commit`` copies them to ``views/mme_eco/``, and
+``signoff/mme_eco.toml`` takes the same ``rebuilt`` entries as the closed
+block's configuration. The entries are left out until then, because an entry
+without its committed files fails the check.
 
 2. Pins
 =======

@@ -76,8 +76,10 @@ netlist, SPEF and stand-alone SDC by mode) of route-11 are built by
 `make views` and read back by `make views-check`: every check passes, the
 models within 4.2 ps of the flat block and the stand-alone SDC within
 0.05 ps, and `make views-check-bad` fails on each of its planted faults
-(MME integration notes, section 1). The views of the design with the guard
-have not been built.
+(MME integration notes, section 1). The LEF, SDC and Liberty views are
+committed under `views/mme/`, and the sign-off run's `rebuilt` check
+compares them with the ones that `make signoff` builds. The views of the
+design with the guard have not been built.
 
 The measured figures against the targets are listed below, each with the
 run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's
@@ -158,10 +160,12 @@ line `N passed, N failed` (14 steps).
 | `make cts grt route final gds` | clock tree, global and detailed routing, fill and final views, GDS |
 | `make eco-timing` | the timing ECO on the routed database (`flow/eco_timing.tcl`, `flow/eco_route.tcl`), which repairs on extracted wires and routes again in full, giving `7_eco.odb` and its GDS |
 | `make eco-swap` | flavor swaps on the final database (`flow/eco_swap.tcl`), which give `8_swap.odb` and its GDS, the database that sign-off judges; `SWAP_INPUT=7_eco` takes the timing ECO's database |
-| `make views` | hand-off views of a finished build (GDS, LEF, Liberty, netlist, SPEF, SDC) under `views/` |
+| `make views` | hand-off views of a finished build (GDS, LEF, Liberty, netlist, SPEF, SDC) under `views/` in the build folder |
+| `make views-small` | only the LEF, SDC and Liberty views, from the final database and the flow's extraction; `make eco-views-small` builds those of the ECO |
+| `make views-commit` | copies the small views of the build into `views/mme/` after a layout change, where the sign-off run compares them with the build; `make eco-views-commit` copies the ECO's into `views/mme_eco/` |
 | `make views-check` | read-back of every view; `make views-check-bad` plants faults that must fail it |
 | `make eco-views` | the same views of the ECO build (`ECO_BUILD`, default `build/mme_eco`) |
-| `make signoff` | every stage that changed, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
+| `make signoff` | every stage that changed, the small views, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
 | `make layout` | the layout picture |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make model` | the Murphi models of the migration protocol (about 25 minutes) |
@@ -173,7 +177,7 @@ line `N passed, N failed` (14 steps).
 | `make eco-report` | changed instances of the ECO against the closed database, written to `runs/eco_changes.txt` and held to `[frozen]` |
 | `make eco-frozen` | the `[frozen]` table of the ECO, `signoff/mme_eco_frozen.toml`, generated from the removed cells and added flops |
 | `make eco-report-bad` | the same report with one start cell moved, which must fail |
-| `make eco-signoff` | the whole `signoff run` of `signoff/mme_eco.toml` and the own checks on the ECO's final layout |
+| `make eco-signoff` | the ECO's small views, then the whole `signoff run` of `signoff/mme_eco.toml` and the own checks on the ECO's final layout |
 
 `make BUILD_DIR=FOLDER ...` runs the flow in another build folder, and
 `signoff run signoff/mme.toml -D build=FOLDER` judges it.
@@ -192,6 +196,7 @@ committed; it can be a link to a cache folder.
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | synthesis configuration and the OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | LEF, SDC and Liberty views of run route-11, written by `flow/views_*.tcl` and copied by `make views-commit` |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | interface and design specifications, integration notes, review table, protocol models |
 | `runs/` | run table and records |

@@ -69,21 +69,25 @@ if {$stage_input eq ""} {
 # The platform's list, and the Q flop, which has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# Constraints and the fanout limit. Repair keeps each signal net to 24
+# loads. In route-06, 203 of the 348 slew misses on routed wires lay on
+# nets of more than 20 pins, mostly the buffer trees of wide selects with
+# up to 54 loads over up to 42 x 67 um, and the worst setup paths ran
+# through them.
+proc read_constraints_files {} {
+  foreach sdc $::env(MME_SDC) {
+    read_sdc $sdc
+  }
+  set_max_fanout 24 [current_design]
+}
+
 # Messages of the SDC are kept for the stage's own gates
 set sdc_messages ""
 if {$read_constraints} {
   utl::redirectStringBegin
-  foreach sdc $::env(MME_SDC) {
-    read_sdc $sdc
-  }
+  read_constraints_files
   set sdc_messages [utl::redirectStringEnd]
   puts $sdc_messages
-
-  # Repair keeps each signal net to 24 loads. In route-06, 203 of the 348
-  # slew misses on routed wires lay on nets of more than 20 pins, mostly
-  # the buffer trees of wide selects with up to 54 loads over up to
-  # 42 x 67 um, and the worst setup paths ran through them.
-  set_max_fanout 24 [current_design]
 }
 
 # ----------------------------------------------------------------------

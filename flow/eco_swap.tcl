@@ -31,7 +31,7 @@
 set ::clock_tree_built 1
 set stage_input      [expr {[info exists ::env(MME_SWAP_INPUT)] ? $::env(MME_SWAP_INPUT) : "6_final.odb"}]
 set stage_output     [expr {[info exists ::env(MME_SWAP_OUTPUT)] ? $::env(MME_SWAP_OUTPUT) : "8_swap.odb"}]
-set read_constraints 1
+set read_constraints 0
 source flow/common.tcl
 
 set block [ord::get_db_block]
@@ -41,10 +41,6 @@ set in_tag [file rootname $stage_input]
 
 source scripts/stage_report.tcl
 
-# scan_en stays free, as in the repair stages, so that shift and
-# functional paths are judged in one session
-unset_case_analysis [get_ports scan_en]
-
 set spef $build/$in_tag.spef
 if {![file exists $spef]} {
   error "$spef is missing: the session that wrote $stage_input writes it"
@@ -52,6 +48,18 @@ if {![file exists $spef]} {
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
+
+# The port budgets follow the register nearest the mean clock arrival,
+# which the constraints pick when they are read, so they are read once
+# the extracted parasitics are in. Read before them in route-11's swap
+# stage, they picked a register 18.5 ps earlier than the one that
+# sign-off picks, and the AXI read-data inputs read 22 ps better there
+# than at sign-off.
+read_constraints_files
+
+# scan_en stays free, as in the repair stages, so that shift and
+# functional paths are judged in one session
+unset_case_analysis [get_ports scan_en]
 
 # Margins in ps, over the route session's extraction, which read setup
 # within 0.1 ps of the sign-off command's at SS (run eco-03)

@@ -18,7 +18,7 @@
 set ::clock_tree_built 1
 set stage_input      [expr {[info exists ::env(MME_ECO_INPUT)] ? $::env(MME_ECO_INPUT) : "6_final.odb"}]
 set stage_output     [expr {[info exists ::env(MME_ECO_OUTPUT)] ? $::env(MME_ECO_OUTPUT) : "7_eco.odb"}]
-set read_constraints 1
+set read_constraints 0
 source flow/common.tcl
 
 set block [ord::get_db_block]
@@ -27,10 +27,6 @@ set tag   [file rootname $stage_output]
 set frozen [expr {[info exists ::env(MME_ECO_FROZEN)] && $::env(MME_ECO_FROZEN)}]
 
 source scripts/stage_report.tcl
-
-# scan_en stays free, as in the repair stages, so that shift paths keep
-# their hold repair
-unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Extracted parasitics
@@ -45,6 +41,15 @@ if {![file exists $spef]} {
 foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
+
+# Constraints once the parasitics are in, so that the port budgets'
+# reference register is chosen on the extracted wires, as at sign-off
+read_constraints_files
+
+# scan_en stays free, as in the repair stages, so that shift paths keep
+# their hold repair
+unset_case_analysis [get_ports scan_en]
+
 set dry_run [expr {[info exists ::env(MME_ECO_DRY)] && $::env(MME_ECO_DRY)}]
 
 proc violation_counts {} {

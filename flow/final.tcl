@@ -5,7 +5,7 @@
 
 set ::clock_tree_built 1
 set stage_input      5_route.odb
-set read_constraints 1
+set read_constraints 0
 source flow/common.tcl
 
 set block [ord::get_db_block]
@@ -62,9 +62,6 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build/6_final.v
 # Extracted timing
 # ----------------------------------------------------------------------
 
-# scan_en stays free, as in the repair stages
-unset_case_analysis [get_ports scan_en]
-
 # The extractor takes via resistance from the technology layers, which
 # the kit's LEF leaves at zero: the platform's values in ohms
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -76,6 +73,13 @@ write_spef $build/6_final.spef
 foreach scene {slow fast} {
   read_spef -corner $scene $build/6_final.spef
 }
+
+# Constraints once the parasitics are in, so that the port budgets'
+# reference register is chosen on the extracted wires, as at sign-off
+read_constraints_files
+
+# scan_en stays free, as in the repair stages
+unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------
 # Reports

@@ -341,8 +341,9 @@ proc batch_fault {kind before after picks} {
       return $fault
     }
     foreach pick $picks {
-      if {![leaf_kept $pick]} {
-        return "leaf [lindex $pick 0] over its registers' margins, slew or port band"
+      set fault [leaf_fault $pick]
+      if {$fault ne ""} {
+        return "leaf [lindex $pick 0]: $fault"
       }
     }
     return ""
@@ -367,7 +368,7 @@ proc own_slack_kept {kind cell} {
 # the other side held (a slew pick has no endpoint)
 proc pick_served {kind pick} {
   lassign $pick cell old new end_pin before
-  if {[clock_kind $kind] ? ![leaf_kept $pick] : ![own_slack_kept $kind $cell]} {
+  if {[clock_kind $kind] ? [leaf_fault $pick] ne "" : ![own_slack_kept $kind $cell]} {
     return 0
   }
   if {$end_pin eq ""} {
@@ -417,6 +418,14 @@ proc apply_batch {kind picks} {
     }
     if {[llength $keep] > 0 && [llength $drop] > 0} {
       puts "$kind batch of [llength $picks]: $fault; [llength $drop] picks dropped"
+      if {[clock_kind $kind]} {
+        foreach pick $drop {
+          lassign $pick cell old new end_pin
+          set reason [leaf_fault $pick]
+          puts "  $cell $old to $new for [expr {$end_pin eq "" ? "port band" : $end_pin}]:\
+            [expr {$reason eq "" ? "no gain" : $reason}]"
+        }
+      }
       swap_picks $drop old
       foreach pick $drop {
         dict set ::rejected $kind,[lindex $pick 0] 1
@@ -795,24 +804,27 @@ proc leaf_option {kind register direction} {
 
 # A kept leaf move leaves its registers within their margins, its clock
 # pins within the slew limit (or no worse, where they were over it), and
-# each of its port registers in the band or nearer the mean than before
-proc leaf_kept {pick} {
+# each of its port registers in the band or nearer the mean than before.
+# Gives what it breaks, or "".
+proc leaf_fault {pick} {
   lassign $pick leaf old new end_pin before direction slew_before
-  if {[leaf_room $leaf $direction] < 0} {
-    return 0
+  set room [leaf_room $leaf $direction]
+  if {$room < 0} {
+    return [format "registers %.1f ps past their margin" $room]
   }
-  if {[leaf_slew $leaf] > max($::leaf_slew_limit, $slew_before)} {
-    return 0
+  set slew [leaf_slew $leaf]
+  if {$slew > max($::leaf_slew_limit, $slew_before)} {
+    return [format "clock slew %.1f ps" $slew]
   }
   foreach port_register [dict get $::leaf_ports $leaf] {
     dict for {corner offset} [dict get $::port_trial offsets $port_register] {
       set was [dict get $::port_now offsets $port_register $corner]
       if {abs($offset) > $::leaf_port_band && abs($offset) >= abs($was)} {
-        return 0
+        return [format "port register %s at %+.1f ps at %s" $port_register $offset $corner]
       }
     }
   }
-  return 1
+  return ""
 }
 
 # Launch and capture register of the worst path to an endpoint, either

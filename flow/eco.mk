@@ -78,12 +78,18 @@ $(ECO_BUILD)/7_eco.sha256: $(ECO_BUILD)/7_eco_grt.sha256 FORCE
 $(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/7_eco.sha256 $(ECO_BUILD)/7_eco_grt.odb
 	$(call eco_stage,eco_route,7_eco,MME_BUILD=$(ECO_BUILD) MME_ECO_OUTPUT=7_eco.odb)
 
-# Flavor swaps on the routed ECO database, as on the closed block's
+# Flavor swaps on the routed ECO database, as on the closed block's but
+# with the clock leaves left alone, since [frozen] holds the clock tree
+ECO_SWAP_CLOCK := 0
+
 $(ECO_BUILD)/8_swap.sha256: $(ECO_BUILD)/7_eco.sha256 FORCE
-	$(call digest,$< flow/common.tcl flow/eco_swap.tcl scripts/stage_report.tcl $(CONSTRAINTS))
+	@mkdir -p $(@D)
+	@cd $(MME_ROOT) && { sha256sum $< flow/common.tcl flow/eco_swap.tcl flow/clock_balance.tcl scripts/stage_report.tcl $(CONSTRAINTS); \
+	  echo "$(MME_VT)"; echo "clock swaps $(ECO_SWAP_CLOCK)"; openroad -version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/8_swap.odb: $(ECO_BUILD)/8_swap.sha256 | $(ECO_BUILD)/7_eco.odb
-	$(call eco_stage,eco_swap,8_swap,MME_BUILD=$(ECO_BUILD) MME_SWAP_INPUT=7_eco.odb)
+	$(call eco_stage,eco_swap,8_swap,MME_BUILD=$(ECO_BUILD) MME_SWAP_INPUT=7_eco.odb MME_SWAP_CLOCK=$(ECO_SWAP_CLOCK))
 
 $(ECO_BUILD)/klayout.lyt: $(ECO_BUILD)/7_eco.sha256
 	$(call klayout_tech,$(ECO_BUILD))

@@ -143,15 +143,18 @@ $(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb $(BUILD)/klayout.lyt
 # database instead, which is routed a second time. The block is signed
 # off from this database.
 SWAP_INPUT ?= 6_final
+# Flavor swaps of clock leaf buffers, 0 to leave the tree as routed
+SWAP_CLOCK ?= 1
 
 $(BUILD)/8_swap.sha256: $(BUILD)/$(SWAP_INPUT).sha256 FORCE
 	@mkdir -p $(@D)
-	@cd $(MME_ROOT) && { sha256sum $< flow/common.tcl flow/eco_swap.tcl scripts/stage_report.tcl $(CONSTRAINTS); \
-	  echo "$(MME_VT)"; echo "swap input $(SWAP_INPUT)"; openroad -version; } > $@.new
+	@cd $(MME_ROOT) && { sha256sum $< flow/common.tcl flow/eco_swap.tcl flow/clock_balance.tcl scripts/stage_report.tcl $(CONSTRAINTS); \
+	  echo "$(MME_VT)"; echo "swap input $(SWAP_INPUT)"; echo "clock swaps $(SWAP_CLOCK)"; \
+	  openroad -version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/8_swap.odb: $(BUILD)/8_swap.sha256 | $(BUILD)/$(SWAP_INPUT).odb
-	$(call timed_stage,eco_swap,8_swap,MME_SWAP_INPUT=$(SWAP_INPUT).odb)
+	$(call timed_stage,eco_swap,8_swap,MME_SWAP_INPUT=$(SWAP_INPUT).odb MME_SWAP_CLOCK=$(SWAP_CLOCK))
 
 $(BUILD)/8_swap.gds: $(BUILD)/8_swap.odb $(BUILD)/klayout.lyt
 	$(call stream,8_swap,$(BUILD))

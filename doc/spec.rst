@@ -345,6 +345,16 @@ tree is built, so that the tree builder gives them no separate macro tree,
 and each is then driven by a buffer beside the macro from a leaf of the
 register tree. Clock wires are estimated on M5, whose resistance is less
 than half of the platform's average.
+
+The tree is built of LVT buffers. After routing, the flavor swap stage may
+give a leaf buffer, one whose net clocks flip-flops only, the SLVT or RVT
+master of its cell, which clocks its registers a few ps earlier or later
+without moving a wire. This is done for the capture or launch register of a
+path that still fails, and for a port register more than 45 ps from the mean
+clock arrival, as long as no register of that leaf falls below its margins,
+its clock pins stay within 55 ps of slew at SS and no port register leaves
+the 45 ps band. The leaf of the register that the port budgets count from
+keeps its flavor, and the late change leaves the tree as it is.
 Each bank pipeline, the host staging path and the log have their own
 ``mme_icg`` gates, and so does every storage entry of the queues, return
 stations, result buffer and location table, which loads through its gate

@@ -28,8 +28,8 @@ is drawn in `doc/layout.png`.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The last whole `signoff run` judged run route-11: main's RTL and flow,
-routed once from scratch with a repeater on every net longer than 100 um,
+The last whole `signoff run` judged run route-11 (RTL of commit 1c21f0c,
+flow of commit 9aaa13f), routed once from scratch with a repeater on every net longer than 100 um,
 design rules, setup and hold repaired again on the final global route,
 then mended by 236 threshold-voltage swaps that move no wire (`8_swap`).
 It gave SIGNOFF FAIL with 25 checks passing, among them DRC, LVS, routing,
@@ -42,10 +42,7 @@ corner, and every output budget is met. The misses are these:
   paths from `res_ready` and 2 bits of the merge's beat select. The swap
   stage had read the AXI inputs as met, because it read its constraints
   before the parasitics and so timed the port budgets against another
-  reference register than sign-off does. Reading them after the
-  parasitics (branch `swap-reference`, not yet on main) took the AXI
-  inputs to a pass on route-11's final database and left the beat select
-  at -14.5 ps (runs/route-11.rst, sections 6 and 7; not signed off).
+  reference register than sign-off does.
 - Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
   worst all end at bank 1's pipeline registers, which the tree stage
   clocks about 85 ps after their launch registers for setup.
@@ -56,9 +53,29 @@ corner, and every output budget is met. The misses are these:
 - One port register 52.2 ps from the port registers' mean at SS (limit
   50 ps).
 
-The run before it, route-08 (RTL of commit 9b39c54), met setup at +3.3 ps
+Main has since taken five fixes for these misses, none of them yet built
+into a layout:
+
+- The final, timing ECO and swap stages read the constraints after the
+  parasitics (commit db4163d).
+- The swap stage also gives a clock leaf buffer a faster or slower flavor,
+  which moves its registers' clock without moving a wire (commit 17f5ebc).
+  With both, the swap stage on route-11's final database passed the AXI
+  inputs and read -10.2 ps of setup at SS (the beat select), -3.1 ps on
+  `res_ready`, -2.4 ps of hold at FF (a scan link that is a bare wire) and
+  every port register within 46.2 ps of the mean, on the flow's
+  extraction (runs/route-11.rst, section 9; a trial, not signed off).
+- Each bank's record-word multiplexer in the merge has a one-hot copy of
+  the beat of its own, so the `locked` register no longer drives it through
+  a tree across the result unit (RTL, commit 4e508f6).
+- The scan stitch drives each scan output through a buffer of its own
+  (commit da52a71).
+- The tree's balancing keeps every register within 40 um of its chain
+  (commit d1dc242).
+
+The run before route-11, route-08 (RTL of commit 9b39c54), met setup at +3.3 ps
 and missed hold by 2.9 ps on 2 endpoints, slew on 21 pins and port skew
-on 8 registers. Main's RTL resets the fields of the return stations and
+on 8 registers. Route-11's RTL resets the fields of the return stations and
 short queue that the merge reads, and its four-state gate run passes on
 route-11's netlist.
 
@@ -82,9 +99,9 @@ compares them with the ones that `make signoff` builds. The views of the
 design with the guard have not been built.
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures are of main's RTL (run route-11, whose flow is main's
-since commit 9aaa13f) unless named. The design with the guard has no
-routed figures yet.
+run that gave it. Layout figures are of run route-11 (RTL of commit
+1c21f0c, flow of commit 9aaa13f) unless named. The design with the guard
+has no routed figures yet.
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
@@ -107,8 +124,9 @@ routed figures yet.
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
 124,445 cells at 6 banks and 155,214 at 8, run synth-first). The RTL under
-`rtl/` is that of commit 1c21f0c. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+`rtl/` is that of commit 4e508f6, whose beat copies answer route-11's
+setup miss on the beat select. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 The open items, each a row of `signoff/pending` with its figure and cause,
 are these:
@@ -118,9 +136,11 @@ are these:
   with its attempts in its row.
 - The own clock targets (skew 50 ps, insertion 400 ps).
 - 118,685 cells after routing against the planned 100,000.
-- Six mutant survivors: five change only timing that the specification
-  leaves free, and one, an arm of the dispatch station that no request
-  reaches, is proved equivalent by `make prove-dispatch-kind`.
+- Mutant survivors of main's RTL (27 of 30 and 17 of 20 caught, 16 of 20
+  with the guard): five change only timing that the specification leaves
+  free, one holds a beat-copy bit that is read only when it is set, and
+  with the guard one is an arm of the dispatch station that no request
+  reaches, proved unreachable by `make prove-dispatch-kind`.
 - The late change on the closed block, the hand-off views of the signed-off
   databases of both designs, and release 1.0.
 

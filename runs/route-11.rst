@@ -228,3 +228,36 @@ passed::
 ``make views-check-bad`` then failed each of its 15 planted faults by name.
 The figures are in the MME integration notes, sections 1 to 7. The views
 are of a block that is not signed off.
+
+9. Clock leaf swaps
+===================
+
+The swap stage of commit 17f5ebc may also give a leaf buffer of the clock
+tree its faster or slower flavor, to clock a failing path's capture
+register later or its launch register earlier (or the other way for
+hold), or to bring a port register toward the mean arrival. A leaf swap
+stands only while every register on that leaf keeps its margins, its
+clock pins stay within 55 ps at SS and every port register within 45 ps
+of the mean, and the leaf of the register that the port budgets count
+from keeps its flavor. That stage, with the constraints read after the
+parasitics, was run on this run's ``6_final.odb`` in a scratch folder
+(seven threads, 347 s of swaps, 4.2 GB). Its report, on the route's
+extraction:
+
+==============================  ==================  ==================
+Figure                          Before the swaps    After
+==============================  ==================  ==================
+Setup, SS (WNS / TNS)           -48.1 / -2,204.9    -10.2 / -24.4
+Hold, FF (WNS / TNS)            -8.6 / -133.6       -2.4 / -4.0
+Port registers from the mean    +52.2 (SS)          +46.2 (SS)
+Swaps (hold, setup, clock)                          87, 230, 41
+SLVT share                                          7.84%
+==============================  ==================  ==================
+
+The 41 leaf swaps were 36 for hold, 4 for setup and 1 for the port
+register. The setup misses left are the beat select (-10.2 and -8.1 ps)
+and ``res_ready`` into ``u_result.station_match`` (-3.1 to -1.3 ps), and
+the hold miss left is the scan link of section 6 (-2.4 ps), a wire with no
+cell. The largest clock pin slew at SS is 177.1 ps, on the register of
+section 6, which no swap can mend. The result was not signed off, and it
+is not route-11's database.

@@ -69,7 +69,70 @@ mean on the stage's own estimate.
 
 The route stage (``flow/eco_route.tcl``) removes the wires of every signal
 net and routes them all again from the repair session's guides, as run
-eco-03 did. It started at 23:01 (UTC) and was still in its first pass when
-this record was written, so the routed figures, the swap stage, the
-changed-instance report and the sign-off run of ``signoff/mme_eco.toml``
-are not part of this record.
+eco-03 did. Its first start (23:01 UTC) died with the session in the
+router's seventh pass. It was started again from the same global-route
+database at 03:17 and took 273 minutes at 47.1 GB, seven threads, with
+the passes reading 47,589, 8,925, 7,313, 960, 329, 217, 166, 127, 126, 85,
+2, 2 and 0 markers. From the fourth pass on, most markers lay in the guard
+reserve beside the log SRAMs (x 280 to 300 um, y 20 to 40 um) on M2 to
+M4. The extraction of the routed block then read::
+
+    Extracted timing after
+      setup  slow   WNS    -705.3 ps   TNS   -105588.8 ps
+      hold   slow   WNS      10.0 ps   TNS         0.0 ps
+      setup  fast   WNS      69.7 ps   TNS         0.0 ps
+      hold   fast   WNS       2.2 ps   TNS         0.0 ps
+      slew 91 pins, capacitance 0 drivers
+
+against +5.4 ps at SS after repair on the global route. The worst path
+runs from ``log_occupancy[5]_reg`` (x 177.9 um) through the patch's new
+cone in the reserve (``eco_129851`` at x 293.6 um, y 31.3 um) to
+``u_seq.replay_entry[56]_reg`` (x 218.6 um, y 56.2 um)::
+
+     3   15.8  204.4  139.2  731.6 ^ log_occupancy[5]_reg/QN (SDFHx1_ASAP7_75t_L)
+     ...
+     1    2.4   61.8  130.5 1988.2 v hold37690/Y (HB4xp67_ASAP7_75t_R)
+     1   21.3  375.4  159.4 2147.6 ^ eco_129851/Y (AOI21x1_ASAP7_75t_R)
+                             -705.3   slack (VIOLATED)
+
+The patch puts every new cell in the reserve, as the change asks, and so
+the cones of registers that lie 75 to 115 um away are joined to them by
+long wires. The repair judged those wires on the global route and on
+estimates, and put hold delay cells (``hold37690`` is one of its 111) on
+paths that came out critical once routed. The routed wires of these nets
+have not been compared with their global route net by net, so how much of
+the 710 ps is detour in the crowded reserve and how much is load that the
+estimates left out is not known. The repair's figure before routing is
+no guide to this change.
+
+5. Swap stage
+=============
+
+The swap stage of route-11's flow (commit 9aaa13f) then made 1,435
+swaps, 1,414 of them for setup, in 397 s::
+
+    After
+      setup  slow   WNS    -410.6 ps   TNS    -30564.8 ps
+      hold   fast   WNS       4.8 ps   TNS         0.0 ps
+      slew 43 pins, capacitance 0 drivers
+
+The SLVT share rose to 8.54% of cells.
+
+6. Changed instances
+====================
+
+``make eco-frozen`` wrote the ``[frozen]`` table of
+``signoff/mme_eco_frozen.toml`` with route-11's ``8_swap.odb`` as start,
+and ``make eco-report`` wrote ``runs/eco_changes.txt`` against it::
+
+    cells added                      2075
+      of which flops                   16
+    cells removed                     853
+    cells resized                     496
+    cells moved                         0
+    nets routed again or new        73438
+    nets removed                      853
+
+Since the route stage routes every signal net again, most of the 73,438
+nets count as routed again although their connections did not change.
+No start cell moved.

@@ -259,5 +259,24 @@ register. The setup misses left are the beat select (-10.2 and -8.1 ps)
 and ``res_ready`` into ``u_result.station_match`` (-3.1 to -1.3 ps), and
 the hold miss left is the scan link of section 6 (-2.4 ps), a wire with no
 cell. The largest clock pin slew at SS is 177.1 ps, on the register of
-section 6, which no swap can mend. The result was not signed off, and it
-is not route-11's database.
+section 6, which no swap can mend. The stage's log names why each miss
+stays:
+
+- Both beat-select capture leaves are already RVT (that step gave
+  +4.0 ps). The launch leaf of ``u_result.locked_reg`` also clocks
+  ``u_result.station_match[3]``, whose ``res_ready`` path fails by
+  1.3 ps, so it can move neither way.
+- The capture leaves of ``station_match[5]`` and ``[4]`` as RVT raised their
+  clock slew to 62.8 and 58.1 ps at SS, over the stage's 55 ps.
+- The scan link's launch leaf is RVT and its capture leaf SLVT, the ends of
+  the range. ``bank_record[148]`` (-0.1 ps) and the port register
+  ``u_bank[1].u_bank.s2_tp_short[20]_reg`` sit on clock nets that also
+  drive buffers, so they have no leaf.
+
+The code shows one more limit, not tested: the stage refuses every cell
+with a pin on a clock net, so no flip-flop changes flavor, although the
+stage's header allows it. All 20,965 scan flops stay LVT, among them
+``u_result.locked_reg`` (75.5 ps from clock to output at SS). The same
+stage with the clock kind turned off gave the swap list and timing of
+section 7 exactly. The result was not signed off, and it is not
+route-11's database.

@@ -165,3 +165,20 @@ reason = "the AXI4 port issues single-beat INCR bursts of 32 bytes with ID 0, fi
 what   = "unread_input"
 names  = ["axi_bid", "axi_rid", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]"]
 reason = "IDs and RLAST are ignored with one single-beat transaction outstanding, and only response bit 1 tells OKAY and EXOKAY from an error"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+# make eco-signoff builds these views from the final database before the run
+[[rebuilt]]
+committed = "views/mme_eco/mme.lef"
+built     = "$build/views/mme.lef"
+
+[[rebuilt]]
+committed = "views/mme_eco/sdc/*.sdc"
+built     = "$build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/mme_eco/lib/*.lib"
+built     = "$build/views/lib/*.lib"

@@ -136,3 +136,47 @@ and ``make eco-report`` wrote ``runs/eco_changes.txt`` against it::
 Since the route stage routes every signal net again, most of the 73,438
 nets count as routed again although their connections did not change.
 No start cell moved.
+
+7. Sign-off run
+===============
+
+``make eco-signoff`` in route-11's worktree ran ``signoff run
+signoff/mme_eco.toml`` whole on the swap stage's database, with route-11's
+``8_swap.odb`` as the frozen start, in 2,295 s. It gave SIGNOFF FAIL with
+26 checks passing. Frozen passed on every kept item (ports, pins, pin
+order, outline, placement and clock tree, with no listed name unused), and
+so did equivalence with the patched RTL's synthesis (20,983 registers),
+DRC, LVS, routing, IR drop (1.36%), gate simulation, the bench (1,000
+updates per 1,000 cycles, 12 cycles of latency) and mutants (28 of 30, 17
+of 20). Hold meets at every corner (+4.8 ps at FF). The misses:
+
+==============================  ==================  ==================
+Check                           eco-guard-01        route-11
+==============================  ==================  ==================
+Setup, SS                       -410.6 ps, 205 ep   -18.8 ps, 60 ep
+Setup, TT                       -60.5 ps, 4 ep      met
+Hold, FF                        +4.8 ps             -7.2 ps, 20 ep
+Data slew, SS                   43 pins, 441.1 ps   none
+Clock pin slew, TT              174.5 ps            169.3 ps
+Port skew, SS                   50.06 ps            52.2 ps
+``scan_out[0]`` buffer          missing             missing
+==============================  ==================  ==================
+
+The worst setup path runs from ``u_result.front_to_seq[3]_reg`` to
+``u_result.merged_data[0]_reg``, and every slew miss is on an input of the
+patch's cones, on the long wires of section 4. The last three rows are
+route-11's own misses, which the frozen tree keeps. Each miss is a row of
+the pending list under ``mme_eco``. Of the own checks that ``make
+eco-signoff`` runs after the sign-off command, the four-state reset
+simulation and its two faulty cases passed; the gate simulation, scan
+shift and clock measure were still running when this record was
+written.
+
+8. Hand-off views
+=================
+
+``make eco-views`` was run on this database with main's view scripts, and
+the small views are committed under ``views/mme_eco``. ``make
+eco-views-check`` was still running when this record was written. The LEF equals the closed block's except for the line
+that names its database. ``signoff run signoff/mme_eco.toml --only
+rebuilt`` passed 13 of 13 items against the built views.

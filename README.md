@@ -83,10 +83,18 @@ The late change, the overflow guard, is specified (MME interface
 specification, section 11), built as a patch of five modules (`eco/`), and
 tested: its bench, coverage and mutant checks pass in CI. Run eco-guard-01
 applies it to route-11's database with `make eco`: the patch put 881
-cells in the guard reserve and removed 853 with no start cell moved, and
-the timing ECO took its extracted timing to +5.4 ps at SS and +5.0 ps of
-hold at FF before routing. Its detailed route, its changed-instance report
-and the sign-off run of `signoff/mme_eco.toml` are not finished.
+cells in the guard reserve and removed 853 with no start cell moved, the
+timing ECO took its timing to +5.4 ps at SS on the global route, and the
+whole block was routed again with no marker. Its sign-off run gave SIGNOFF
+FAIL with 26 checks passing: the frozen start (ports, pins, pin order,
+outline, placement, clock tree), equivalence with the patched RTL and hold
+at every corner pass, but setup at SS misses by 410.6 ps on 205 endpoints
+and 43 data pins miss the slew limit, because the patch's cones sit in the
+reserve beside the log, up to 115 um from the registers they feed, and
+their routed wires came out far slower than the repair's estimates
+(runs/eco-guard-01.rst, sections 4 to 7). Route-11's clock slew, port
+skew and `scan_out[0]` misses stay with the frozen tree. The
+changed-instance report is `runs/eco_changes.txt`.
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF and stand-alone SDC by mode) of route-11 are built by
@@ -96,30 +104,31 @@ models within 4.2 ps of the flat block and the stand-alone SDC within
 (MME integration notes, section 1). The LEF, SDC and Liberty views are
 committed under `views/mme/`, and the sign-off run's `rebuilt` check
 compares them with the ones that `make signoff` builds. The views of the
-design with the guard have not been built.
+design with the guard are built, read back and committed under
+`views/mme_eco/` in the same way (run eco-guard-01, section 8).
 
 The measured figures against the targets are listed below, each with the
 run that gave it. Layout figures are of run route-11 (RTL of commit
 1c21f0c, flow of commit 9aaa13f) unless named. The design with the guard
-has no routed figures yet.
+has the figures of run eco-guard-01.
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -18.8 ps, 60 endpoints, TNS -0.698 ns (sign-off, after swaps); -42.7 ps before the swaps on the flow's extraction | route-11 | +5.4 ps after repair, before routing | eco-guard-01 |
-| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-11 | not routed | |
-| Port skew | port registers within 50 ps of their mean at every corner | 1 of 895 over at SS and TT, worst 52.2 ps; met at FF | route-11 | not routed | |
-| Hold at FF | no violation | -7.2 ps, 20 endpoints; -0.3 ps on one at TT; met at SS | route-11 | +5.0 ps after repair, before routing | eco-guard-01 |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; one clock pin at 169.3 ps | route-11 | not routed | |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -18.8 ps, 60 endpoints, TNS -0.698 ns (sign-off, after swaps); -42.7 ps before the swaps on the flow's extraction | route-11 | WNS -410.6 ps, 205 endpoints, TNS -30.59 ns (sign-off); -60.5 ps at TT | eco-guard-01 |
+| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-11 | met at every corner | eco-guard-01 |
+| Port skew | port registers within 50 ps of their mean at every corner | 1 of 895 over at SS and TT, worst 52.2 ps; met at FF | route-11 | 1 of 895 over at SS, 50.06 ps | eco-guard-01 |
+| Hold at FF | no violation | -7.2 ps, 20 endpoints; -0.3 ps on one at TT; met at SS | route-11 | met at every corner, +4.8 ps at FF | eco-guard-01 |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; one clock pin at 169.3 ps | route-11 | 43 data pins over at SS (441.1 ps), 3 at TT; the same clock pin at 174.5 ps | eco-guard-01 |
 | Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included | route-11 | not routed | |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | route-11 | 1,000 | CI bench of `mme_eco`, commit 7659df1 |
 | Latency, request to result | at most 12 cycles | 12 | route-11 | 12 | CI bench of `mme_eco`, commit 7659df1 |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,198 synthesized at 6 banks, 118,685 after routing | route-11 | 881 added and 853 removed by the patch, 1,194 added by the timing ECO | eco-guard-01 |
-| SLVT share | at most 25% of cells | 7.79% of cells, 6.06% of cell area, after the swaps | route-11 | not routed | |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,198 synthesized at 6 banks, 118,685 after routing | route-11 | 119,907 after routing: 2,075 added (16 flops), 853 removed, 496 resized, none moved | eco-guard-01 |
+| SLVT share | at most 25% of cells | 7.79% of cells, 6.06% of cell area, after the swaps | route-11 | 8.54% of cells after the swaps | eco-guard-01 |
 | Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-11 | the same outline | eco-guard-01 |
 | Coverage | 90% of lines and branches | 99.67% and 99.47% | route-11 | 99.67% and 99.48% | CI bench of `mme_eco`, commit 7659df1 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 16 of 20 | route-11 | 28 of 30, 17 of 20 | CI bench of `mme_eco`, commit 7659df1 |
-| Static IR drop | at most 3% per rail, fed at the bump array | 1.35% | route-11 | not routed | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; setup, hold, clock slew, a port buffer and port skew miss | route-11 | not run | |
+| Static IR drop | at most 3% per rail, fed at the bump array | 1.35% | route-11 | 1.36% | eco-guard-01 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; setup, hold, clock slew, a port buffer and port skew miss | route-11 | SIGNOFF FAIL, 26 checks passing, frozen and equivalence among them; setup, slew, a port buffer and port skew miss | eco-guard-01 |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -141,8 +150,9 @@ are these:
   free, one holds a beat-copy bit that is read only when it is set, and
   with the guard one is an arm of the dispatch station that no request
   reaches, proved unreachable by `make prove-dispatch-kind`.
-- The late change on the closed block, the hand-off views of the signed-off
-  databases of both designs, and release 1.0.
+- The late change's own misses on route-11 (setup at SS and TT, data slew),
+  besides the closed block's, and release 1.0, which waits for SIGNOFF PASS
+  on both designs.
 
 ## Tools
 

@@ -175,8 +175,14 @@ written.
 8. Hand-off views
 =================
 
-``make eco-views`` was run on this database with main's view scripts, and
-the small views are committed under ``views/mme_eco``. ``make
-eco-views-check`` was still running when this record was written. The LEF equals the closed block's except for the line
+``make eco-views`` and ``make eco-views-check`` were run on this database
+with main's view scripts, and the small views are committed under
+``views/mme_eco``. Every read-back passed, with the models within 4.2 ps
+of the flat block (SS) and the stand-alone SDC within 0.05 ps::
+
+    PASS pin-order
+    PASS sdc-slack/func/SS (largest difference 0.05 ps)
+    PASS model/clock-to-output/SS (largest error -2.9 ps, limit 10)
+    PASS model/early-output/SS (largest error +4.2 ps, limit 10) The LEF equals the closed block's except for the line
 that names its database. ``signoff run signoff/mme_eco.toml --only
 rebuilt`` passed 13 of 13 items against the built views.

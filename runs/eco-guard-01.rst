@@ -166,11 +166,16 @@ The worst setup path runs from ``u_result.front_to_seq[3]_reg`` to
 ``u_result.merged_data[0]_reg``, and every slew miss is on an input of the
 patch's cones, on the long wires of section 4. The last three rows are
 route-11's own misses, which the frozen tree keeps. Each miss is a row of
-the pending list under ``mme_eco``. Of the own checks that ``make
-eco-signoff`` runs after the sign-off command, the four-state reset
-simulation and its two faulty cases passed; the gate simulation, scan
-shift and clock measure were still running when this record was
-written.
+the pending list under ``mme_eco``. The own checks that ``make
+eco-signoff`` runs after the sign-off command gave 8 passed and 2 failed
+besides it: the four-state reset simulation and its faulty cases, the
+gate simulation, the floorplan check, the flavor measure, the bump file and the scan
+shift passed (16 chains of 1,310 or 1,311 flops, as in route-11), and the
+own clock targets failed as in route-11 (skew 295.0 ps and insertion
+695.4 ps at SS, 162.3 and 416.2 ps at FF). The scan chains are those of
+the closed block, so the patch's 16 new flops (``u_cfg.guarded``, plain
+``DFFHQNx1``) are on no chain and cannot be loaded or observed by
+scan.
 
 8. Hand-off views
 =================

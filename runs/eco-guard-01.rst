@@ -191,3 +191,12 @@ of the flat block (SS) and the stand-alone SDC within 0.05 ps::
     PASS model/early-output/SS (largest error +4.2 ps, limit 10) The LEF equals the closed block's except for the line
 that names its database. ``signoff run signoff/mme_eco.toml --only
 rebuilt`` passed 13 of 13 items against the built views.
+
+9. Release run
+==============
+
+``signoff run signoff/mme_eco.toml --release`` on the same databases gave
+SIGNOFF FAIL with 27 checks passing, the figures' record among them, and
+slack, clocks and electrical failing. The release run of
+``signoff/mme.toml`` on route-11 gave 26 passing and the same three
+failing.

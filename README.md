@@ -30,7 +30,9 @@ The block is **not signed off**, and release 1.0 has not been made.
 `signoff run signoff/mme.toml --release` on route-11 gave SIGNOFF FAIL
 with 26 checks passing (the figures' record among them) and slack, clocks
 and electrical failing, the last because release bars take no open item.
-Release 1.0 waits for SIGNOFF PASS on both designs.
+The same run of `signoff/mme_eco.toml` on run eco-guard-01 gave SIGNOFF
+FAIL with 27 checks passing and the same three failing. Release 1.0 waits
+for SIGNOFF PASS on both designs.
 
 The last whole `signoff run` judged run route-11 (RTL of commit 1c21f0c,
 flow of commit 9aaa13f), routed once from scratch with a repeater on every net longer than 100 um,

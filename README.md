@@ -27,144 +27,98 @@ is drawn in `doc/layout.png`.
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made.
+
+**The finished layouts hold both hangs.** The last finished layouts are
+run route-11 (RTL of commit 1c21f0c, flow of commit 9aaa13f) and run
+eco-guard-01 (the overflow guard applied to route-11's database by
+`make eco` at the same commit). Their RTL is older than the two repairs
+on main (commits 75c70e1 and b6ab9c2), so their netlists, GDS and views
+hang in two ways: a migration never ends while its handle keeps receiving
+updates, and under full-rate traffic the replay of a move's log stops
+while ingress never pauses, so the migration never ends. They are not the
+block's function and are not to be integrated as it. Every layout figure
+in this README is of those two runs.
+
+**The layout of main is not finished.** Main carries the two repairs
+(RTL of commit b6ab9c2, with the bench's tests of both hangs), `scan_en`
+timed in shift mode with an input budget, and the late change's 16 flops
+built as scan flops on a chain. Its flow has reached the end of the
+global-route stage: run route-16 ended that stage with no overflow,
+-45.6 ps of setup at SS (TNS -1.55 ns, worst `res_ready` into
+`res_data`) and hold met with its 10 ps margin at FF (runs/route-16.rst).
+Route-16's databases were not kept, and no detailed route, final or swap
+stage, hand-off views or sign-off run of main exists. Run route-17
+builds main's flow again from synthesis, through the detailed route and
+the sign-off run; its placement and tree stage equal route-14's, and its
+record (runs/route-17.rst) gives how far it has come. The late change has
+not been applied to a layout of main. The pending row `layout_of_main`
+holds where it stands.
+
 `signoff run signoff/mme.toml --release` on route-11 gave SIGNOFF FAIL
-with 26 checks passing (the figures' record among them) and slack, clocks
+with 26 checks passing (DRC, LVS, routing, the grid, IR drop,
+equivalence, gate simulation and the bench among them) and slack, clocks
 and electrical failing, the last because release bars take no open item.
-The same run of `signoff/mme_eco.toml` on run eco-guard-01 gave SIGNOFF
-FAIL with 27 checks passing and the same three failing. Release 1.0 waits
-for SIGNOFF PASS on both designs.
+The same run of `signoff/mme_eco.toml` on eco-guard-01 gave SIGNOFF FAIL
+with 27 checks passing, its frozen start and equivalence with the patched
+RTL among them, and the same three failing. Route-11's misses are setup
+at SS on the AXI read-data inputs, `res_ready` and the merge's beat
+select; hold at FF on bank 1's pipeline registers and one scan link; one
+clock pin's slew; `scan_out[0]` without a buffer; and one port
+register's skew (runs/route-11.rst, section 6). Eco-guard-01 adds setup
+and data slew misses on the patch's cones, which sit in the guard reserve
+up to 115 um from the registers they feed (runs/eco-guard-01.rst,
+sections 4 to 7). Each miss is a row of `signoff/pending`.
 
-No layout has yet been made of main as it stands. Since route-11, main has
-taken repairs that need one new layout of both designs: the RTL of commit
-b6ab9c2, in which a replay takes result credits ahead of ingress and the
-fifteenth request of a migrating handle logged after the outcome stops
-ingress until the drop, so that every migration ends within a bound under
-traffic (MME interface specification, section 9); `scan_en` timed in shift
-mode with an input budget; and the late change's 16 flops built as scan
-flops and stitched into a chain, with its floorplan and scan checks on its
-own database. The figures below are therefore those of route-11 and
-eco-guard-01, whose RTL still holds both hangs.
-
-Main's flow has not yet been routed in detail. Run route-12 (main's flow
-fixes on the RTL before the repairs) overflowed in its first global route
-in the channel under the read staging SRAM, which the result buffer and
-clock buffers had filled to 72%. Main now holds that channel, a zone
-beside each staging SRAM's pin edge and one over its pin corner at 40%
-density in global placement (runs route-13 and route-14), and the
-global-route stage takes the tree's double-spacing rule off its nets
-before the first route, since the 64 gated trees of the result buffer's
-entries each span the whole buffer and the router could not clear them
-with the rule. Run route-14, main's RTL with both changes, routed
-globally with no overflow, but after the repair on its final route and
-the route of the changed nets it read -113.9 ps of setup at SS and
--102.9 ps of hold at FF. Two causes were found on its databases: the
-legalization after that repair moved sinks of 385 tree nets, which the
-incremental router then laid around the wires already there, and the
-port budgets' reference register had been picked on the tree stage's
-estimates. The global-route stage now locks every cell that a repair
-leaves as it was, legalizes and routes each repair before the next, and
-reads the constraints again on the wires of each whole route (runs
-route-15 and route-16). Run route-16 ended that stage with no overflow,
--45.6 ps of setup at SS (TNS -1.55 ns; `res_ready` into `res_data`,
-route-11: -30.4 ps at the same point) and hold met with its 10 ps margin
-at FF (runs/route-16.rst). Its detailed route, final and swap stages and
-sign-off run have not yet been completed.
-
-The last whole `signoff run` judged run route-11 (RTL of commit 1c21f0c,
-flow of commit 9aaa13f), routed once from scratch with a repeater on every net longer than 100 um,
-design rules, setup and hold repaired again on the final global route,
-then mended by 236 threshold-voltage swaps that move no wire (`8_swap`).
-It gave SIGNOFF FAIL with 25 checks passing, among them DRC, LVS, routing,
-the grid, IR drop (1.35%), equivalence, gate simulation and the bench
-(runs/route-11.rst, section 6). No slew or capacitance miss is left at any
-corner, and every output budget is met. The misses are these:
-
-- Setup at SS, -18.8 ps on 60 endpoints: 52 AXI read-data inputs into the
-  host's read register, each behind two delay cells of hold repair, 6
-  paths from `res_ready` and 2 bits of the merge's beat select. The swap
-  stage had read the AXI inputs as met, because it read its constraints
-  before the parasitics and so timed the port budgets against another
-  reference register than sign-off does.
-- Hold, -7.2 ps at FF on 20 endpoints and -0.3 ps at TT on one. The five
-  worst all end at bank 1's pipeline registers, which the tree stage
-  clocks about 85 ps after their launch registers for setup.
-- One clock pin at 169.3 ps of slew at TT (limit 60 ps), a station register
-  that the tree's balancing hung on a leaf 57 um away.
-- `scan_out[0]` without a buffer: the stitching of the scan chains removes
-  each scan output's port buffer, and repair put none back on that one.
-- One port register 52.2 ps from the port registers' mean at SS (limit
-  50 ps).
-
-Main has since taken five fixes for these misses, none of them yet built
-into a layout:
+Main holds these changes, none of them yet in a finished layout:
 
 - The final, timing ECO and swap stages read the constraints after the
-  parasitics (commit db4163d).
-- The swap stage also gives a clock leaf buffer a faster or slower flavor,
-  which moves its registers' clock without moving a wire (commit 17f5ebc).
-  With both, the swap stage on route-11's final database passed the AXI
-  inputs and read -10.2 ps of setup at SS (the beat select), -3.1 ps on
-  `res_ready`, -2.4 ps of hold at FF (a scan link that is a bare wire) and
-  every port register within 46.2 ps of the mean, on the flow's
-  extraction (runs/route-11.rst, section 9; a trial, not signed off).
+  parasitics (commit db4163d), and the swap stage also gives a clock leaf
+  buffer a faster or slower flavor (commit 17f5ebc).
 - Each bank's record-word multiplexer in the merge has a one-hot copy of
-  the beat of its own, so the `locked` register no longer drives it through
-  a tree across the result unit (RTL, commit 4e508f6).
+  the beat of its own (RTL, commit 4e508f6).
 - The scan stitch drives each scan output through a buffer of its own
   (commit da52a71).
 - The tree's balancing keeps every register within 40 um of its chain
   (commit d1dc242).
-
-The run before route-11, route-08 (RTL of commit 9b39c54), met setup at +3.3 ps
-and missed hold by 2.9 ps on 2 endpoints, slew on 21 pins and port skew
-on 8 registers. Route-11's RTL resets the fields of the return stations and
-short queue that the merge reads, and its four-state gate run passes on
-route-11's netlist.
-
-The late change, the overflow guard, is specified (MME interface
-specification, section 11), built as a patch of five modules (`eco/`), and
-tested: its bench, coverage and mutant checks pass in CI. Run eco-guard-01
-applies it to route-11's database with `make eco`: the patch put 881
-cells in the guard reserve and removed 853 with no start cell moved, the
-timing ECO took its timing to +5.4 ps at SS on the global route, and the
-whole block was routed again with no marker. Its sign-off run gave SIGNOFF
-FAIL with 26 checks passing: the frozen start (ports, pins, pin order,
-outline, placement, clock tree), equivalence with the patched RTL and hold
-at every corner pass, but setup at SS misses by 410.6 ps on 205 endpoints
-and 43 data pins miss the slew limit, because the patch's cones sit in the
-reserve beside the log, up to 115 um from the registers they feed, and
-their routed wires came out far slower than the repair's estimates
-(runs/eco-guard-01.rst, sections 4 to 7). Route-11's clock slew, port
-skew and `scan_out[0]` misses stay with the frozen tree. The
-changed-instance report is `runs/eco_changes.txt`. Main's patch now places
-each new cell beside the cells it connects to, with only the guard's own
-counter and compare in the reserve, and builds the guard's 16 flops as scan
-flops stitched into the nearest chain; the design with the guard is then
-checked for floorplan and scan on its own patched database. This has been
-tried only on a copy of route-12's tree database (726 cells beside their
-cones, 86 in the reserve, chain 14 from 1,312 to 1,328 flops, no start cell
-moved), not on a routed closed block.
+- The global-route stage takes the tree's double-spacing rule off before
+  the first route, reads the constraints again on the wires of each whole
+  route, and legalizes and routes each repair on the final route before
+  the next with unchanged cells locked; the floorplan holds the channel
+  beside each staging SRAM's pin edge at 40% density.
+- The late change's patch places each new cell beside the cells it
+  connects to, with only the guard's counter and compare in the reserve,
+  and stitches the guard's 16 flops into the nearest chain (tried on a
+  copy of route-12's tree database only: 726 cells beside their cones,
+  86 in the reserve, chain 14 from 1,312 to 1,328 flops).
+- Shift mode times `scan_en` as an input with a budget of 0 to 4,000 ps
+  from the reference arrival, and the views gain a shift-mode Liberty
+  model at each corner with its setup and hold arcs (MME integration
+  notes, section 4.2).
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
-netlist, SPEF and stand-alone SDC by mode) of route-11 are built by
-`make views` and read back by `make views-check`: every check passes, the
-models within 4.2 ps of the flat block and the stand-alone SDC within
-0.05 ps, and `make views-check-bad` fails on each of its planted faults
-(MME integration notes, section 1). The LEF, SDC and Liberty views are
-committed under `views/mme/`, and the sign-off run's `rebuilt` check
-compares them with the ones that `make signoff` builds. The views of the
-design with the guard are built, read back and committed under
-`views/mme_eco/` in the same way (run eco-guard-01, section 8).
+netlist, SPEF and stand-alone SDC by mode) are built by `make views` and
+read back by `make views-check`, and `make views-check-bad` fails on each
+of its planted faults (MME integration notes, section 1). The committed
+LEF, SDC and Liberty views under `views/mme/` and `views/mme_eco/` are
+route-11's and eco-guard-01's, written while shift mode held `scan_en`
+at 1, so they carry neither a budget nor an arc for it; the sign-off
+run's `rebuilt` check compares them with the ones that `make signoff`
+builds.
 
-Both sets of views were written while shift mode held `scan_en` at 1, so
-they carry neither a budget nor an arc for it. Shift mode now times
-`scan_en` as an input with a budget of 0 to 4,000 ps from the reference
-arrival, and the views gain a shift-mode Liberty model at each corner that
-carries its setup and hold arcs (MME integration notes, section 4.2). On
-route-12's tree database with placement estimates its paths read
-+4,697.5 ps of setup at SS and +27.8 ps of hold at FF, and the new views
-were written and read back there as a trial (run scan-en-01). Neither the
-paths nor these views have been judged on a routed database yet.
+### Scripts of earlier layouts
+
+Each earlier layout is rebuilt, and each script that only it needed
+runs, at the commit named. The two scripts under `runs/` are outside the
+build and CI.
+
+| Script | Run | Commit |
+|---|---|---|
+| the flow, `make signoff`, and the late change's patch, `make eco` (`flow/eco_patch.tcl`, `eco/`) | route-11 and eco-guard-01 | 9aaa13f |
+| `runs/eco-04.tcl`, delay cells on route-08's routed database | eco-04 | bec4428 |
+| `runs/route-10_grx.tcl`, trials of port buffers on route-10's tree database | route-10 | d775b64 |
+
+
+## Targets
 
 The measured figures against the targets are listed below, each with the
 run that gave it. Layout figures are of run route-11 (RTL of commit
@@ -208,10 +162,11 @@ are these:
 - Mutant survivors of main's RTL (27 of 30 and 17 of 20 caught in both
   designs): five change only timing that the specification leaves free,
   and one holds a beat-copy bit that is read only when it is set.
-- One new layout of both designs with the repairs above, not yet made:
-  route-16's global-route stage ended with no overflow, -45.6 ps of setup
-  at SS and hold met; its detailed route, its sign-off run and the late
-  change on that database follow.
+- One new layout of both designs with the repairs, not yet made: main's
+  flow has reached the end of its global-route stage (route-16: no
+  overflow, -45.6 ps of setup at SS, hold met), and the detailed route,
+  the sign-off run and the late change on that database are to follow
+  (run route-17).
 - The hand-off views, which carry the `scan_en` budget and arcs of shift
   mode only once they are written again from a routed database.
 - The late change's own misses on route-11 (setup at SS and TT, data slew),

@@ -137,7 +137,7 @@ model:
 
 .PHONY: ci bench signoff xprop xprop-bad scan-check scan-check-bad measure measure-bad \
         reset-starts reset-starts-bad short-queue-bad bank-queue-bad \
-        prove-dispatch-kind prove-dispatch-kind-bad pause-bound-bad
+        prove-dispatch-kind prove-dispatch-kind-bad pause-bound-bad own-verdict-bad
 
 # The test command of the README
 ci:
@@ -145,7 +145,8 @@ ci:
 
 # Every stage that changed, the small views that the sign-off run
 # compares with the committed ones, then the whole sign-off run and the
-# own checks on the final layout
+# own checks on the final layout; a failing own check that a row
+# own/mme/STEP of signoff/pending lists is open (scripts/own_verdict.py)
 signoff: $(BUILD)/8_swap.odb $(BUILD)/8_swap.gds
 	$(MAKE) --no-print-directory views-small
 	cd $(MME_ROOT) && scripts/signoff.sh $(BUILD) 8_swap
@@ -195,6 +196,11 @@ prove-dispatch-kind-bad:
 pause-bound-bad:
 	cd $(MME_ROOT) && tests/cases/pause_bound_small.sh design.json
 	cd $(MME_ROOT) && tests/cases/pause_bound_small.sh eco/design.json
+
+# The verdict of make signoff's own checks on planted results and
+# pending rows: unlisted failures and wrong rows must fail it
+own-verdict-bad:
+	cd $(MME_ROOT) && tests/cases/own_verdict_cases.sh
 
 scan-check: $(BUILD)/4_place.odb
 	cd $(MME_ROOT) && scripts/scan_shift.sh $(BUILD)/4_place.odb

@@ -39,4 +39,52 @@ repair::
 3. Global-route stage
 =====================
 
-Started at 07:16 UTC.
+The stage (6,060 s at 4.5 GB) repeated route-16's figure for figure: no
+overflow, a demand of 1,827,955 on 6,294,891 resources after repair
+(29.04%), and the report (setup at SS, hold at FF; WNS in ps, TNS in ns)::
+
+  First global route                               -293.4 / -46.09
+  After repair, before routing again                 +0.8 / 0.0, hold +5.0
+  Final global route                               -288.2 / -12.54, hold -59.8
+  Setup repair on it, legalized and routed          -45.6 / -1.21, hold -57.8
+  After the hold repair, its nets routed again      -45.6 / -1.55, hold +10.0
+
+The hold at SS is +12.6 ps at the end. The clock network's latency at SS
+reads 438.3 to 780.2 ps on these estimates. The worst paths are those of
+route-16 (its record, section 2).
+
+4. Detailed route
+=================
+
+The detailed route ended with no marker after 157.0 minutes, at a peak of
+43.2 GB. Its passes left 39,173, 6,429, and at the end 269, 78, 1 and 0
+markers; route-16's first two passes had left 39,014 and 6,405, so the
+detailed router does not repeat exactly at seven threads. Its memory rose
+from 3.4 GB to 30 GB within the first 30% of the first pass, and to
+42.7 GB in the second.
+
+5. Sign-off run
+===============
+
+The final and swap stages, ``make views-commit`` (into the run's own
+work tree, not committed) and ``scripts/signoff.sh`` then ran on
+``8_swap.odb``. The sign-off command (version 1.6d) gave::
+
+  SIGNOFF FAIL mme (not signed off): 26 passed; failed: clocks, electrical;
+  open: slack; not applicable: frozen, antenna, levels, faults, record
+
+The own checks passed 8 steps and failed 3: the command's verdict, and
+the clock measure (``scripts/measure_clock.tcl``) at both corners on the
+swap stage's database and extraction, against the own targets of 50 ps
+of skew and 400 ps of insertion:
+
+==========  ==============  ==============
+Corner      Skew            Insertion, max
+==========  ==============  ==============
+SS          not read        759.6 ps
+FF          170.0 ps        463.8 ps
+==========  ==============  ==============
+
+The items behind the failures of ``clocks`` and ``electrical``, the setup
+and hold figures of the sign-off run and the skew at SS were not read,
+and the build folder was not kept, so they are not known.

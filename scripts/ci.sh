@@ -70,6 +70,10 @@ run_step dispatch-kind-bad make prove-dispatch-kind-bad
 # The bench's ingress stop check must fail with too small a bound
 run_step pause-bound-bad make pause-bound-bad
 
+# The verdict of make signoff's own checks must fail on an unlisted
+# failure and on a wrong or stale pending row
+run_step own-verdict-bad make own-verdict-bad
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

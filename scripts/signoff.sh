@@ -8,8 +8,11 @@
 # eco-signoff, once BUILD holds FINAL.odb and FINAL.gds (8_swap, the
 # database after the timing ECO, its route and the flavor swaps). CONFIG is mme, the closed block, or
 # mme_eco, the block with the overflow guard, whose frozen start is the
-# closed block in CLOSED_BUILD (build/mme). Every step runs, and the
-# script fails if any failed.
+# closed block in CLOSED_BUILD (build/mme). Every step runs. A step
+# that fails is open when a row own/CONFIG/STEP of signoff/pending lists
+# it, as the sign-off command's rows do its items (SIGNOFF OPEN), and
+# scripts/own_verdict.py gives the verdict: the script fails if any step
+# failed that no row lists, or if a row lists a step that passed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,9 +50,9 @@ case "$config" in
 esac
 mkdir -p "$logs"
 
-passed=0
-failed=0
-failures=()
+# Each step's status, pass or fail, for the verdict
+results="$logs/steps.txt"
+: > "$results"
 
 run_step() {
     local name="$1"
@@ -58,12 +61,11 @@ run_step() {
     local start=$SECONDS
     echo "signoff: $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "$name pass" >> "$results"
         echo "signoff: $name passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        echo "$name fail" >> "$results"
+        echo "signoff: $name failed in $((SECONDS - start)) s, last lines of $log:"
         tail -n 20 "$log"
     fi
 }
@@ -83,7 +85,18 @@ if [ "$config" = mme_eco ]; then
 else
     run_step signoff signoff run "signoff/$config.toml" -D "build=$build" --out "build/signoff/$config" --record
 fi
-grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -n 1
+# The command exits 0 on SIGNOFF PASS and on SIGNOFF OPEN; the second
+# is recorded as open, and an exit 0 with any other last verdict as a
+# failure
+verdict=$(grep -E '^SIGNOFF ' "$logs/signoff.log" | tail -n 1)
+echo "$verdict"
+if grep -q '^signoff pass$' "$results"; then
+    case "$verdict" in
+        "SIGNOFF PASS"*) ;;
+        "SIGNOFF OPEN"*) sed -i 's/^signoff pass$/signoff open/' "$results" ;;
+        *) sed -i 's/^signoff pass$/signoff fail/' "$results" ;;
+    esac
+fi
 
 # Four-state reset check and its failing cases, on the RTL of the design
 rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -120,12 +133,6 @@ done
 # Feed points rebuilt from the final grid equal the committed ones
 run_step bumps env SOURCES_DB="$build/$final.odb" SOURCES_OUT="$build/bumps.toml" \
     openroad -no_init -exit scripts/bump_sources.tcl
-if ! diff -q <(tail -n +2 "$build/bumps.toml") <(tail -n +2 signoff/bumps.toml) >/dev/null; then
-    failed=$((failed + 1))
-    failures+=("bumps-equal")
-    echo "signoff: signoff/bumps.toml differs from the feed points of the final grid"
-fi
+run_step bumps-equal diff <(tail -n +2 "$build/bumps.toml") <(tail -n +2 signoff/bumps.toml)
 
-echo "signoff: failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+python3 scripts/own_verdict.py "$config" signoff/pending "$results"

@@ -37,22 +37,24 @@ hang in two ways: a migration never ends while its handle keeps receiving
 updates, and under full-rate traffic the replay of a move's log stops
 while ingress never pauses, so the migration never ends. They are not the
 block's function and are not to be integrated as it. Every layout figure
-in this README is of those two runs.
+in this README is of those two runs, but for the own clock measure of
+main's flow (runs route-17 and clock-01).
 
 **The layout of main is not finished.** Main carries the two repairs
 (RTL of commit b6ab9c2, with the bench's tests of both hangs), `scan_en`
 timed in shift mode with an input budget, and the late change's 16 flops
-built as scan flops on a chain. Its flow has reached the end of the
-global-route stage: run route-16 ended that stage with no overflow,
--45.6 ps of setup at SS (TNS -1.55 ns, worst `res_ready` into
-`res_data`) and hold met with its 10 ps margin at FF (runs/route-16.rst).
-Route-16's databases were not kept, and no detailed route, final or swap
-stage, hand-off views or sign-off run of main exists. Run route-17
-builds main's flow again from synthesis, through the detailed route and
-the sign-off run; its placement and tree stage equal route-14's, and its
-record (runs/route-17.rst) gives how far it has come. The late change has
-not been applied to a layout of main. The pending row `layout_of_main`
-holds where it stands.
+built as scan flops on a chain. Run route-17 took main's flow (commit
+7254f25) from synthesis through the detailed route (no marker), the
+final and swap stages and `scripts/signoff.sh`: its global-route stage
+ended with no overflow, -45.6 ps of setup at SS (TNS -1.55 ns, worst
+`res_ready` into `res_data`) and hold met with its 10 ps margin at FF,
+and the sign-off command gave SIGNOFF FAIL with 26 checks passing,
+`clocks` and `electrical` failing and `slack` open (runs/route-17.rst).
+Beyond the own clock measure, the figures of that sign-off run were not
+read and its databases were not kept, so no hand-off view of main was
+written and no other figure of its layout is in this README. The late
+change has not been applied to a layout of main. The pending row
+`layout_of_main` holds where it stands.
 
 `signoff run signoff/mme.toml --release` on route-11 gave SIGNOFF FAIL
 with 26 checks passing (DRC, LVS, routing, the grid, IR drop,
@@ -108,8 +110,9 @@ builds.
 ### Scripts of earlier layouts
 
 Each earlier layout is rebuilt, and each script that only it needed
-runs, at the commit named. The two scripts under `runs/` are outside the
-build and CI.
+runs, at the commit named. The scripts under `runs/`, these two and
+`runs/clock-01_trace.tcl` (run clock-01's trace of the clock paths), are
+outside the build and CI.
 
 | Script | Run | Commit |
 |---|---|---|
@@ -132,7 +135,7 @@ has the figures of run eco-guard-01.
 | Port skew | port registers within 50 ps of their mean at every corner | 1 of 895 over at SS and TT, worst 52.2 ps; met at FF | route-11 | 1 of 895 over at SS, 50.06 ps | eco-guard-01 |
 | Hold at FF | no violation | -7.2 ps, 20 endpoints; -0.3 ps on one at TT; met at SS | route-11 | met at every corner, +4.8 ps at FF | eco-guard-01 |
 | Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; one clock pin at 169.3 ps | route-11 | 43 data pins over at SS (441.1 ps), 3 at TT; the same clock pin at 174.5 ps | eco-guard-01 |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included | route-11 | not routed | |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included; main's flow: insertion 759.6 ps at SS, 170.0 and 463.8 ps at FF (skew at SS not read); best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-11; route-17; route-03 | 295.0 and 695.4 ps at SS, 162.3 and 416.2 ps at FF | eco-guard-01 |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | CI bench, commit 7a1ecb1 (RTL of b6ab9c2) | 1,000 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Latency, request to result | at most 12 cycles | 12 | CI bench, commit 7a1ecb1 | 12 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,198 synthesized at 6 banks, 118,685 after routing | route-11 | 119,907 after routing: 2,075 added (16 flops), 853 removed, 496 resized, none moved | eco-guard-01 |
@@ -157,16 +160,21 @@ are these:
 - Setup on the AXI read-data inputs, hold at FF and TT, one clock pin's
   slew, the buffer of `scan_out[0]` and one port register's skew, each
   with its attempts in its row.
-- The own clock targets (skew 50 ps, insertion 400 ps).
+- The own clock targets (skew 50 ps, insertion 400 ps), missed at both
+  corners on every layout, and open in `make signoff` under the row
+  `own/*/clock-*`: at SS the port alone takes 153.5 ps from the west-edge
+  clock pin to the tree's root and no register arrives before 471.4 ps
+  even as built, and the skew is the SRAMs' intended lead and the
+  registers clocked later for setup (run clock-01).
 - 118,685 cells after routing against the planned 100,000.
 - Mutant survivors of main's RTL (27 of 30 and 17 of 20 caught in both
   designs): five change only timing that the specification leaves free,
   and one holds a beat-copy bit that is read only when it is set.
-- One new layout of both designs with the repairs, not yet made: main's
-  flow has reached the end of its global-route stage (route-16: no
-  overflow, -45.6 ps of setup at SS, hold met), and the detailed route,
-  the sign-off run and the late change on that database are to follow
-  (run route-17).
+- One new layout of both designs with the repairs, not yet made: route-17
+  routed main's flow and gave SIGNOFF FAIL (`clocks` and `electrical`
+  failing, `slack` open), but its figures were not read in full and its
+  databases were not kept, and the late change has not been applied to
+  it.
 - The hand-off views, which carry the `scan_en` budget and arcs of shift
   mode only once they are written again from a routed database.
 - The late change's own misses on route-11 (setup at SS and TT, data slew),
@@ -197,9 +205,11 @@ floorplan and scan check `scripts/check_floorplan.tcl`, the four-state
 reset simulation `scripts/xprop.sh`, the reset starts and queue tests, and
 the proof that no time request reaches the dispatch station
 (`scripts/prove_dispatch_kind.sh`, SymbiYosys with ABC's PDR), each of
-which must also fail on its faulty case in `tests/cases/`, and the case
+which must also fail on its faulty case in `tests/cases/`, the case
 in which the bench's check of the replay's ingress stop must fail with too
-small a bound. It ends with a line `N passed, N failed` (15 steps).
+small a bound, and the cases on which the verdict of `make signoff`'s own
+checks must fail (`tests/cases/own_verdict_cases.sh`). It ends with a line
+`N passed, N failed` (16 steps).
 
 ## Other targets
 
@@ -215,7 +225,7 @@ small a bound. It ends with a line `N passed, N failed` (15 steps).
 | `make views-commit` | copies the small views of the build into `views/mme/` after a layout change, where the sign-off run compares them with the build; `make eco-views-commit` copies the ECO's into `views/mme_eco/` |
 | `make views-check` | read-back of every view; `make views-check-bad` plants faults that must fail it |
 | `make eco-views` | the same views of the ECO build (`ECO_BUILD`, default `build/mme_eco`) |
-| `make signoff` | every stage that changed, the small views, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`) |
+| `make signoff` | every stage that changed, the small views, then the whole `signoff run` and the own checks on the final layout (`scripts/signoff.sh`), ending with the verdict of `scripts/own_verdict.py` (below) |
 | `make layout` | the layout picture |
 | `make bench` | `signoff` design and bench checks on the RTL |
 | `make model` | the Murphi models of the migration protocol (about 40 minutes on three threads) |
@@ -227,7 +237,19 @@ small a bound. It ends with a line `N passed, N failed` (15 steps).
 | `make eco-report` | changed instances of the ECO against the closed database, written to `runs/eco_changes.txt` and held to `[frozen]` |
 | `make eco-frozen` | the `[frozen]` table of the ECO, `signoff/mme_eco_frozen.toml`, generated from the removed cells and added flops |
 | `make eco-report-bad` | the same report with one start cell moved, which must fail |
-| `make eco-signoff` | the ECO's small views, then the whole `signoff run` of `signoff/mme_eco.toml` and the own checks on the ECO's final layout |
+| `make eco-signoff` | the ECO's small views, then the whole `signoff run` of `signoff/mme_eco.toml` and the own checks on the ECO's final layout, with the same verdict |
+| `make own-verdict-bad` | the verdict of the own checks on planted results and pending rows, which must fail on each fault |
+
+`make signoff` and `make eco-signoff` run every step and end as the
+sign-off command does. A step that fails is open when `signoff/pending`
+lists it in a row `own/DESIGN/STEP` (patterns allowed), as the command's
+rows list its items, and its figures and misses are still printed. The
+last line is `own verdict: PASS`, `OPEN` (exit 0: the sign-off command
+gave SIGNOFF PASS or SIGNOFF OPEN, and every own step passed or is open;
+not signed off) or `FAIL` (exit 1: the command gave SIGNOFF FAIL, an own
+step failed that no row lists, or a row lists a step that passed). The
+own clock measure misses its targets on every layout made so far, and is
+open under the row `own/*/clock-*`.
 
 `make BUILD_DIR=FOLDER ...` runs the flow in another build folder, and
 `signoff run signoff/mme.toml -D build=FOLDER` judges it.

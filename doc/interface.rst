@@ -418,7 +418,9 @@ location SRAM (equal handle bits [3:2]), a location write finds every cycle
 of that SRAM taken by lookups, and waits until ingress pauses for it as
 listed below. With no bank taking more than two of any eight such requests,
 each ``LOC_WRITE`` among them costs one ingress cycle and each migration
-three.
+three, and more where the replay of its log meets a bank queue that the
+traffic has filled to its stop: an operation that the replay holds for a
+bank counts in that queue's stop (MME design specification, section 3.3).
 
 An ``UPDATE`` to a bank-resident handle, accepted when no other request is in
 the block and with ``res_ready`` high, returns its result at most 12 cycles

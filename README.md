@@ -135,7 +135,7 @@ has the figures of run eco-guard-01.
 | Port skew | port registers within 50 ps of their mean at every corner | 1 of 895 over at SS and TT, worst 52.2 ps; met at FF | route-11 | 1 of 895 over at SS, 50.06 ps | eco-guard-01 |
 | Hold at FF | no violation | -7.2 ps, 20 endpoints; -0.3 ps on one at TT; met at SS | route-11 | met at every corner, +4.8 ps at FF | eco-guard-01 |
 | Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; one clock pin at 169.3 ps | route-11 | 43 data pins over at SS (441.1 ps), 3 at TT; the same clock pin at 174.5 ps | eco-guard-01 |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included; main's flow: insertion 759.6 ps at SS, 170.0 and 463.8 ps at FF (skew at SS not read); best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-11; route-17; route-03 | 295.0 and 695.4 ps at SS, 162.3 and 416.2 ps at FF | eco-guard-01 |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 296.8 and 695.9 ps at SS, 162.9 and 415.8 ps at FF, capture registers clocked later for setup included; main's flow: 277.9 and 758.0 ps at SS (clean-checkout run of `make signoff` at commit efb1a52), 170.0 and 463.8 ps at FF (route-17); best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-11; route-17; route-03 | 295.0 and 695.4 ps at SS, 162.3 and 416.2 ps at FF | eco-guard-01 |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | CI bench, commit 7a1ecb1 (RTL of b6ab9c2) | 1,000 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Latency, request to result | at most 12 cycles | 12 | CI bench, commit 7a1ecb1 | 12 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,198 synthesized at 6 banks, 118,685 after routing | route-11 | 119,907 after routing: 2,075 added (16 flops), 853 removed, 496 resized, none moved | eco-guard-01 |

@@ -14,11 +14,13 @@ Its function and ports are given in the MME interface specification, and its
 structure, floorplan and budgets in the MME design specification. This
 document states what the chip receives, what it must provide and what the
 block assumes of its neighbours. Figures measured on a layout name the run
-that made it. The views described here were written from the routed
-database of run route-11, which is not signed off (setup at SS, hold at FF
-and TT, one clock pin's slew, the buffer of ``scan_out[0]`` and one port
-register's skew are open), so they serve integration work and not
-tape-out.
+that made it. The committed views are those of run route-18, the routed
+closed block of the RTL with both migration repairs, which is not signed
+off (setup at SS, hold at FF and in shift mode on ``scan_en``, and clock
+slew are open), so they serve integration work and not tape-out. Their
+read-backs have not been run; the sizes, read-back errors and other
+figures below that name run route-11 were measured on the views of that
+layout, whose RTL (commit 1c21f0c) holds both migration hangs.
 
 1. Views
 ========
@@ -386,11 +388,14 @@ since its clock-to-output and its route then come on top. A controller
 clocked at the block's ``clk`` pin must instead hold ``scan_en`` until the
 reference's early arrival, 291.1 ps after that edge at FF.
 
-These figures rest on placement estimates. The routed database's
-extraction will change them, and the sign-off command judges the same paths
-on it. No ``scan_en`` path has yet been timed on a routed database, and the
-committed views of route-11 were written while shift mode held ``scan_en``
-at 1, so they carry neither its budget nor its arcs.
+These figures rest on placement estimates (run scan-en-01). On the
+routed database of run route-18 the sign-off command reads hold on
+``scan_en`` paths at -19.8 ps at SS, -25.2 ps at TT and -25.7 ps at FF, on
+the scan enables of three merge registers (``u_result.merged_data[39]``,
+``[35]`` and ``[7]``) that the tree clocks later for setup, so route-18
+does not meet the minimum budget of 0 ps: at FF it needs ``scan_en`` held
+25.7 ps past the reference's arrival. The committed views of route-18
+carry the budget and the shift-mode arcs of ``scan_en``.
 
 5. Reset
 ========

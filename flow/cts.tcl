@@ -46,6 +46,97 @@ clock_tree_synthesis \
 set cts_seconds [expr {([clock milliseconds] - $cts_start) / 1000.0}]
 
 # ----------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ----------------------------------------------------------------------
+
+# The tree builder leaves the leaf buffers of small gated trees beside
+# their gate. Each entry of the result buffer has a gate and 32 flops
+# spread over the buffer's bit slices, and in route-18 a leaf buffer of
+# entry 15 stood at (136.7, 43.2) um, beside its gate, with its seven
+# flops at x 78.8 to 110.1 um, y 2.2 to 19.4 um: those clock pins read up
+# to 293.9 ps of slew at TT on the routed wires, against the sign-off
+# limit of 60 ps, and 504 pins on 89 such nets missed it. A leaf buffer
+# that drives only register clock pins and the tree's dummy loads, with a
+# register more than leaf_reach_um from it, moves to the median of its
+# registers' pins, its dummy loads with it, and is legalized with the
+# rest below. Its input wire grows instead, driven by the larger buffer
+# of the level above.
+set leaf_reach_um 30.0
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc move_leaf_buffers {block reach_um} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set moved 0
+  set worst_before 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] ||
+        ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set dummies   {}
+    set other     0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(SDF|DFF|ICG)} [[$load getMaster] getName]]} {
+        lappend registers $iterm
+      } elseif {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } else {
+        set other 1
+      }
+    }
+    if {$other || [llength $registers] == 0} {
+      continue
+    }
+    lassign [pin_center $output] drive_x drive_y
+    set farthest 0
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [pin_center $iterm] x y
+      set farthest [expr {max($farthest, abs($x - $drive_x) + abs($y - $drive_y))}]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$farthest <= $reach} {
+      continue
+    }
+    set worst_before [expr {max($worst_before, $farthest / double($dbu))}]
+    set dx [expr {[median $xs] - $drive_x}]
+    set dy [expr {[median $ys] - $drive_y}]
+    foreach cell [concat [list $inst] $dummies] {
+      lassign [$cell getLocation] x y
+      $cell setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+      $cell setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  return [list $moved $worst_before]
+}
+
+lassign [move_leaf_buffers $block $leaf_reach_um] leaf_moves leaf_reach_before
+puts [format "Leaf buffers moved to their registers: %d (farthest register before: %.1f um)" \
+  $leaf_moves $leaf_reach_before]
+
+# ----------------------------------------------------------------------
 # SRAM clock pins onto register leaves
 # ----------------------------------------------------------------------
 
@@ -90,11 +181,6 @@ proc net_driver {net} {
     }
   }
   return ""
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set leaves [clock_leaves $clock_net]
@@ -160,8 +246,9 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # scan_en is left free in the flow, so that hold repair also covers the
-# chains, which shift mode times through the same tree. With no input
-# delay on scan_en, no functional path starts there.
+# chains, which shift mode times through the same tree. Until the
+# constraints are read on the balanced tree (below), scan_en has no input
+# delay, so no path starts there.
 unset_case_analysis [get_ports scan_en]
 
 # Placement gave every other input a buffer at its pin (buffer_ports),
@@ -254,7 +341,8 @@ set ::clock_tree_built 1
 foreach sdc $::env(MME_SDC) {
   read_sdc $sdc
 }
-unset_case_analysis [get_ports scan_en]
+# scan_en free, with its shift-mode early budget (stage_report.tcl)
+free_scan_enable
 estimate_parasitics -placement
 
 # Registers that miss setup and have room after them are clocked later,

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 source scripts/stage_report.tcl
 
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # ----------------------------------------------------------------------
 # Detailed route

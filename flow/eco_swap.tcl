@@ -62,9 +62,9 @@ foreach scene {slow fast} {
 # than at sign-off.
 read_constraints_files
 
-# scan_en stays free, as in the repair stages, so that shift and
-# functional paths are judged in one session
-unset_case_analysis [get_ports scan_en]
+# scan_en stays free, as in the repair stages, with its shift-mode early
+# budget, so that shift and functional paths are judged in one session
+free_scan_enable
 
 # Margins in ps, over the route session's extraction, which read setup
 # within 0.1 ps of the sign-off command's at SS (run eco-03)

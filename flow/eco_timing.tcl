@@ -72,7 +72,7 @@ if {$parasitics eq "extracted"} {
 
 # scan_en stays free, as in the repair stages, so that shift paths keep
 # their hold repair
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set dry_run [expr {[info exists ::env(MME_ECO_DRY)] && $::env(MME_ECO_DRY)}]
 

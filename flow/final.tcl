@@ -79,7 +79,7 @@ foreach scene {slow fast} {
 read_constraints_files
 
 # scan_en stays free, as in the repair stages
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # ----------------------------------------------------------------------
 # Reports

@@ -14,7 +14,7 @@ source scripts/stage_report.tcl
 
 # scan_en stays free, as in the tree stage, so that the chains keep
 # their hold repair
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # The port budgets follow the register nearest the mean clock arrival,
 # which the constraints pick when they are read. Read only here, on the
@@ -28,7 +28,7 @@ unset_case_analysis [get_ports scan_en]
 # two-flop case read twice with the reference moved either way).
 proc read_constraints_on_wires {} {
   read_constraints_files
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
 }
 
 # ----------------------------------------------------------------------

@@ -499,15 +499,60 @@ foreach entry $patch_guard {
     default  { error "unknown guard entry $entry" }
   }
 }
+# A guard gate whose fanout reaches a cell outside the guard, directly or
+# through other guard gates, is shared with a cone of the closed block and
+# is placed beside it like the rest: in run eco-guard-02 the log level
+# compare (eco_077994 to eco_077997) stood in the reserve about 65 um from
+# the log occupancy registers and from the sequencer's replay logic that
+# it also feeds, on the worst path (-267.9 ps at SS after the swaps). Only
+# gates that feed the guard alone, and the guard's flops, stay in the
+# reserve.
+proc drives_outside {inst reserved} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && ![dict exists $reserved [[$load getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set reserved [dict create]
+foreach inst $created {
+  if {[dict exists $guard_names [$inst getName]]} {
+    dict set reserved [$inst getName] $inst
+  }
+}
+set moved_out 1
+while {$moved_out} {
+  set moved_out 0
+  dict for {name inst} $reserved {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [dict exists $wanted $inst]
+        && [drives_outside $inst $reserved]} {
+      dict unset reserved $name
+      set moved_out 1
+    }
+  }
+}
+
 set guard_cells  {}
 set beside_cells {}
+set shared_guard 0
 foreach inst $created {
-  if {[dict exists $guard_names [$inst getName]] || ![dict exists $wanted $inst]} {
+  if {[dict exists $reserved [$inst getName]] || ![dict exists $wanted $inst]} {
     lappend guard_cells $inst
   } else {
     lappend beside_cells $inst
+    if {[dict exists $guard_names [$inst getName]]} {
+      incr shared_guard
+    }
   }
 }
+puts "Guard cells shared with a cone, placed beside it: $shared_guard"
 
 # Guard cells are laid out over the reserve in the order of their wanted
 # centres, row by row from south to north and west to east within a
@@ -767,6 +812,7 @@ puts $fh [format "%-32s %s" "reserve (um)" [format "%.3f %.3f %.3f %.3f" {*}$gua
 puts $fh [format "%-32s %10d" "blockages removed" $blockages_removed]
 puts $fh [format "%-32s %10d" "cells in the reserve" [llength $guard_cells]]
 puts $fh [format "%-32s %10d" "cells beside their cones" [llength $beside_cells]]
+puts $fh [format "%-32s %10d" "  of which shared guard cells" $shared_guard]
 puts $fh [format "%-32s %10d" "changed nets" [llength $changed_nets]]
 puts $fh [format "%-32s %10.1f um" "changed nets, half perimeter" $total_hpwl]
 puts $fh [format "%-32s %10d" "nets routed again" $routed_nets]

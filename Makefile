@@ -108,6 +108,8 @@ check-floorplan-bad: $(BUILD)/4_gpl.odb
 	    grep -q "^FAIL $$item" $(LOGS)/check_floorplan_bad.log \
 	      || { echo "check_floorplan missed the $$item fault"; exit 1; }; \
 	  done; \
+	  grep -q "^  .* is routed on M8" $(LOGS)/check_floorplan_bad.log \
+	    || { echo "check_floorplan missed the signal wire on M8"; exit 1; }; \
 	  echo "check_floorplan failed on every fault, as it must"
 
 # CI: flow through global placement with its gates, the early sign-off

@@ -696,7 +696,7 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[set opcode [$decoder next]] != 11} {
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       lappend problems "[$net getName] is routed on [$layer getName]"

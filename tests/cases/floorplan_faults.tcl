@@ -76,4 +76,19 @@ $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] 
 # Routing layers: signals allowed up to M9
 $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer M9] getRoutingLevel]
 
+# Routing layers: one signal net routed on M8, with no non-default rule,
+# so that the check walks a wire to its end
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+    $encoder addPoint [$core xMin] [$core yMin]
+    $encoder addPoint [expr {[$core xMin] + 10 * $site_width}] [$core yMin]
+    $encoder end
+    puts "planted: [$net getName] routed on M8"
+    break
+  }
+}
+
 source scripts/check_floorplan.tcl

@@ -15,9 +15,11 @@ structure, floorplan and budgets in the MME design specification. This
 document states what the chip receives, what it must provide and what the
 block assumes of its neighbours. Figures measured on a layout name the run
 that made it. The committed views are those of run route-18, the routed
-closed block of the RTL with both migration repairs, which is not signed
-off (setup at SS, hold at FF and in shift mode on ``scan_en``, and clock
-slew are open), so they serve integration work and not tape-out. Their
+closed block of the RTL with both migration repairs, and of run
+eco-guard-02, the late change applied to it. Neither is signed off (setup
+at SS, hold in shift mode on ``scan_en`` and clock slew are open in both,
+hold at FF in the first and data slew in the second), so they serve
+integration work and not tape-out. Their
 read-backs have not been run; the sizes, read-back errors and other
 figures below that name run route-11 were measured on the views of that
 layout, whose RTL (commit 1c21f0c) holds both migration hangs.
@@ -128,12 +130,10 @@ parasitics of the ECO layout (``ECO_SPEF_DIR``, by default
 ``make eco-views-check`` reads them back with the checks of section 1.2. The
 ECO moves no macro, pin or edge of the outline, so its abstract must equal
 the closed block's but for the header line that names its database, and its
-LEF is read back against the same pin-order file. The ECO's small views are
-not committed yet, since its database is not routed. Once it is,
-``make eco-views-commit`` copies them to ``views/mme_eco/``, and
+LEF is read back against the same pin-order file. ``make eco-views-commit``
+copies the ECO's small views to ``views/mme_eco/``, and
 ``signoff/mme_eco.toml`` takes the same ``rebuilt`` entries as the closed
-block's configuration. The entries are left out until then, because an entry
-without its committed files fails the check.
+block's configuration.
 
 2. Pins
 =======
@@ -394,8 +394,9 @@ routed database of run route-18 the sign-off command reads hold on
 the scan enables of three merge registers (``u_result.merged_data[39]``,
 ``[35]`` and ``[7]``) that the tree clocks later for setup, so route-18
 does not meet the minimum budget of 0 ps: at FF it needs ``scan_en`` held
-25.7 ps past the reference's arrival. The committed views of route-18
-carry the budget and the shift-mode arcs of ``scan_en``.
+25.7 ps past the reference's arrival (27.2 ps in run eco-guard-02). The
+committed views of both runs carry the budget and the shift-mode arcs of
+``scan_en``.
 
 5. Reset
 ========

@@ -58,25 +58,38 @@ and 759.8 ps of insertion at SS) and is open under its row, and the
 verdict is `own verdict: FAIL`, since the sign-off command gave SIGNOFF
 FAIL.
 
-**The design with the guard has no layout of main.** Main's patch
-(the guard's cones beside the cells they connect to, its 16 flops as
-scan flops on chain 14) has been applied to route-18 and its timing ECO
-run on the global route, but its detailed route has not finished, so
-nothing of it has been judged. The last finished layout of that design
-is eco-guard-01, the guard applied by `make eco` at commit 9aaa13f to
-run route-11 (RTL of commit 1c21f0c, flow of commit 9aaa13f). Its RTL is
-older than the two migration repairs (commits 75c70e1 and b6ab9c2), so
-its netlist, GDS and views hang in two ways: a migration never ends
-while its handle keeps receiving updates, and under full-rate traffic
-the replay of a move's log stops while ingress never pauses, so the
-migration never ends. It is not the design's function and is not to be
-integrated as it. Its sign-off run of `signoff/mme_eco.toml` gave
-SIGNOFF FAIL with 27 checks passing, its frozen start and equivalence
-with the patched RTL among them; it misses setup and data slew on the
-patch's cones, which sit in the guard reserve up to 115 um from the
-registers they feed, besides route-11's own misses (runs/eco-guard-01.rst,
-sections 4 to 7). The column "With the guard" below and the rows
-`mme_eco:*` of `signoff/pending` are its figures.
+**The design with the guard has a layout of main.** Run eco-guard-02
+applied main's patch of the late change by `make eco` (commit 7ad9177)
+to route-18: the guard's cones beside the cells they connect to, 85
+cells in the guard reserve, and the guard's 16 flops as scan flops at
+the end of chain 14. It was routed to no marker, and its sign-off run of
+`signoff/mme_eco.toml` (`make eco-signoff`, runs/eco-guard-02.rst) gave
+SIGNOFF FAIL with 26 checks passing. Among them are equivalence with the
+patched RTL's synthesis, DRC, LVS, routing, IR drop, the bench, and the
+gate simulation of the final netlist with the tests of both migration
+hangs and of the guard. Its frozen check failed on the except list of
+eco-guard-01, which names route-11's cells. The list written from
+route-18 (`make eco-frozen`) passed all seven of its items in a run of
+that check alone. Port skew, functional hold and the scan outputs'
+buffers are met. What misses, each a row `mme_eco:*` of
+`signoff/pending`:
+
+- setup at SS, -267.9 ps on 214 endpoints (TNS 17.74 ns), on the
+  patch's cones from the log occupancy into the replay entry, whose
+  routed wires read about 500 ps worse than their global route (met at
+  TT and FF);
+- hold in shift mode on `scan_en`, -27.2 ps at FF on the same three
+  scan enables as route-18;
+- clock slew, route-18's frozen tree: 297.2 ps at TT on 507 pins,
+  worse than eco-guard-01's one pin at 174.5 ps;
+- data slew, 8 pins over 320 ps at SS (worst 324.2 ps) on the patch's
+  cones.
+
+Its own checks passed, except the clock measure, which is open under its
+row, and the floorplan step, whose routing-layer walk never ended on a
+routed database; that walk is mended, and the floorplan check then
+passed on the patched database (`make eco-check-floorplan`). The
+column "With the guard" below gives eco-guard-02's figures.
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF and stand-alone SDC by mode) are built by `make views` and
@@ -86,7 +99,8 @@ and Liberty views under `views/mme/` are route-18's, with `scan_en`'s
 shift-mode budget and the shift-mode models that carry its arcs; the
 sign-off run's `rebuilt` check found them equal to the build, but their
 read-backs have not been run on route-18. Those under `views/mme_eco/`
-are eco-guard-01's, written while shift mode held `scan_en` at 1.
+are eco-guard-02's, with the same budget and models; the rebuilt check
+found them equal to the build, and their read-backs have not been run.
 
 ### Scripts of earlier layouts
 
@@ -98,6 +112,7 @@ outside the build and CI.
 | Script | Run | Commit |
 |---|---|---|
 | the flow, `make signoff`, and the late change's patch, `make eco` (`flow/eco_patch.tcl`, `eco/`) | route-11 and eco-guard-01 | 9aaa13f |
+| the flow, `make signoff`, `make eco` and `make eco-signoff` | route-18 and eco-guard-02 | 7ad9177 |
 | `runs/eco-04.tcl`, delay cells on route-08's routed database | eco-04 | bec4428 |
 | `runs/route-10_grx.tcl`, trials of port buffers on route-10's tree database | route-10 | d775b64 |
 
@@ -107,26 +122,26 @@ outside the build and CI.
 The measured figures against the targets are listed below, each with the
 run that gave it. Layout figures of the closed block are of run route-18
 (RTL of commit b6ab9c2, flow of commit 7254f25) unless named. The design
-with the guard has the figures of run eco-guard-01 (RTL of commit 1c21f0c,
-which holds both migration hangs).
+with the guard has the figures of run eco-guard-02 (main's patch on
+route-18, commit 7ad9177).
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -27.9 ps, 14 endpoints, TNS -0.075 ns (sign-off, after swaps); -64.3 ps before the swaps on the flow's extraction; met at TT and FF | route-18 | WNS -410.6 ps, 205 endpoints, TNS -30.59 ns (sign-off); -60.5 ps at TT | eco-guard-01 |
-| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-18 | met at every corner | eco-guard-01 |
-| Port skew | port registers within 50 ps of their mean at every corner | met at every corner: worst 37.1 ps at SS, 41.9 ps at TT, 44.5 ps at FF, of 897 | route-18 | 1 of 895 over at SS, 50.06 ps | eco-guard-01 |
-| Hold at FF | no violation | -0.16 ps on one endpoint; met at SS and TT; in shift mode -25.7 ps at FF, -25.2 ps at TT and -19.8 ps at SS on the scan enables of 3 registers | route-18 | met at every corner, +4.8 ps at FF | eco-guard-01 |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; 507 clock pins over at TT, worst 293.9 ps | route-18 | 43 data pins over at SS (441.1 ps), 3 at TT; the same clock pin at 174.5 ps | eco-guard-01 |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 278.2 and 759.8 ps at SS, 169.8 and 464.5 ps at FF, capture registers clocked later for setup included; best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-18; route-03 | 295.0 and 695.4 ps at SS, 162.3 and 416.2 ps at FF | eco-guard-01 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -27.9 ps, 14 endpoints, TNS -0.075 ns (sign-off, after swaps); -64.3 ps before the swaps on the flow's extraction; met at TT and FF | route-18 | WNS -267.9 ps, 214 endpoints, TNS -17.74 ns (sign-off, after swaps); -586.6 ps before the swaps on the flow's extraction; met at TT and FF | eco-guard-02 |
+| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-18 | met at every corner | eco-guard-02 |
+| Port skew | port registers within 50 ps of their mean at every corner | met at every corner: worst 37.1 ps at SS, 41.9 ps at TT, 44.5 ps at FF, of 897 | route-18 | met at every corner: worst 39.1 ps at SS, 43.9 ps at TT, 46.4 ps at FF, of 897 | eco-guard-02 |
+| Hold at FF | no violation | -0.16 ps on one endpoint; met at SS and TT; in shift mode -25.7 ps at FF, -25.2 ps at TT and -19.8 ps at SS on the scan enables of 3 registers | route-18 | met at every corner, +2.4 ps at FF; in shift mode -27.2 ps at FF, -24.5 ps at TT and -18.6 ps at SS on the scan enables of 3 registers | eco-guard-02 |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; 507 clock pins over at TT, worst 293.9 ps | route-18 | 8 data pins over at SS (324.2 ps), met at TT and FF; 507 clock pins over at TT, worst 297.2 ps | eco-guard-02 |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 278.2 and 759.8 ps at SS, 169.8 and 464.5 ps at FF, capture registers clocked later for setup included; best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-18; route-03 | 281.1 and 761.9 ps at SS, 172.1 and 466.1 ps at FF | eco-guard-02 |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | CI bench, commit 7a1ecb1 (RTL of b6ab9c2) | 1,000 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Latency, request to result | at most 12 cycles | 12 | CI bench, commit 7a1ecb1 | 12 | CI bench of `mme_eco`, commit 7a1ecb1 |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,224 synthesized at 6 banks, 118,439 after routing | route-18 | 119,907 after routing: 2,075 added (16 flops), 853 removed, 496 resized, none moved | eco-guard-01 |
-| SLVT share | at most 25% of cells | 8.34% of cells, 6.52% of cell area, after the swaps | route-18 | 8.54% of cells after the swaps | eco-guard-01 |
-| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-18 | the same outline | eco-guard-01 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,224 synthesized at 6 banks, 118,439 after routing | route-18 | 118,805 after routing: 1,149 added (16 flops), 783 removed, 218 resized, none moved | eco-guard-02 |
+| SLVT share | at most 25% of cells | 8.34% of cells, 6.52% of cell area, after the swaps | route-18 | 8.61% of cells, 6.73% of cell area, after the swaps | eco-guard-02 |
+| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-18 | the same outline | eco-guard-02 |
 | Coverage | 90% of lines and branches | 99.67% and 99.47% | bench, commit 82aac88 | 99.68% and 99.48% | bench of `mme_eco`, commit 82aac88 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | bench, commit 82aac88 | 27 of 30, 17 of 20 | bench of `mme_eco`, commit 82aac88 |
-| Static IR drop | at most 3% per rail, fed at the bump array | 1.57% (VSS; VDD 1.30%) | route-18 | 1.36% | eco-guard-01 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; setup, hold and clock slew miss | route-18 | SIGNOFF FAIL, 26 checks passing, frozen and equivalence among them; setup, slew, a port buffer and port skew miss | eco-guard-01 |
+| Static IR drop | at most 3% per rail, fed at the bump array | 1.57% (VSS; VDD 1.30%) | route-18 | 1.59% (VSS; VDD 1.36%) | eco-guard-02 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; setup, hold and clock slew miss | route-18 | SIGNOFF FAIL, 26 checks passing, equivalence among them; setup, hold in shift mode and clock and data slew miss, and frozen failed on eco-guard-01's except list (passed alone with route-18's) | eco-guard-02 |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -155,12 +170,11 @@ are these:
 - Mutant survivors of main's RTL (27 of 30 and 17 of 20 caught in both
   designs): five change only timing that the specification leaves free,
   and one holds a beat-copy bit that is read only when it is set.
-- The design with the guard on route-18: its patch and timing ECO stand
-  on the global route, and its detailed route, views and sign-off run
-  are still to be made; until then its figures are eco-guard-01's, which
-  hang as above.
-- The read-backs of route-18's hand-off views (`make views-check`), not
-  yet run.
+- Eco-guard-02's setup at SS (-267.9 ps) on the patch's cones, hold in
+  shift mode on `scan_en` (-27.2 ps at FF), data slew at SS (8 pins,
+  324.2 ps) and route-18's clock slew (297.2 ps at TT), each in its row.
+- The read-backs of the hand-off views of route-18 and eco-guard-02
+  (`make views-check`, `make eco-views-check`), not yet run.
 - Release 1.0, which waits for SIGNOFF PASS on both designs.
 
 ## Tools
@@ -250,7 +264,7 @@ committed; it can be a link to a cache folder.
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | synthesis configuration and the OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | LEF, SDC and Liberty views of run route-18 (`views/mme/`) and of run eco-guard-01 (`views/mme_eco/`), written by `flow/views_*.tcl` and copied by `make views-commit` |
+| `views/` | LEF, SDC and Liberty views of run route-18 (`views/mme/`) and of run eco-guard-02 (`views/mme_eco/`), written by `flow/views_*.tcl` and copied by `make views-commit` |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | interface and design specifications, integration notes, review table, protocol models |
 | `runs/` | run table and records |

@@ -76,8 +76,15 @@ setup share of 18 minutes ran out in the first round. The SLVT share is
 two nets carry 21.9 fF (``log_occupancy[1]_reg/QN``, 277.5 ps of slew)
 and 16.8 fF (``eco_077994``, a NOR2x1, 209.8 ps), loads that the timing
 ECO read as met on the global route (+6.5 ps on the patch's endpoints).
-Why the routed wires read about 500 ps worse than their global route has
-not been traced net by net.
+A look-up of the cells on the routed database (outside the flow) puts
+``log_occupancy[1]_reg`` at (228.4, 61.8) um, the path's next four cells
+(``eco_077994`` to ``eco_077997``, the log level compare) in the guard
+reserve at (293.0, 31.9 to 34.6) um, and the fifth, an AND5 of the
+sequencer's cone, at (225.1, 57.2) um: the patch lays out the guard's own
+logic in the reserve, and this compare also feeds the sequencer's replay
+logic, so the path crosses about 65 um to the reserve and back. Why the
+routed wires read about 500 ps worse than their global route has not been
+traced net by net.
 
 5. Changed instances
 ====================

@@ -14,12 +14,12 @@ Its function and ports are given in the MME interface specification, and its
 structure, floorplan and budgets in the MME design specification. This
 document states what the chip receives, what it must provide and what the
 block assumes of its neighbours. Figures measured on a layout name the run
-that made it. The committed views are those of run route-18, the routed
+that made it. The committed views are those of run route-19, the routed
 closed block of the RTL with both migration repairs, and of run
-eco-guard-02, the late change applied to it. Neither is signed off (setup
-at SS, hold in shift mode on ``scan_en`` and clock slew are open in both,
-hold at FF in the first and data slew in the second), so they serve
-integration work and not tape-out. Their
+eco-guard-02, the late change applied to route-18, the closed block's
+previous layout. Neither is signed off (setup at SS and clock slew are
+open in both, and hold in shift mode on ``scan_en`` and data slew in the
+second), so they serve integration work and not tape-out. Their
 read-backs have not been run; the sizes, read-back errors and other
 figures below that name run route-11 were measured on the views of that
 layout, whose RTL (commit 1c21f0c) holds both migration hangs.
@@ -388,15 +388,17 @@ since its clock-to-output and its route then come on top. A controller
 clocked at the block's ``clk`` pin must instead hold ``scan_en`` until the
 reference's early arrival, 291.1 ps after that edge at FF.
 
-These figures rest on placement estimates (run scan-en-01). On the
-routed database of run route-18 the sign-off command reads hold on
-``scan_en`` paths at -19.8 ps at SS, -25.2 ps at TT and -25.7 ps at FF, on
+These figures rest on placement estimates (run scan-en-01). The flow's
+repairs give ``scan_en`` this minimum budget from the tree stage on, and
+on the routed database of run route-19 the sign-off command reads hold
+on ``scan_en`` paths met at every corner, so the minimum budget of 0 ps
+holds. Run eco-guard-02, made on route-18 before the repairs had the
+budget, misses it by 18.6 ps at SS, 24.5 ps at TT and 27.2 ps at FF on
 the scan enables of three merge registers (``u_result.merged_data[39]``,
-``[35]`` and ``[7]``) that the tree clocks later for setup, so route-18
-does not meet the minimum budget of 0 ps: at FF it needs ``scan_en`` held
-25.7 ps past the reference's arrival (27.2 ps in run eco-guard-02). The
-committed views of both runs carry the budget and the shift-mode arcs of
-``scan_en``.
+``[35]`` and ``[7]``) that the tree clocks later for setup: there the
+controller must hold ``scan_en`` 27.2 ps past the reference's arrival at
+FF. The committed views of both runs carry the budget and the shift-mode
+arcs of ``scan_en``.
 
 5. Reset
 ========

@@ -12,8 +12,8 @@ name, gives the tool's own lines, the cause and the fix. Setup figures are at
 the slow corner (SS, 0.63 V, 100 C) and hold figures at the fast corner, with
 ideal clocks in placement runs and the built tree in route runs (route-01,
 route-07, route-09, route-10 and route-14 to route-17 at global routing (route-14 on its final route, before the repair on it, route-15 to route-17 after that repair), route-02 to route-05 extracted after
-detailed routing; the hold of route-03, route-06, route-08, route-11, route-18 and eco-guard-02 and the setup
-of route-06, route-08, route-11, eco-guard-01, route-18 and eco-guard-02 are the sign-off run's). Tree-01, route-12, route-13 and clock-01 give the tree stage's figures
+detailed routing; the hold of route-03, route-06, route-08, route-11, route-18, eco-guard-02 and route-19 and the setup
+of route-06, route-08, route-11, eco-guard-01, route-18, eco-guard-02 and route-19 are the sign-off run's). Tree-01, route-12, route-13 and clock-01 give the tree stage's figures
 after repair, on placement estimates, and route-13 the overflow of a diagnostic route without timing. Scan-en-01 gives only the paths from
 ``scan_en`` in shift mode.
 
@@ -59,4 +59,5 @@ route-17       route        6      -45.6          -1.55       +10.0     0       
 clock-01       clock tree   6      -18.3          -0.64       -11.5     n/a       n/a    main's tree stage again; own clock measure 226.8 ps skew, 719.7 ps insertion at SS
 route-18       route        6      -27.9          -0.075      -0.2      0         0      main's flow from clock-01's tree, 118,439 cells, sign-off run: setup, hold (scan_en in shift mode -25.7) and clock slew miss
 eco-guard-02   late change  6      -267.9         -17.74      +2.4      0         0      main's patch on route-18, cones beside their registers, sign-off run; -90.0 on the global route, -586.6 before swaps
+route-19       route        6      -20.3          -0.061      +3.2      0         0      leaf buffers beside their registers, scan_en's early budget in the repairs, 118,647 cells, sign-off run: setup and one clock pin's slew miss
 =============  ===========  =====  =============  ==========  ========  ========  =====  ===========================

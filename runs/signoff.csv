@@ -1,19 +1,19 @@
 name,figure,value
 mme,bench_latency_cycles,12
 mme,bench_updates_per_kcycle,1000
-mme,cell_area_um2,18867
+mme,cell_area_um2,18854.1
 mme,core_area_um2,53728.7
 mme,die_area_um2,54795.5
 mme,excepted_endpoints,4
 mme,exceptions,3
-mme,hold_slack_ns,-0.025701
+mme,hold_slack_ns,0.003238
 mme,max_delays_ns,1
 mme,period_ns,1
-mme,power_mw,122.928
-mme,setup_slack_ns,-0.027893
+mme,power_mw,122.912
+mme,setup_slack_ns,-0.020274
 mme,synth_cells,84224
 mme,timed_endpoints,110074
-mme,wire_length_um,1.05986e+06
+mme,wire_length_um,1.0505e+06
 mme_eco,bench_latency_cycles,12
 mme_eco,bench_updates_per_kcycle,1000
 mme_eco,cell_area_um2,18897.4

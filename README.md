@@ -14,9 +14,9 @@ a 32-bit stream, and host memory is reached through an AXI4 manager with
 256-bit data. It is one flat ASAP7 block clocked at 1.0 GHz, built here at
 `NUM_BANKS` = 6 with 14 SRAM macros.
 
-![Routed layout, run route-18](doc/layout_route.png)
+![Routed layout, run route-19](doc/layout_route.png)
 
-The picture shows the database that the last sign-off run judged, route-18
+The picture shows the database that the last sign-off run judged, route-19
 after its swap stage (drawn by `scripts/route_image.tcl` through
 `make layout-route`, supply mesh and fill hidden): the record SRAMs in
 mirrored pairs along the north edge, the staging SRAMs south-west, the
@@ -28,39 +28,40 @@ placed database of run place-08 is drawn in `doc/layout.png`.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-**The closed block's layout is of main.** Run route-18 routed main's RTL
+**The closed block's layout is of main.** Run route-19 routed main's RTL
 (commit b6ab9c2, with both migration repairs) with main's flow (commit
-7254f25) to no marker. Its sign-off run
-(`make signoff`, runs/route-18.rst) gave SIGNOFF FAIL with 26 checks
+39615a8: leaf buffers moved beside their registers in the tree stage,
+and `scan_en`'s early budget in every repair) to no marker. Its sign-off
+run (`make signoff`, runs/route-19.rst) gave SIGNOFF FAIL with 27 checks
 passing, among them DRC, LVS, routing, the grid, IR drop, equivalence
-with the synthesized netlist, the bench, and the gate simulation of the
+with the synthesized netlist, the bench, the gate simulation of the
 final netlist, which runs the bench's tests of both migration hangs
-(`protocol,replay_credit,migrate_traffic`). Output budgets, port skew,
-data slew and the scan outputs' buffers are met. What misses, each a
-row of `signoff/pending` with its cause:
+(`protocol,replay_credit,migrate_traffic`), and data slew and
+capacitance. Hold at every corner in both modes, output budgets, port
+skew and the scan outputs' buffers are met. What misses, each a row of
+`signoff/pending` with its cause:
 
-- setup at SS, -27.9 ps on 14 endpoints (TNS 75.2 ps), from one result
-  station register into the copy register and from `res_ready`;
-- hold, -0.16 ps at FF on one endpoint, and in shift mode, which this
-  layout is the first to time with a budget on `scan_en`, -25.7 ps at FF
-  on the scan enables of three merge registers, since the flow never
-  times `scan_en`;
-- clock slew, 293.9 ps at TT against 60 ps on 507 clock pins, nearly all
-  on the result buffer's gated entry trees, whose leaf buffers stand up
-  to 116 um from their flops.
+- setup at SS, -20.3 ps on 5 endpoints (TNS 60.7 ps), all into the copy
+  register; that is 1.5 ps worse than route-11's -18.8 ps on 60
+  endpoints (0.698 ns), the closed block's figure before main's RTL;
+- clock slew, 82.4 ps at TT against 60 ps on one clock pin of 21,001
+  (route-11: one pin at 169.3 ps).
 
-The own checks of `make signoff` on route-18 passed the four-state
-reset check of the RTL, the own gate simulation of the final netlist
-(a four-state run and two reset runs of the bench), the scan shift through all
-16 chains, the floorplan and scan check, the SLVT share and the bump
-sources; the own clock measure misses its own targets (278.2 ps of skew
-and 759.8 ps of insertion at SS) and is open under its row, and the
-verdict is `own verdict: FAIL`, since the sign-off command gave SIGNOFF
-FAIL.
+The own checks of `make signoff` on route-19 passed the four-state reset
+check of the RTL, the own gate simulation of the final netlist, the SLVT
+share and the bump sources. Its scan shift and floorplan steps failed
+there only because the run's build folder, seeded with route-18's
+placed databases, lacked the placement stage's stitching report; with
+that report copied from route-18's build, whose placement stage had the
+same inputs, both passed when run by hand (all 16 chains shifted). The
+own clock measure misses its own targets (258.2 ps of skew and 735.3 ps
+of insertion at SS) and is open under its row, and the verdict is
+`own verdict: FAIL`.
 
-**The design with the guard has a layout of main.** Run eco-guard-02
-applied main's patch of the late change by `make eco` (commit 7ad9177)
-to route-18: the guard's cones beside the cells they connect to, 85
+**The design with the guard has a layout of main's RTL, on the closed
+block's previous layout.** Run eco-guard-02 applied main's patch of the
+late change by `make eco` (commit 7ad9177) to route-18, not to route-19,
+which was made after it: the guard's cones beside the cells they connect to, 85
 cells in the guard reserve, and the guard's 16 flops as scan flops at
 the end of chain 14. It was routed to no marker, and its sign-off run of
 `signoff/mme_eco.toml` (`make eco-signoff`, runs/eco-guard-02.rst) gave
@@ -89,16 +90,18 @@ Its own checks passed, except the clock measure, which is open under its
 row, and the floorplan step, whose routing-layer walk never ended on a
 routed database; that walk is mended, and the floorplan check then
 passed on the patched database (`make eco-check-floorplan`). The
-column "With the guard" below gives eco-guard-02's figures.
+column "With the guard" below gives eco-guard-02's figures. Main's patch
+has since changed (guard gates that also feed the closed block's logic
+are placed beside their cones) and has not been applied to route-19.
 
 The hand-off views (GDS, LEF abstract, Liberty models at SS, TT and FF,
 netlist, SPEF and stand-alone SDC by mode) are built by `make views` and
 read back by `make views-check`, and `make views-check-bad` fails on each
 of its planted faults (MME integration notes, section 1). The LEF, SDC
-and Liberty views under `views/mme/` are route-18's, with `scan_en`'s
+and Liberty views under `views/mme/` are route-19's, with `scan_en`'s
 shift-mode budget and the shift-mode models that carry its arcs; the
 sign-off run's `rebuilt` check found them equal to the build, but their
-read-backs have not been run on route-18. Those under `views/mme_eco/`
+read-backs have not been run on route-19. Those under `views/mme_eco/`
 are eco-guard-02's, with the same budget and models; the rebuilt check
 found them equal to the build, and their read-backs have not been run.
 
@@ -112,7 +115,7 @@ outside the build and CI.
 | Script | Run | Commit |
 |---|---|---|
 | the flow, `make signoff`, and the late change's patch, `make eco` (`flow/eco_patch.tcl`, `eco/`) | route-11 and eco-guard-01 | 9aaa13f |
-| the flow, `make signoff`, `make eco` and `make eco-signoff` | route-18 and eco-guard-02 | 7ad9177 |
+| the flow, `make signoff`, `make eco` and `make eco-signoff` | route-18 and eco-guard-02 | decd9a1 |
 | `runs/eco-04.tcl`, delay cells on route-08's routed database | eco-04 | bec4428 |
 | `runs/route-10_grx.tcl`, trials of port buffers on route-10's tree database | route-10 | d775b64 |
 
@@ -120,28 +123,28 @@ outside the build and CI.
 ## Targets
 
 The measured figures against the targets are listed below, each with the
-run that gave it. Layout figures of the closed block are of run route-18
-(RTL of commit b6ab9c2, flow of commit 7254f25) unless named. The design
-with the guard has the figures of run eco-guard-02 (main's patch on
-route-18, commit 7ad9177).
+run that gave it. Layout figures of the closed block are of run route-19
+(RTL of commit b6ab9c2, flow of commit 39615a8) unless named. The design
+with the guard has the figures of run eco-guard-02 (main's patch of
+commit 7ad9177 on route-18).
 
 | Target | Specification | Closed block | Run | With the guard | Run |
 |---|---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -27.9 ps, 14 endpoints, TNS -0.075 ns (sign-off, after swaps); -64.3 ps before the swaps on the flow's extraction; met at TT and FF | route-18 | WNS -267.9 ps, 214 endpoints, TNS -17.74 ns (sign-off, after swaps); -586.6 ps before the swaps on the flow's extraction; met at TT and FF | eco-guard-02 |
-| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-18 | met at every corner | eco-guard-02 |
-| Port skew | port registers within 50 ps of their mean at every corner | met at every corner: worst 37.1 ps at SS, 41.9 ps at TT, 44.5 ps at FF, of 897 | route-18 | met at every corner: worst 39.1 ps at SS, 43.9 ps at TT, 46.4 ps at FF, of 897 | eco-guard-02 |
-| Hold at FF | no violation | -0.16 ps on one endpoint; met at SS and TT; in shift mode -25.7 ps at FF, -25.2 ps at TT and -19.8 ps at SS on the scan enables of 3 registers | route-18 | met at every corner, +2.4 ps at FF; in shift mode -27.2 ps at FF, -24.5 ps at TT and -18.6 ps at SS on the scan enables of 3 registers | eco-guard-02 |
-| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; 507 clock pins over at TT, worst 293.9 ps | route-18 | 8 data pins over at SS (324.2 ps), met at TT and FF; 507 clock pins over at TT, worst 297.2 ps | eco-guard-02 |
-| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 278.2 and 759.8 ps at SS, 169.8 and 464.5 ps at FF, capture registers clocked later for setup included; best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-18; route-03 | 281.1 and 761.9 ps at SS, 172.1 and 466.1 ps at FF | eco-guard-02 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup 30 ps and hold 10 ps uncertainty | WNS -20.3 ps, 5 endpoints, TNS -0.061 ns (sign-off, after swaps); -79.9 ps before the swaps on the flow's extraction; met at TT and FF | route-19 | WNS -267.9 ps, 214 endpoints, TNS -17.74 ns (sign-off, after swaps); -586.6 ps before the swaps on the flow's extraction; met at TT and FF | eco-guard-02 |
+| Output budgets | AXI 550 ps, ingress and result 400 ps | met at every corner | route-19 | met at every corner | eco-guard-02 |
+| Port skew | port registers within 50 ps of their mean at every corner | met at every corner: worst 28.4 ps at SS, 33.4 ps at TT, 37.1 ps at FF, of 897 | route-19 | met at every corner: worst 39.1 ps at SS, 43.9 ps at TT, 46.4 ps at FF, of 897 | eco-guard-02 |
+| Hold at FF | no violation | met at every corner in both modes: +3.2 ps at FF, +6.6 ps at SS, +8.8 ps at TT | route-19 | met at every corner, +2.4 ps at FF; in shift mode -27.2 ps at FF, -24.5 ps at TT and -18.6 ps at SS on the scan enables of 3 registers | eco-guard-02 |
+| Slew | 320 ps on data pins, 60 ps on clock pins at TT | data pins met at every corner; 1 clock pin over at TT, 82.4 ps | route-19 | 8 data pins over at SS (324.2 ps), met at TT and FF; 507 clock pins over at TT, worst 297.2 ps | eco-guard-02 |
+| Clock skew and insertion | (own targets: 50 ps, 400 ps) | 258.2 and 735.3 ps at SS, 147.7 and 445.8 ps at FF, capture registers clocked later for setup included; best: 123.4 and 584.2 ps at SS, 82.6 and 369.6 ps at FF, before any skew for setup | route-19; route-03 | 281.1 and 761.9 ps at SS, 172.1 and 466.1 ps at FF | eco-guard-02 |
 | Throughput | 1,000 updates per 1,000 cycles | 1,000 | CI bench, commit 7a1ecb1 (RTL of b6ab9c2) | 1,000 | CI bench of `mme_eco`, commit 7a1ecb1 |
 | Latency, request to result | at most 12 cycles | 12 | CI bench, commit 7a1ecb1 | 12 | CI bench of `mme_eco`, commit 7a1ecb1 |
-| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,224 synthesized at 6 banks, 118,439 after routing | route-18 | 118,805 after routing: 1,149 added (16 flops), 783 removed, 218 resized, none moved | eco-guard-02 |
-| SLVT share | at most 25% of cells | 8.34% of cells, 6.52% of cell area, after the swaps | route-18 | 8.61% of cells, 6.73% of cell area, after the swaps | eco-guard-02 |
-| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-18 | the same outline | eco-guard-02 |
+| Cells | about 50,000 (estimate); planned ceiling 100,000 | 84,224 synthesized at 6 banks, 118,647 after routing | route-19 | 118,805 after routing: 1,149 added (16 flops), 783 removed, 218 resized, none moved | eco-guard-02 |
+| SLVT share | at most 25% of cells | 8.16% of cells, 6.34% of cell area, after the swaps | route-19 | 8.61% of cells, 6.73% of cell area, after the swaps | eco-guard-02 |
+| Die area | at most 54,800 um2, outline frozen | 54,796 um2 | route-19 | the same outline | eco-guard-02 |
 | Coverage | 90% of lines and branches | 99.67% and 99.47% | bench, commit 82aac88 | 99.68% and 99.48% | bench of `mme_eco`, commit 82aac88 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | bench, commit 82aac88 | 27 of 30, 17 of 20 | bench of `mme_eco`, commit 82aac88 |
-| Static IR drop | at most 3% per rail, fed at the bump array | 1.57% (VSS; VDD 1.30%) | route-18 | 1.59% (VSS; VDD 1.36%) | eco-guard-02 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; setup, hold and clock slew miss | route-18 | SIGNOFF FAIL, 26 checks passing, equivalence among them; setup, hold in shift mode and clock and data slew miss, and frozen failed on eco-guard-01's except list (passed alone with route-18's) | eco-guard-02 |
+| Static IR drop | at most 3% per rail, fed at the bump array | 1.59% (VSS; VDD 1.23%) | route-19 | 1.59% (VSS; VDD 1.36%) | eco-guard-02 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passing; setup and clock slew miss | route-19 | SIGNOFF FAIL, 26 checks passing, equivalence among them; setup, hold in shift mode and clock and data slew miss, and frozen failed on eco-guard-01's except list (passed alone with route-18's) | eco-guard-02 |
 
 The cell count is far above the estimate even at the smallest legal bank
 count, so `NUM_BANKS` is 6, the legal value nearest 50,000 (first synthesis:
@@ -154,26 +157,24 @@ report, a review finding or a failing test.
 The open items, each a row of `signoff/pending` with its figure and cause,
 are these:
 
-- Route-18's setup at SS (-27.9 ps), hold at FF (-0.16 ps) and in shift
-  mode on `scan_en` (-25.7 ps at FF), and clock slew on the result
-  buffer's entry trees (293.9 ps at TT on 507 pins), each with its cause
-  and attempts in its row. Route-18's worst setup slack is 9.1 ps worse
-  than route-11's (-18.8 ps, RTL of commit 1c21f0c) and its clock slew
-  is worse than route-11's one pin at 169.3 ps.
+- Route-19's setup at SS (-20.3 ps on 5 endpoints, 1.5 ps worse than
+  route-11's -18.8 ps) and its clock slew (82.4 ps at TT on one pin),
+  each with its cause and attempts in its row.
 - The own clock targets (skew 50 ps, insertion 400 ps), missed at both
   corners on every layout, and open in `make signoff` under the row
   `own/*/clock-*`: at SS the port alone takes 153.5 ps from the west-edge
   clock pin to the tree's root and no register arrives before 471.4 ps
   even as built, and the skew is the SRAMs' intended lead and the
   registers clocked later for setup (run clock-01).
-- 118,439 cells after routing against the planned 100,000.
+- 118,647 cells after routing against the planned 100,000.
 - Mutant survivors of main's RTL (27 of 30 and 17 of 20 caught in both
   designs): five change only timing that the specification leaves free,
   and one holds a beat-copy bit that is read only when it is set.
 - Eco-guard-02's setup at SS (-267.9 ps) on the patch's cones, hold in
   shift mode on `scan_en` (-27.2 ps at FF), data slew at SS (8 pins,
-  324.2 ps) and route-18's clock slew (297.2 ps at TT), each in its row.
-- The read-backs of the hand-off views of route-18 and eco-guard-02
+  324.2 ps) and route-18's clock slew (297.2 ps at TT), each in its row;
+  the guard has not been applied to route-19.
+- The read-backs of the hand-off views of route-19 and eco-guard-02
   (`make views-check`, `make eco-views-check`), not yet run.
 - Release 1.0, which waits for SIGNOFF PASS on both designs.
 
@@ -264,7 +265,7 @@ committed; it can be a link to a cache folder.
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | synthesis configuration and the OpenROAD stages |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | LEF, SDC and Liberty views of run route-18 (`views/mme/`) and of run eco-guard-02 (`views/mme_eco/`), written by `flow/views_*.tcl` and copied by `make views-commit` |
+| `views/` | LEF, SDC and Liberty views of run route-19 (`views/mme/`) and of run eco-guard-02 (`views/mme_eco/`), written by `flow/views_*.tcl` and copied by `make views-commit` |
 | `scripts/`, `tests/` | own checks and their failing cases |
 | `doc/` | interface and design specifications, integration notes, review table, protocol models |
 | `runs/` | run table and records |
